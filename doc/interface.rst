@@ -1,93 +1,387 @@
 Ovar-DLR interface
 ==================
 
-.. Working draft of the fixed decisions. Sections are expanded in place.
+Ovar-DLR has three 32-bit frame ports (ring port 0, ring port 1 and the host
+port), a 64-bit application port, the chip's 8-bit register ring and the scan
+ports. Everything but the register ring runs on ``core_clk``. This document
+gives what is seen at these ports and registers. How the block produces it is
+in the Ovar-DLR specification.
+
+Top ports
+---------
+
+In the first table ``P`` stands for ``ring0``, ``ring1`` and ``host``, so each
+row is three ports. Ring ports sit on the west edge, the host and application
+ports on the east edge, the register ring on the north edge and scan on the
+south edge.
+
+==================  ===  =====  ========  =========================================
+port                dir  width  clock     meaning
+==================  ===  =====  ========  =========================================
+``P_rx_data``       in   32     core_clk  received frame word
+``P_rx_keep``       in   4      core_clk  valid bytes of the last word
+``P_rx_last``       in   1      core_clk  last word of the frame
+``P_rx_error``      in   1      core_clk  frame is bad (FCS or MAC error), with last
+``P_rx_valid``      in   1      core_clk  word offered
+``P_rx_ready``      out  1      core_clk  word accepted when valid is high
+``P_tx_data``       out  32     core_clk  transmitted frame word
+``P_tx_keep``       out  4      core_clk  valid bytes of the last word
+``P_tx_last``       out  1      core_clk  last word of the frame
+``P_tx_error``      out  1      core_clk  frame must be sent with a bad FCS
+``P_tx_valid``      out  1      core_clk  word offered
+``P_tx_ready``      in   1      core_clk  word accepted when valid is high
+==================  ===  =====  ========  =========================================
+
+==================  ===  =====  ========  =========================================
+port                dir  width  clock     meaning
+==================  ===  =====  ========  =========================================
+``core_clk``        in   1      own       core clock, 133 MHz (7.5 ns)
+``core_rst_n``      in   1      async     core reset, active low
+``app_in_data``     in   64     core_clk  command word
+``app_in_last``     in   1      core_clk  last word of a command
+``app_in_valid``    in   1      core_clk  word offered
+``app_in_ready``    out  1      core_clk  word accepted when valid is high
+``app_out_data``    out  64     core_clk  response word
+``app_out_last``    out  1      core_clk  last word of a response
+``app_out_valid``   out  1      core_clk  word offered
+``app_out_ready``   in   1      core_clk  word accepted when valid is high
+``reg_clk``         in   1      own       register ring clock, 20 MHz (50 ns),
+                                          asynchronous to ``core_clk``
+``reg_rst_n``       in   1      async     register ring reset, active low
+``reg_in_data``     in   8      reg_clk   ring byte from the previous node
+``reg_in_valid``    in   1      reg_clk   byte present
+``reg_out_data``    out  8      reg_clk   ring byte to the next node
+``reg_out_valid``   out  1      reg_clk   byte present
+``scan_en``         in   1      both      scan shift enable, also the clock
+                                          gates' test enable
+``scan_mode``       in   1      both      scan mode: reset synchronizers are
+                                          bypassed
+``scan_in``         in   8      both      scan chain inputs
+``scan_out``        out  8      both      scan chain outputs
+==================  ===  =====  ========  =========================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are low. Every other input
+and output is registered in the block close to its pin, so no path runs
+combinationally from an input to an output.
+
+Stream rules
+------------
+
+These rules hold for the six frame streams and, without ``keep`` and
+``error``, for the two application streams.
+
+- A transfer happens in a cycle in which ``valid`` and ``ready`` are both high.
+  Once ``valid`` is high it stays high, and the word does not change, until the
+  word is accepted. ``ready`` may rise and fall at any time.
+- A stream carries one Ethernet frame from the destination MAC address to the
+  end of the payload. Preamble and FCS are not carried. The MACs check the FCS
+  on receive (reported as ``rx_error`` on the last word) and append it on
+  transmit.
+- Byte order is big-endian: byte 4k of a frame is bits [31:24] of word k.
+- ``keep`` is ``4'b1111`` on every word but the last. On the last word it is
+  one of ``1000``, ``1100``, ``1110`` and ``1111``.
+- The shortest frame is 15 words (60 bytes) and the longest 379 words
+  (1,514 bytes plus a 4-byte VLAN tag, 1,518 bytes). A received frame shorter
+  than 15 words is dropped.
+- ``error`` is meaningful on the last word only, and is zero on other words.
+- The abort word is one word with ``last`` = 1, ``error`` = 1, ``keep`` = 0 and
+  data 0. A receiver discards the frame that it ends, and a frame that consists
+  only of the abort word is no frame.
+- ``valid`` may be low between words of a frame on every stream.
+
+Frame ports in normal operation
+-------------------------------
+
+- Each ingress accepts one word per cycle. ``rx_ready`` is low only while the
+  port is in reset, while an egress queue lane that the current frame goes to
+  is full, and while the port's delay line is full because the frame waits for
+  its forwarding decision or for the flood token. Class 1 frames, own beacons
+  and blocked traffic never lower ``rx_ready``.
+- A transit or local frame is cut through. When its egress is idle, its first
+  word is offered on the egress at most 24 cycles after its first word was
+  accepted at the ingress. Words leave in order, and a bad frame leaves with
+  ``tx_error`` on its last word.
+- Frames from one ingress to one egress leave in the order in which they
+  arrived. There is no order between frames from different ingresses.
+- A ring egress chooses its next frame at a frame boundary: an own beacon
+  first, then a producer frame, then transit traffic from the other ring port,
+  then local traffic from the host. The host egress alternates between traffic
+  from ring port 0 and from ring port 1 at frame boundaries.
+- A blocked ring port passes only DLR frames. Beacons still leave it, frames
+  that were queued for it are discarded, and received frames other than DLR
+  frames are dropped.
 
 Register ring
 -------------
 
-Bytes move on ``reg_in_data``/``reg_in_valid`` and leave on
-``reg_out_data``/``reg_out_valid`` one ``reg_clk`` cycle later. A packet is
-seven bytes on consecutive valid cycles after at least one idle cycle:
+Every byte on ``reg_in_data``/``reg_in_valid`` leaves on
+``reg_out_data``/``reg_out_valid`` exactly one ``reg_clk`` cycle later, changed
+or not. A packet is seven bytes on consecutive valid cycles after at least one
+idle cycle:
 
-====  ==============================================================
+====  ==================================================================
 byte  content
-====  ==============================================================
-0     node address; this node answers to 0x2A (parameter NODE_ID)
-1     command: 0x01 write, 0x02 read; the node sets bit 7 when it has
-      executed the command, and bit 6 as well for an unknown register
+====  ==================================================================
+0     node address. This node answers to 0x2A (parameter ``NODE_ID``).
+1     command: 0x01 write, 0x02 read. The node sets bit 7 when it takes
+      the packet, and bit 6 as well when the command is neither 0x01
+      nor 0x02.
 2     register address
-3..6  data, most significant byte first; a read replaces them with
-      the register's value
-====  ==============================================================
+3..6  data, most significant byte first. A read replaces them with the
+      register's value.
+====  ==================================================================
 
-Packets for other nodes, and a packet whose command byte already has bit 7 set,
-pass unchanged.
+- Packets for other nodes, and packets whose command byte already has bit 7
+  set, pass unchanged.
+- The command byte has left the node before the address arrives, so an
+  unknown register can't be flagged in it. A write to an unknown or read-only
+  register changes nothing, and a read of an unknown register returns zero.
+- A packet with an unknown command is not executed.
+- A write takes effect after byte 6 has been received. A packet that ends
+  before byte 6 is not executed.
+- After a register ring reset the node passes bytes unchanged until it has
+  seen one idle cycle, and only then looks for a packet.
 
-Registers (32 bits)
--------------------
+Registers
+---------
 
-=======  ===============  ====  ==============================================
-address  name             type  content
-=======  ===============  ====  ==============================================
-0x00     ID               RO    0x0DA1_0001
-0x01     CONTROL          RW    [0] supervisor enable, [1] filter enable,
-                                [2] producer enable
-0x02     MAC_HI           RW    [15:0] own MAC [47:32]
-0x03     MAC_LO           RW    own MAC [31:0]
-0x04     BEACON_INTERVAL  RW    [8:0] us, 100 to 400 (reset 400)
-0x05     BEACON_TIMEOUT   RW    [15:0] us (reset 1960)
-0x06     AGE_LIMIT        RW    [7:0] seconds (reset 20)
-0x10     MBX_CMD          RW    [0] write (1) or read (0), [5:4] target;
-                                a write starts the transfer
-0x11     MBX_ADDR         RW    [7:0] table address
-0x12     MBX_WDATA_HI     RW    write data [63:32]
-0x13     MBX_WDATA_LO     RW    write data [31:0]
-0x14     MBX_RDATA_HI     RO    read data [63:32]
-0x15     MBX_RDATA_LO     RO    read data [31:0]
-0x16     MBX_STATUS       RO    [0] busy, [1] error, [2] core in reset
-=======  ===============  ====  ==============================================
+All registers are 32 bits. Unused bits read as zero and are ignored on write.
+Register ring reset loads the reset values.
 
-Static configuration (0x01 to 0x06) reaches the core domain as held data.
+=======  ===============  ====  ===========  =====================================
+address  name             type  reset        content
+=======  ===============  ====  ===========  =====================================
+0x00     ID               RO    0x0DA1_0001  block identification
+0x01     CONTROL          RW    0            [0] supervisor enable, [1] filter
+                                             enable, [2] producer enable
+0x02     MAC_HI           RW    0            [15:0] own MAC [47:32]
+0x03     MAC_LO           RW    0            own MAC [31:0]
+0x04     BEACON_INTERVAL  RW    400          [8:0] beacon interval in us,
+                                             100 to 400
+0x05     BEACON_TIMEOUT   RW    1960         [15:0] beacon timeout in us
+0x06     AGE_LIMIT        RW    20           [7:0] forwarding age limit in
+                                             seconds, 0 disables ageing
+0x10     MBX_CMD          RW    0            [0] write (1) or read (0),
+                                             [5:4] target. A write starts the
+                                             transfer.
+0x11     MBX_ADDR         RW    0            [7:0] table address
+0x12     MBX_WDATA_HI     RW    0            write data [63:32]
+0x13     MBX_WDATA_LO     RW    0            write data [31:0]
+0x14     MBX_RDATA_HI     RO    0            read data [63:32]
+0x15     MBX_RDATA_LO     RO    0            read data [31:0]
+0x16     MBX_STATUS       RO    0            [0] busy, [1] error, [2] core in
+                                             reset
+=======  ===============  ====  ===========  =====================================
 
-Mailbox targets
----------------
+Static configuration (0x01 to 0x06) reaches the core domain as held data. A
+write is in use in the core at most 4 ``reg_clk`` cycles after byte 6 of its
+packet. Interval values outside 100 to 400 are not supported and are used as
+written. After a core reset the core takes the whole configuration again from
+the registers, and after a register ring reset the core follows the reset
+values, so the core's configuration always equals the registers once these
+4 cycles have passed.
 
-======  ======================  =================================================
-target  table                   entry
-======  ======================  =================================================
-0       connection table        address = index; [31:0] connection ID, [55:32]
-                                watchdog timeout in us, [63] valid.
-                                Read adds [62] fresh, [61] expired, [60] pending
-1       header templates        address 0..255, [31:0] template word
-2       producer state          address = index; [23:0] RPI in us, [63] enabled;
-                                read adds [47:24] next due, [62:48] CIP sequence
-                                count [14:0]
-3       core status             0 ring state, 1 blocked ports, 2 forwarding
-                                flush count, 3 filter drops, 4 output bank drops
-======  ======================  =================================================
+Mailbox
+-------
+
+The mailbox reads and writes the core domain's tables, one 64-bit entry per
+transfer.
+
+- Software writes MBX_ADDR and, for a write, MBX_WDATA_HI and MBX_WDATA_LO, and
+  then MBX_CMD. The write to MBX_CMD sets busy.
+- When the transfer ends, busy clears, error shows the outcome, and for a read
+  MBX_RDATA_HI and MBX_RDATA_LO hold the entry. They keep their old value
+  after a failed read and after a write.
+- Busy clears at most 16 ``reg_clk`` cycles after byte 6 of the MBX_CMD
+  packet. Software polls MBX_STATUS.
+- A write to MBX_CMD while busy is set is ignored. The other mailbox
+  registers can be written at any time, and a transfer uses the values that
+  they held when MBX_CMD was written.
+- Error is set for a request while the core is in reset or that meets a core
+  reset, an address outside the table, and a write to target 3. A write that
+  meets a core reset may or may not have been executed.
+- Core in reset (bit 2) follows the core reset as seen in the ``reg_clk``
+  domain.
+- A register ring reset in the middle of a transfer ends it for the register
+  side. The core completes a request that it has already taken, and no
+  transfer is repeated or created.
+
+======  =================  ==============  ==========================================
+target  table              address         entry
+======  =================  ==============  ==========================================
+0       connection table   index, 0 to     write: [31:0] connection ID, [55:32]
+                           CONN_COUNT - 1  watchdog timeout in us, [63] valid.
+                                           Read adds [62] fresh, [61] expired,
+                                           [60] pending.
+1       header templates   0 to 255        [31:0] template word (layout below)
+2       producer state     index, 0 to     write: [23:0] RPI in us, [63] enabled.
+                           CONN_COUNT - 1  Read adds [47:24] next due time in us,
+                                           [62:48] CIP sequence count [14:0].
+3       core status        0 to 4          read only, [31:0]: 0 ring state (1
+                                           normal), 1 blocked ports [1:0],
+                                           2 forwarding flush count, 3 filter
+                                           drops, 4 output bank drops
+======  =================  ==============  ==========================================
+
+- The connection ID is the ID word as received, byte 48 of the frame in
+  [31:24].
+- Connection table write. The entry takes the new ID and timeout, and is
+  fresh: its first frame is accepted with any encapsulation sequence number.
+  The watchdog deadline is set to the time of the write plus the timeout, so
+  a connection that never receives a frame expires. Reads of the index on the
+  application port answer "no data yet" until the new connection's first frame
+  has been stored. A write with [63] = 0 removes the entry.
+- The watchdog timeout is 1 to 8,388,607 us. Expired is set when the deadline
+  passes without a good frame and cleared by the next good frame. An expired
+  entry keeps matching.
+- Producer state write. It loads the RPI and the enable bit, sets the next due
+  time to the time of the write and the CIP sequence count to 0, so the first
+  frame goes out as soon as the producer reaches the row. The RPI is 1 to
+  8,388,607 us.
+- The counters of target 3 are 32 bits, count up from 0 after a core reset and
+  wrap. Filter drops count class 1 frames that the filter refused (no match,
+  sequence not advancing, a second frame of a connection in flight, or filter
+  disabled). Output bank drops count accepted frames that found their
+  connection's back bank waiting to swap.
+
+Header templates (target 1) hold one shared header in words 0 to 15 and a
+5-word slot for connection i at word s = 16 + 5 x i. Fields marked "as sent"
+are copied to the frame unchanged, so CPF fields in them are written
+little-endian. Words not listed are not read.
+
+======  ==================================================================
+word    content
+======  ==================================================================
+0       [15:0] source MAC [47:32]
+1       source MAC [31:0]
+2       VLAN tag as sent (0x8100 and TCI). Every produced frame carries it.
+3       [31:16] EtherType (0x0800), [15:0] IP version, IHL and DSCP
+        (0x45..)
+4       [15:0] IP identification
+5       [31:16] IP flags and fragment offset, [15:8] time to live,
+        [7:0] protocol (17)
+6       source IP address
+7       [31:16] UDP source port, [15:0] UDP destination port (2222)
+8       [31:16] UDP checksum (0), [15:0] CPF item count as sent (0x0200)
+9       address item type and length as sent (0x0280_0800)
+10      [31:16] data item type as sent (0xB100)
+s+0     destination MAC [47:16]
+s+1     [15:0] destination MAC [15:0], [26:16] I/O data length in bytes,
+        without the CIP sequence count
+s+2     destination IP address
+s+3     connection ID as sent
+s+4     encapsulation sequence number of the next frame, a number (sent
+        little-endian)
+======  ==================================================================
+
+The producer writes s+4 back, one higher, for each frame that it builds. It
+fills in the IP total length, the IP header checksum, the UDP length, the data
+item length and the CIP sequence count itself.
 
 Application port
 ----------------
 
-Commands arrive on ``app_in``, responses leave on ``app_out``. The first word
-of a command or response is a header:
+Commands arrive on ``app_in`` and responses leave on ``app_out``. The first
+word of a command or a response is a header:
 
-=======  ======================================================
+=======  ============================================================
 bits     header field
-=======  ======================================================
+=======  ============================================================
 [63:60]  opcode: 1 write input data, 2 read output data,
          0xF abort (response only)
 [59:56]  status (response): 0 good, 1 no data yet
 [53:48]  connection index
 [15:0]   length in 64-bit words of the data that follows
-=======  ======================================================
+=======  ============================================================
 
-- Write: header, then the data words, ``app_in_last`` on the last data word.
-  The connection's back input bank is filled and then swapped to the front.
-- Read: header alone, with ``app_in_last``. The response is a header, the
-  front output bank's words and a trailer word 0x600D_0000_0000_0000 with
-  ``app_out_last``.
-- After a core reset the first ``app_out`` transfer is the abort word
-  0xF000_0000_0000_0000 with ``app_out_last``, and ``app_in`` discards words up
-  to and including the first with ``app_in_last``.
+Other header bits are zero in a response and ignored in a command.
+
+- Write. The header is followed by the data words, with ``app_in_last`` on the
+  last word. The block takes the data from the words up to ``app_in_last`` and
+  ignores the length field. The connection's back input bank is filled and
+  then swapped to the front, where the producer sends it from.
+- A write has no response. A write of more than ``SLOT_WORDS`` words keeps the
+  first ``SLOT_WORDS``. A write for an index of ``CONN_COUNT`` or above is
+  discarded.
+- Input bank word k holds I/O data bytes 8k to 8k + 7, the first in [63:56].
+  The produced frame carries I/O data byte j at frame byte 66 + j, after the
+  CIP sequence count. Data past the last write's words are sent as zero.
+- A write with no data words (a header with ``app_in_last``) is discarded.
+- Read. A header alone, with ``app_in_last``. The response is a header with
+  the length of the front output bank, that bank's words and the trailer word
+  0x600D_0000_0000_0000 with ``app_out_last``. Bank word k holds the received
+  frame's bytes from 60 + 8k (64 + 8k with a VLAN tag), starting with the CIP
+  sequence count, and bytes past the frame's end are zero.
+- A read of a connection that has no stored frame, or of an index of
+  ``CONN_COUNT`` or above, answers a header with status 1 and length 0,
+  followed by the trailer word.
+- The port handles one command at a time. After a read header is accepted,
+  ``app_in_ready`` stays low until the last word of the response has been
+  accepted.
+- The header of a write is always accepted. If the connection's previous
+  write is still waiting to swap, because the producer is sending from its
+  front bank, ``app_in_ready`` then stays low until that swap has happened.
+- A command with an unknown opcode is discarded up to its last word.
+- With ``app_out_ready`` high, consecutive words of a response are at most
+  2 x ``SLOT_WORDS`` + 4 cycles apart, and the header is offered at most
+  8 cycles after the read command was accepted.
+
+Reset at the ports
+------------------
+
+Each reset input is synchronized in its own domain by two flops. Counting
+rising edges of the clock from the first edge at which the reset pin is low,
+the domain's ports are cleared after edge 2 or 3, and they may come out of
+reset after edge 3 following the rise of the pin. In between:
+
+- ``core_rst_n`` low: every ``rx_ready``, ``tx_valid``, ``app_in_ready`` and
+  ``app_out_valid`` is low.
+- ``reg_rst_n`` low: ``reg_out_valid`` is low and ring bytes are lost.
+
+The minimum length of each reset is given in the specification.
+
+After a core reset:
+
+- Every frame egress first sends the abort word, so that a frame cut by the
+  reset never merges with the next one.
+- Every frame ingress discards words up to and including the first word with
+  ``rx_last``.
+- The first ``app_out`` transfer is the abort response
+  0xF000_0000_0000_0000 with ``app_out_last``.
+- ``app_in`` discards words up to and including the first word with
+  ``app_in_last``. After the abort response the application ends a command it
+  had started, or sends one word with ``app_in_last`` whose content is
+  ignored.
+- The connection table and the producer enables are cleared, the forwarding
+  table is empty, the counters are zero, and the ring state is fault with no
+  port blocked. Header templates keep their contents.
+
+Errors and what the other side sees
+-----------------------------------
+
+=============================================  ===========================================
+case                                           seen at the ports
+=============================================  ===========================================
+received frame with ``rx_error``, forwarded    the copies leave with ``tx_error`` on their
+                                               last word
+class 1 frame with ``rx_error``                dropped, the connection's data and watchdog
+                                               are unchanged, the next good frame is
+                                               accepted
+own beacon with ``rx_error``                   ignored, the port's beacon timer runs on
+received frame shorter than 15 words           dropped
+class 1 frame with no matching connection      dropped, filter drops counts it
+class 1 frame whose sequence does not advance  dropped, filter drops counts it
+same connection on both ring ports at once     the second copy is dropped and counted
+class 1 frame whose back bank waits to swap    dropped, output bank drops counts it
+class 1 frame longer than its slot             stored up to ``SLOT_WORDS`` bank words
+egress accepts nothing for ``STALL_CYCLES``    the port is stalled: frames for it are
+cycles while it has a word                     discarded, the producer skips it, and when
+                                               it accepts again a frame cut by the stall
+                                               is ended by the abort word
+core reset                                     abort words as above
+connection table write while a frame of that   the frame's data are not stored and its
+index is in flight                             sequence number is not committed
+mailbox request while the core is in reset     MBX_STATUS error
+unknown command on the register ring           bits 7 and 6 of the command byte set
+unknown application opcode                     the command is discarded
+=============================================  ===========================================
