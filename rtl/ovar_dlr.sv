@@ -1,6 +1,6 @@
 // DLR ring switch and CIP implicit I/O adapter.
 module ovar_dlr #(
-  parameter int CONN_COUNT = 32
+  parameter int CONN_COUNT = 24
 ) (
   // CORE CLOCK AND RESET
   input  logic        core_clk,
