@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 6
+FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_RESULTS = results/ihp-sg13g2/ovar_dlr
+
+# ORFS for one variant: $(1) is the variant, the rest are targets and settings.
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(1) \
+	WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES)
+
+BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
+
+.PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow
+
+synth:
+	$(call orfs,base) synth
+
+# The narrow outline starts from the base netlist, so both share one synthesis.
+floorplan-base: synth
+	$(call orfs,base) floorplan
+
+floorplan-narrow: synth
+	$(call orfs,narrow) SYNTH_NETLIST_FILES=$(BASE_NETLIST) floorplan
+
+place-base: synth
+	$(call orfs,base) place
+
+place-narrow: synth
+	$(call orfs,narrow) SYNTH_NETLIST_FILES=$(BASE_NETLIST) place
+
+place: place-base place-narrow
+
+# A name in the constraints that matches nothing only warns in the flow, so its
+# logs are searched for those warnings.
+FLOW_LOGS = $(FLOW_BUILD)/base/logs/ihp-sg13g2/ovar_dlr/base
+check-constraints-matched: place-base
+	@if grep -h "WARNING STA-03[4-6][0-9].* not found" $(FLOW_LOGS)/*.log; then \
+	  echo "constraints name objects that do not exist"; exit 1; \
+	fi
+
+# Slow-corner timing of the placed database, in the variant's report folder.
+timing-base timing-narrow: timing-%:
+	PLACED_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/3_place.odb SDC=constraints/func.sdc \
+	TIMING_REPORT=$(FLOW_BUILD)/$*/reports/ihp-sg13g2/ovar_dlr/$*/place_timing.rpt \
+	openroad -exit -no_splash -threads $(FLOW_CORES) flow/timing_report.tcl
+
+check-floorplan:
+	BASE_ODB=$(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/3_place.odb \
+	$(if $(wildcard $(FLOW_BUILD)/narrow/$(FLOW_RESULTS)/narrow/3_place.odb),NARROW_ODB=$(FLOW_BUILD)/narrow/$(FLOW_RESULTS)/narrow/3_place.odb) \
+	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on settings and a placed floorplan that break its rules.
+check-floorplan-fails:
+	BASE_ODB=$(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/3_place.odb \
+	FLOORPLAN_CONFIG=tests/cases/floorplan_bad.mk FLOORPLAN_DAMAGE=tests/cases/floorplan_damage.tcl \
+	openroad -exit -no_splash scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_fails.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/check_floorplan_fails.log; test $$status -ne 0
+	for rule in "pin-face halo 20" "channel 90" "not 50/55" "TopMetal2" "is R180" "(ring0_rx_valid on the north edge|more pins misplaced)" "chain 2 does not run"; do \
+	  grep -qE "FAIL.*$$rule" $(FLOW_BUILD)/check_floorplan_fails.log || { echo "missed: $$rule"; exit 1; }; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/base $(FLOW_BUILD)/narrow

@@ -1,0 +1,5 @@
+run,variant,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization_pct
+r01,base,floorplan (MPL-0065),,,,,,2396396,65589,63.0
+r02,base,detailed placement,-0.51,-3.96,-0.64,,,2547027,67223,46.2
+r03,base,detailed placement,-0.26,-8.34,-0.63,,,2561523,69256,46.5
+r03,narrow,detailed placement,-0.66,-5.12,-0.65,,,2563138,69493,51.1

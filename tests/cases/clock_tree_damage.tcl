@@ -1,0 +1,26 @@
+# Slows a few branches of the built tree, so that the skew check must fail.
+# The leaf buffers that drive the most register clock pins become the
+# smallest buffer and move to the far corner of the die, a millimetre or more
+# from their registers.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set clocks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} { incr clocks }
+  }
+  if {$clocks} { lappend leaves [list $inst $clocks] }
+}
+if {![llength $leaves]} { error "no leaf clock buffer to damage" }
+set small [[ord::get_db] findMaster sg13g2_buf_1]
+set die [$block getDieArea]
+foreach leaf [lrange [lsort -integer -decreasing -index 1 $leaves] 0 3] {
+  set inst [lindex $leaf 0]
+  $inst swapMaster $small
+  lassign [$inst getLocation] x y
+  set far_x [expr {$x < ([$die xMin] + [$die xMax]) / 2 ? [$die xMax] - 20000 : [$die xMin] + 20000}]
+  set far_y [expr {$y < ([$die yMin] + [$die yMax]) / 2 ? [$die yMax] - 20000 : [$die yMin] + 20000}]
+  $inst setLocation $far_x $far_y
+}
