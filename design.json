@@ -27,6 +27,7 @@
     "rtl/reg_node_core.sv",
     "rtl/reg_node_ring.sv",
     "rtl/ring_port.sv",
+    "rtl/ingress_fanout.sv",
     "rtl/ovar_dlr.sv"
   ],
   "inc": [],
@@ -57,6 +58,12 @@
   "bench": {
     "top": "ovar_dlr_tb",
     "files": [
+      "tb/ovar_dlr_tb_pkg.sv",
+      "tb/stream_source.sv",
+      "tb/stream_sink.sv",
+      "tb/app_agent.sv",
+      "tb/reg_ring_agent.sv",
+      "tb/ref_model.sv",
       "tb/ovar_dlr_tb.sv"
     ],
     "inc": [

@@ -434,11 +434,23 @@ module output_buffer #(
   end
 
   // DROP COUNT
+  // The drops are registered before the count, to keep the index compare and
+  // the 32-bit increment in separate cycles.
+  logic [1:0] dropped_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_q <= 2'b00;
+    end else begin
+      dropped_q <= frame_dropped;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       drop_count <= '0;
-    else if (|frame_dropped)
-      drop_count <= drop_count + (frame_dropped == 2'b11 ? 32'd2 : 32'd1);
+    else if (|dropped_q)
+      drop_count <= drop_count + (dropped_q == 2'b11 ? 32'd2 : 32'd1);
   end
 
   // READ

@@ -151,30 +151,80 @@ module ovar_dlr #(
   logic [2:0]  h_ing_dest;
 
   // QUEUE LANES
-  logic        r0q_transit_in_valid;
-  logic        r0q_transit_in_ready;
-  logic        r0q_local_in_valid;
-  logic        r0q_local_in_ready;
-  logic        r1q_transit_in_valid;
-  logic        r1q_transit_in_ready;
-  logic        r1q_local_in_valid;
-  logic        r1q_local_in_ready;
-  logic        hq_from_r0_in_valid;
-  logic        hq_from_r0_in_ready;
-  logic        hq_from_r1_in_valid;
-  logic        hq_from_r1_in_ready;
+  // Lane inputs come from a register stage at each ingress, so that no path
+  // runs from one lane's ready across the die to another lane's write.
+  logic [31:0] r0f_data;
+  logic [3:0]  r0f_keep;
+  logic        r0f_last;
+  logic        r0f_error;
+  logic [1:0]  r0f_valid;
+  logic [1:0]  r0f_ready;
+  logic [31:0] r1f_data;
+  logic [3:0]  r1f_keep;
+  logic        r1f_last;
+  logic        r1f_error;
+  logic [1:0]  r1f_valid;
+  logic [1:0]  r1f_ready;
+  logic [31:0] hf_data;
+  logic [3:0]  hf_keep;
+  logic        hf_last;
+  logic        hf_error;
+  logic [1:0]  hf_valid;
+  logic [1:0]  hf_ready;
 
-  // A word with several destinations moves into all of its lanes in one cycle.
-  assign r0_ing_ready = (!r0_ing_dest[1] || r1q_transit_in_ready) && (!r0_ing_dest[2] || hq_from_r0_in_ready);
-  assign r1_ing_ready = (!r1_ing_dest[0] || r0q_transit_in_ready) && (!r1_ing_dest[2] || hq_from_r1_in_ready);
-  assign h_ing_ready = (!h_ing_dest[0] || r0q_local_in_ready) && (!h_ing_dest[1] || r1q_local_in_ready);
+  ingress_fanout u_ring0_fanout (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (r0_ing_data),
+    .in_keep   (r0_ing_keep),
+    .in_last   (r0_ing_last),
+    .in_error  (r0_ing_error),
+    .in_valid  (r0_ing_valid),
+    .in_ready  (r0_ing_ready),
+    .in_lanes  ({r0_ing_dest[2], r0_ing_dest[1]}),
+    .out_data  (r0f_data),
+    .out_keep  (r0f_keep),
+    .out_last  (r0f_last),
+    .out_error (r0f_error),
+    .out_valid (r0f_valid),
+    .out_ready (r0f_ready)
+  );
 
-  assign r1q_transit_in_valid = r0_ing_valid && r0_ing_dest[1] && r0_ing_ready;
-  assign hq_from_r0_in_valid = r0_ing_valid && r0_ing_dest[2] && r0_ing_ready;
-  assign r0q_transit_in_valid = r1_ing_valid && r1_ing_dest[0] && r1_ing_ready;
-  assign hq_from_r1_in_valid = r1_ing_valid && r1_ing_dest[2] && r1_ing_ready;
-  assign r0q_local_in_valid = h_ing_valid && h_ing_dest[0] && h_ing_ready;
-  assign r1q_local_in_valid = h_ing_valid && h_ing_dest[1] && h_ing_ready;
+  ingress_fanout u_ring1_fanout (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (r1_ing_data),
+    .in_keep   (r1_ing_keep),
+    .in_last   (r1_ing_last),
+    .in_error  (r1_ing_error),
+    .in_valid  (r1_ing_valid),
+    .in_ready  (r1_ing_ready),
+    .in_lanes  ({r1_ing_dest[2], r1_ing_dest[0]}),
+    .out_data  (r1f_data),
+    .out_keep  (r1f_keep),
+    .out_last  (r1f_last),
+    .out_error (r1f_error),
+    .out_valid (r1f_valid),
+    .out_ready (r1f_ready)
+  );
+
+  ingress_fanout u_host_fanout (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (h_ing_data),
+    .in_keep   (h_ing_keep),
+    .in_last   (h_ing_last),
+    .in_error  (h_ing_error),
+    .in_valid  (h_ing_valid),
+    .in_ready  (h_ing_ready),
+    .in_lanes  ({h_ing_dest[1], h_ing_dest[0]}),
+    .out_data  (hf_data),
+    .out_keep  (hf_keep),
+    .out_last  (hf_last),
+    .out_error (hf_error),
+    .out_valid (hf_valid),
+    .out_ready (hf_ready)
+  );
 
   // EGRESS STREAMS
   logic [31:0] r0_tq_data;
@@ -527,24 +577,24 @@ module ovar_dlr #(
     .clk         (core_clk),
     .rst_n       (rst_n),
     .drop        (r0_stalled),
-    .a_in_data   (r1_ing_data),
-    .a_in_keep   (r1_ing_keep),
-    .a_in_last   (r1_ing_last),
-    .a_in_error  (r1_ing_error),
-    .a_in_valid  (r0q_transit_in_valid),
-    .a_in_ready  (r0q_transit_in_ready),
+    .a_in_data   (r1f_data),
+    .a_in_keep   (r1f_keep),
+    .a_in_last   (r1f_last),
+    .a_in_error  (r1f_error),
+    .a_in_valid  (r1f_valid[0]),
+    .a_in_ready  (r1f_ready[0]),
     .a_out_data  (r0_tq_data),
     .a_out_keep  (r0_tq_keep),
     .a_out_last  (r0_tq_last),
     .a_out_error (r0_tq_error),
     .a_out_valid (r0_tq_valid),
     .a_out_ready (r0_tq_ready),
-    .b_in_data   (h_ing_data),
-    .b_in_keep   (h_ing_keep),
-    .b_in_last   (h_ing_last),
-    .b_in_error  (h_ing_error),
-    .b_in_valid  (r0q_local_in_valid),
-    .b_in_ready  (r0q_local_in_ready),
+    .b_in_data   (hf_data),
+    .b_in_keep   (hf_keep),
+    .b_in_last   (hf_last),
+    .b_in_error  (hf_error),
+    .b_in_valid  (hf_valid[0]),
+    .b_in_ready  (hf_ready[0]),
     .b_out_data  (r0_lq_data),
     .b_out_keep  (r0_lq_keep),
     .b_out_last  (r0_lq_last),
@@ -557,24 +607,24 @@ module ovar_dlr #(
     .clk         (core_clk),
     .rst_n       (rst_n),
     .drop        (r1_stalled),
-    .a_in_data   (r0_ing_data),
-    .a_in_keep   (r0_ing_keep),
-    .a_in_last   (r0_ing_last),
-    .a_in_error  (r0_ing_error),
-    .a_in_valid  (r1q_transit_in_valid),
-    .a_in_ready  (r1q_transit_in_ready),
+    .a_in_data   (r0f_data),
+    .a_in_keep   (r0f_keep),
+    .a_in_last   (r0f_last),
+    .a_in_error  (r0f_error),
+    .a_in_valid  (r0f_valid[0]),
+    .a_in_ready  (r0f_ready[0]),
     .a_out_data  (r1_tq_data),
     .a_out_keep  (r1_tq_keep),
     .a_out_last  (r1_tq_last),
     .a_out_error (r1_tq_error),
     .a_out_valid (r1_tq_valid),
     .a_out_ready (r1_tq_ready),
-    .b_in_data   (h_ing_data),
-    .b_in_keep   (h_ing_keep),
-    .b_in_last   (h_ing_last),
-    .b_in_error  (h_ing_error),
-    .b_in_valid  (r1q_local_in_valid),
-    .b_in_ready  (r1q_local_in_ready),
+    .b_in_data   (hf_data),
+    .b_in_keep   (hf_keep),
+    .b_in_last   (hf_last),
+    .b_in_error  (hf_error),
+    .b_in_valid  (hf_valid[1]),
+    .b_in_ready  (hf_ready[1]),
     .b_out_data  (r1_lq_data),
     .b_out_keep  (r1_lq_keep),
     .b_out_last  (r1_lq_last),
@@ -587,24 +637,24 @@ module ovar_dlr #(
     .clk         (core_clk),
     .rst_n       (rst_n),
     .drop        (h_stalled),
-    .a_in_data   (r0_ing_data),
-    .a_in_keep   (r0_ing_keep),
-    .a_in_last   (r0_ing_last),
-    .a_in_error  (r0_ing_error),
-    .a_in_valid  (hq_from_r0_in_valid),
-    .a_in_ready  (hq_from_r0_in_ready),
+    .a_in_data   (r0f_data),
+    .a_in_keep   (r0f_keep),
+    .a_in_last   (r0f_last),
+    .a_in_error  (r0f_error),
+    .a_in_valid  (r0f_valid[1]),
+    .a_in_ready  (r0f_ready[1]),
     .a_out_data  (h_r0q_data),
     .a_out_keep  (h_r0q_keep),
     .a_out_last  (h_r0q_last),
     .a_out_error (h_r0q_error),
     .a_out_valid (h_r0q_valid),
     .a_out_ready (h_r0q_ready),
-    .b_in_data   (r1_ing_data),
-    .b_in_keep   (r1_ing_keep),
-    .b_in_last   (r1_ing_last),
-    .b_in_error  (r1_ing_error),
-    .b_in_valid  (hq_from_r1_in_valid),
-    .b_in_ready  (hq_from_r1_in_ready),
+    .b_in_data   (r1f_data),
+    .b_in_keep   (r1f_keep),
+    .b_in_last   (r1f_last),
+    .b_in_error  (r1f_error),
+    .b_in_valid  (r1f_valid[1]),
+    .b_in_ready  (r1f_ready[1]),
     .b_out_data  (h_r1q_data),
     .b_out_keep  (h_r1q_keep),
     .b_out_last  (h_r1q_last),

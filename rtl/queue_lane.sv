@@ -37,7 +37,9 @@ module queue_lane (
   logic [8:0]  issue_ptr;
   logic [8:0]  used;
 
-  assign accept = in_valid & in_ready_q;
+  // The sender registers each word after seeing in_ready, so a word can
+  // arrive one cycle after in_ready falls and is always taken.
+  assign accept = in_valid;
   assign write = accept & ~drop & ~skip_tail;
   assign used = write_ptr - issue_ptr;
   assign in_ready = in_ready_q;
@@ -59,15 +61,15 @@ module queue_lane (
   end
 
   // READY
-  // The ready register assumes a word in this cycle and one in the next, so
-  // it never needs this cycle's handshake and keeps two spare words.
+  // The ready register allows for a word in this cycle and the two that the
+  // registered sender can still deliver, so it keeps three spare words.
   logic [4:0] end_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= drop | ((used <= 9'd254) & (end_count <= 5'(ENDS - 2)));
+      in_ready_q <= drop | ((used <= 9'd253) & (end_count <= 5'(ENDS - 3)));
     end
   end
 
