@@ -82,7 +82,8 @@ These rules hold for the six frame streams and, without ``keep`` and
   one of ``1000``, ``1100``, ``1110`` and ``1111``.
 - The shortest frame is 15 words (60 bytes) and the longest 379 words
   (1,514 bytes plus a 4-byte VLAN tag, 1,518 bytes). A received frame shorter
-  than 15 words is dropped.
+  than 15 words may be dropped or forwarded, and a frame that follows one may
+  lose its forwarding lookup and be dropped.
 - ``error`` is meaningful on the last word only, and is zero on other words.
 - The abort word is one word with ``last`` = 1, ``error`` = 1, ``keep`` = 0 and
   data 0. A receiver discards the frame that it ends, and a frame that consists
@@ -96,20 +97,39 @@ Frame ports in normal operation
   port is in reset, while an egress queue lane that the current frame goes to
   is full, and while the port's delay line is full because the frame waits for
   its forwarding decision or for the flood token. Class 1 frames, own beacons
-  and blocked traffic never lower ``rx_ready``.
-- A transit or local frame is cut through. When its egress is idle, its first
+  and blocked traffic never lower ``rx_ready``, and neither does a stalled
+  egress.
+- A transit or local frame is cut through. When its egress is idle and, for a
+  frame with more than one destination, the flood token is free, its first
   word is offered on the egress at most 24 cycles after its first word was
   accepted at the ingress. Words leave in order, and a bad frame leaves with
   ``tx_error`` on its last word.
+- A destination that the forwarding table has learned gets the frame alone.
+  Group and unknown destinations go to every port but the source. Learning
+  takes the source of every frame received on an unblocked port, except
+  group sources. After a core reset and after every flush the table is empty.
 - Frames from one ingress to one egress leave in the order in which they
   arrived. There is no order between frames from different ingresses.
 - A ring egress chooses its next frame at a frame boundary: an own beacon
   first, then a producer frame, then transit traffic from the other ring port,
-  then local traffic from the host. The host egress alternates between traffic
-  from ring port 0 and from ring port 1 at frame boundaries.
-- A blocked ring port passes only DLR frames. Beacons still leave it, frames
-  that were queued for it are discarded, and received frames other than DLR
-  frames are dropped.
+  then local traffic from the host. The priority is fixed, so under
+  continuous transit a ring egress sends no local traffic. The host egress
+  alternates between traffic from ring port 0 and from ring port 1 at frame
+  boundaries.
+- A DLR frame that is not our own beacon goes to the other ring port only,
+  whatever the blocking and the forwarding table, and never to the host. Own
+  beacons are consumed.
+- A blocked ring port learns nothing and drops every received frame but a DLR
+  frame. Its egress sends beacons and transit traffic from the other ring port
+  (DLR frames, and frames queued before the block), and discards local and
+  producer frames. A frame already on the wire when the block comes is
+  finished.
+- An egress whose ``tx_valid`` is high with ``tx_ready`` low for
+  ``STALL_CYCLES`` (8,192) consecutive cycles is stalled from the next cycle.
+  It keeps offering its word, and frames for it are discarded, so no ingress
+  waits for it. The stall ends in the cycle after the next accepted word. A
+  transit, local or producer frame cut by the stall is ended by the abort
+  word after the words already in the egress.
 
 Register ring
 -------------
@@ -124,8 +144,7 @@ byte  content
 ====  ==================================================================
 0     node address. This node answers to 0x2A (parameter ``NODE_ID``).
 1     command: 0x01 write, 0x02 read. The node sets bit 7 when it takes
-      the packet, and bit 6 as well when the command is neither 0x01
-      nor 0x02.
+      a 0x01 or 0x02 command, and bits 7 and 6 on any other command.
 2     register address
 3..6  data, most significant byte first. A read replaces them with the
       register's value.
@@ -169,17 +188,17 @@ address  name             type  reset        content
 0x13     MBX_WDATA_LO     RW    0            write data [31:0]
 0x14     MBX_RDATA_HI     RO    0            read data [63:32]
 0x15     MBX_RDATA_LO     RO    0            read data [31:0]
-0x16     MBX_STATUS       RO    0            [0] busy, [1] error, [2] core in
-                                             reset
+0x16     MBX_STATUS       RO    0            [0] busy, [1] error, [2] core not
+                                             ready
 =======  ===============  ====  ===========  =====================================
 
 Static configuration (0x01 to 0x06) reaches the core domain as held data. A
-write is in use in the core at most 4 ``reg_clk`` cycles after byte 6 of its
-packet. Interval values outside 100 to 400 are not supported and are used as
-written. After a core reset the core takes the whole configuration again from
-the registers, and after a register ring reset the core follows the reset
-values, so the core's configuration always equals the registers once these
-4 cycles have passed.
+write is in use in the core at most one ``reg_clk`` period plus five
+``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge that samples byte 6
+of its packet. Interval values outside 100 to 400 are not supported and are
+used as written. The core takes the whole configuration again after either
+reset, as the specification gives under Resets, and otherwise its
+configuration equals the registers once that time has passed.
 
 Mailbox
 -------
@@ -189,19 +208,26 @@ transfer.
 
 - Software writes MBX_ADDR and, for a write, MBX_WDATA_HI and MBX_WDATA_LO, and
   then MBX_CMD. The write to MBX_CMD sets busy.
-- When the transfer ends, busy clears, error shows the outcome, and for a read
-  MBX_RDATA_HI and MBX_RDATA_LO hold the entry. They keep their old value
-  after a failed read and after a write.
-- Busy clears at most 16 ``reg_clk`` cycles after byte 6 of the MBX_CMD
-  packet. Software polls MBX_STATUS.
-- A write to MBX_CMD while busy is set is ignored. The other mailbox
-  registers can be written at any time, and a transfer uses the values that
-  they held when MBX_CMD was written.
-- Error is set for a request while the core is in reset or that meets a core
+- When the transfer ends, busy clears and error shows the outcome. MBX_RDATA_HI
+  and MBX_RDATA_LO are loaded at the end of every transfer that the core
+  answers, and hold the entry after a read without error. After a write or an
+  error their value is not defined. A transfer ended by a core reset leaves
+  them as they were.
+- For targets 0 and 3, busy clears at most 16 ``reg_clk`` cycles after byte 6
+  of the MBX_CMD packet. For targets 1 and 2 the core also waits until the
+  producer has finished the connection that it is sending, which lasts as long
+  as that connection's copies take to leave, ring egress back-pressure
+  included. Software polls MBX_STATUS.
+- While busy is set, writes to MBX_CMD, MBX_ADDR, MBX_WDATA_HI and
+  MBX_WDATA_LO are ignored, so a transfer uses the values that they held when
+  MBX_CMD was written.
+- Error is set for a request while the core is not ready or that meets a core
   reset, an address outside the table, and a write to target 3. A write that
   meets a core reset may or may not have been executed.
-- Core in reset (bit 2) follows the core reset as seen in the ``reg_clk``
-  domain.
+- Core not ready (bit 2) is set while the core is in reset as seen in the
+  ``reg_clk`` domain, and while the handshake has not yet been resynchronized
+  after a reset of either side. A write to MBX_CMD while it is set ends at
+  once with error and busy clear.
 - A register ring reset in the middle of a transfer ends it for the register
   side. The core completes a request that it has already taken, and no
   transfer is repeated or created.
@@ -212,15 +238,17 @@ target  table              address         entry
 0       connection table   index, 0 to     write: [31:0] connection ID, [55:32]
                            CONN_COUNT - 1  watchdog timeout in us, [63] valid.
                                            Read adds [62] fresh, [61] expired,
-                                           [60] pending.
+                                           [60] pending, [59:56] zero.
 1       header templates   0 to 255        [31:0] template word (layout below)
-2       producer state     index, 0 to     write: [23:0] RPI in us, [63] enabled.
-                           CONN_COUNT - 1  Read adds [47:24] next due time in us,
-                                           [62:48] CIP sequence count [14:0].
+2       producer state     index, 0 to     [63:48] CIP sequence count, [47:24]
+                           CONN_COUNT - 1  next due time in us (read only, a
+                                           write sets it to the time of the
+                                           write), [23:0] RPI in us (0 disables
+                                           the connection)
 3       core status        0 to 4          read only, [31:0]: 0 ring state (1
-                                           normal), 1 blocked ports [1:0],
-                                           2 forwarding flush count, 3 filter
-                                           drops, 4 output bank drops
+                                           normal, 0 fault), 1 blocked ports
+                                           [1:0], 2 forwarding flush count,
+                                           3 filter drops, 4 output bank drops
 ======  =================  ==============  ==========================================
 
 - The connection ID is the ID word as received, byte 48 of the frame in
@@ -230,19 +258,34 @@ target  table              address         entry
   The watchdog deadline is set to the time of the write plus the timeout, so
   a connection that never receives a frame expires. Reads of the index on the
   application port answer "no data yet" until the new connection's first frame
-  has been stored. A write with [63] = 0 removes the entry.
+  has been stored. A write with [63] = 0 removes the entry, which then reads
+  back with [63] = 0 and [62] = 1.
+- Pending (bit 60) is set while an accepted frame of the entry is in flight
+  or its commit waits to be written.
 - The watchdog timeout is 1 to 8,388,607 us. Expired is set when the deadline
   passes without a good frame and cleared by the next good frame. An expired
   entry keeps matching.
-- Producer state write. It loads the RPI and the enable bit, sets the next due
-  time to the time of the write and the CIP sequence count to 0, so the first
-  frame goes out as soon as the producer reaches the row. The RPI is 1 to
-  8,388,607 us.
+- Producer state write. It loads the RPI and the CIP sequence count and sets
+  the next due time to the time of the write, so the first frame goes out in
+  the producer's next pass (within about 1 us). The RPI is 1 to 8,388,607 us,
+  and 0 disables the connection. A state row is kept across a core reset with
+  a next due time that no longer fits the restarted time, so software writes
+  every state row again after a core reset.
+- With ``cfg_producer_en`` set, a connection whose next due time has come
+  sends one frame to each ring port that the forwarding table gives for its
+  destination MAC (both ring ports when unknown or group, none when it is
+  behind the host), leaving out blocked and stalled ports. The CIP sequence
+  count and the encapsulation sequence number advance by one only when a
+  frame was sent. The next due time becomes the old one plus the RPI, or the
+  time plus the RPI when the time has already reached the old one plus the
+  RPI.
 - The counters of target 3 are 32 bits, count up from 0 after a core reset and
-  wrap. Filter drops count class 1 frames that the filter refused (no match,
-  sequence not advancing, a second frame of a connection in flight, or filter
-  disabled). Output bank drops count accepted frames that found their
-  connection's back bank waiting to swap.
+  wrap. The flush count counts flushes started by ring state changes. Filter
+  drops count class 1 frames that the filter refused (no match, sequence not
+  advancing, a frame of the connection in flight, or filter disabled). Output
+  bank drops count accepted frames that found a complete frame of their
+  connection still waiting to swap, and accepted frames whose payload exceeds
+  ``SLOT_WORDS`` bank words.
 
 Header templates (target 1) hold one shared header in words 0 to 15 and a
 5-word slot for connection i at word s = 16 + 5 x i. Fields marked "as sent"
@@ -262,7 +305,8 @@ word    content
         [7:0] protocol (17)
 6       source IP address
 7       [31:16] UDP source port, [15:0] UDP destination port (2222)
-8       [31:16] UDP checksum (0), [15:0] CPF item count as sent (0x0200)
+8       [31:16] UDP checksum as sent (0), [15:0] CPF item count as sent
+        (0x0200)
 9       address item type and length as sent (0x0280_0800)
 10      [31:16] data item type as sent (0xB100)
 s+0     destination MAC [47:16]
@@ -274,9 +318,38 @@ s+4     encapsulation sequence number of the next frame, a number (sent
         little-endian)
 ======  ==================================================================
 
-The producer writes s+4 back, one higher, for each frame that it builds. It
-fills in the IP total length, the IP header checksum, the UDP length, the data
-item length and the CIP sequence count itself.
+The producer writes s+4 back, one higher, after a connection's frame has been
+sent. A produced frame always carries the VLAN tag and is 66 + L bytes long,
+where L is the I/O data length of s+1. Word w of the frame (byte 4w in
+[31:24]) is:
+
+======  ==================================================================
+word    content
+======  ==================================================================
+0       s+0
+1       s+1 [15:0], word 0 [15:0]
+2       word 1
+3       word 2
+4       word 3
+5       IP total length 48 + L, word 4 [15:0]
+6       word 5
+7       IP header checksum, word 6 [31:16]
+8       word 6 [15:0], s+2 [31:16]
+9       s+2 [15:0], word 7 [31:16]
+10      word 7 [15:0], UDP length 28 + L
+11      word 8
+12      word 9
+13      s+3
+14      s+4 with its bytes reversed
+15      word 10 [31:16], data item length L + 2 (little-endian)
+16..    CIP sequence count (little-endian, bytes 64-65), then I/O data
+        from byte 66
+======  ==================================================================
+
+The IP header checksum covers words 3 [15:0], 4 [15:0], 5, 6, s+2 and the
+total length. I/O data byte j (frame byte 66 + j) is byte j of the input bank
+(word j / 8, first byte in [63:56]), and bytes past the bank words of the last
+write are zero. The last word's keep marks the frame's end.
 
 Application port
 ----------------
@@ -299,40 +372,45 @@ Other header bits are zero in a response and ignored in a command.
 - Write. The header is followed by the data words, with ``app_in_last`` on the
   last word. The block takes the data from the words up to ``app_in_last`` and
   ignores the length field. The connection's back input bank is filled and
-  then swapped to the front, where the producer sends it from.
-- A write has no response. A write of more than ``SLOT_WORDS`` words keeps the
-  first ``SLOT_WORDS``. A write for an index of ``CONN_COUNT`` or above is
-  discarded.
-- Input bank word k holds I/O data bytes 8k to 8k + 7, the first in [63:56].
-  The produced frame carries I/O data byte j at frame byte 66 + j, after the
-  CIP sequence count. Data past the last write's words are sent as zero.
-- A write with no data words (a header with ``app_in_last``) is discarded.
-- Read. A header alone, with ``app_in_last``. The response is a header with
-  the length of the front output bank, that bank's words and the trailer word
+  then swapped to the front, where the producer sends it from. Input bank word
+  k holds I/O data bytes 8k to 8k + 7, the first in [63:56].
+- A write has no response. A write of more than ``SLOT_WORDS`` data words, a
+  write for an index of ``CONN_COUNT`` or above, and a write with no data
+  words (a header with ``app_in_last``) are discarded whole, and the front
+  bank stays as it was. They are not counted.
+- Read. A header, normally with ``app_in_last``. Words after it up to
+  ``app_in_last`` are discarded. The response is a header with the length of
+  the front output bank, that bank's words and the trailer word
   0x600D_0000_0000_0000 with ``app_out_last``. Bank word k holds the received
   frame's bytes from 60 + 8k (64 + 8k with a VLAN tag), starting with the CIP
-  sequence count, and bytes past the frame's end are zero.
-- A read of a connection that has no stored frame, or of an index of
+  sequence count. Whole 32-bit frame words are stored, so bytes after the
+  frame's end in its last word are as received, and when the payload has an
+  odd number of words the last bank word's bits [31:0] are zero.
+- A read of a connection that has no stored frame (also after a connection
+  table write of its index, until the next good frame), or of an index of
   ``CONN_COUNT`` or above, answers a header with status 1 and length 0,
   followed by the trailer word.
-- The port handles one command at a time. After a read header is accepted,
-  ``app_in_ready`` stays low until the last word of the response has been
-  accepted.
-- The header of a write is always accepted. If the connection's previous
-  write is still waiting to swap, because the producer is sending from its
-  front bank, ``app_in_ready`` then stays low until that swap has happened.
+- Commands are decoded one at a time, in order. A write may be taken while an
+  earlier read's response is still being sent. A further read waits, holding
+  ``app_in``, until the earlier response's trailer has left the output
+  buffer.
+- If the connection's previous write is still waiting to swap, because the
+  producer is sending from its front bank, a write to it is held inside the
+  block. Once up to four of its data words have been taken, ``app_in_ready``
+  stays low, for every connection, until that swap has happened.
 - A command with an unknown opcode is discarded up to its last word.
-- With ``app_out_ready`` high, consecutive words of a response are at most
-  2 x ``SLOT_WORDS`` + 4 cycles apart, and the header is offered at most
-  8 cycles after the read command was accepted.
+- With ``app_out_ready`` held high and no earlier response pending, the
+  response header is offered 6 cycles after the read header was accepted,
+  and consecutive words of a response are at most 2 x ``SLOT_WORDS`` + 8
+  cycles apart (28 at ``CONN_COUNT`` 24).
 
 Reset at the ports
 ------------------
 
 Each reset input is synchronized in its own domain by two flops. Counting
-rising edges of the clock from the first edge at which the reset pin is low,
-the domain's ports are cleared after edge 2 or 3, and they may come out of
-reset after edge 3 following the rise of the pin. In between:
+rising edges of the clock from the first edge that samples the reset pin low,
+the domain's ports are cleared at edge 3. Counting from the first edge that
+samples the pin high, they may leave reset at edge 3. In between:
 
 - ``core_rst_n`` low: every ``rx_ready``, ``tx_valid``, ``app_in_ready`` and
   ``app_out_valid`` is low.
@@ -352,9 +430,10 @@ After a core reset:
   ``app_in_last``. After the abort response the application ends a command it
   had started, or sends one word with ``app_in_last`` whose content is
   ignored.
-- The connection table and the producer enables are cleared, the forwarding
-  table is empty, the counters are zero, and the ring state is fault with no
-  port blocked. Header templates keep their contents.
+- The connection table is cleared, reads answer status 1, the producer sends
+  zero I/O data until the input banks are written again, the forwarding table
+  is empty, the counters are zero, and the ring state is fault with no port
+  blocked. Header templates and producer state rows keep their contents.
 
 Errors and what the other side sees
 -----------------------------------
@@ -368,20 +447,23 @@ class 1 frame with ``rx_error``                dropped, the connection's data an
                                                are unchanged, the next good frame is
                                                accepted
 own beacon with ``rx_error``                   ignored, the port's beacon timer runs on
-received frame shorter than 15 words           dropped
+received frame shorter than 15 words           dropped or forwarded
 class 1 frame with no matching connection      dropped, filter drops counts it
 class 1 frame whose sequence does not advance  dropped, filter drops counts it
-same connection on both ring ports at once     the second copy is dropped and counted
-class 1 frame whose back bank waits to swap    dropped, output bank drops counts it
-class 1 frame longer than its slot             stored up to ``SLOT_WORDS`` bank words
-egress accepts nothing for ``STALL_CYCLES``    the port is stalled: frames for it are
-cycles while it has a word                     discarded, the producer skips it, and when
-                                               it accepts again a frame cut by the stall
-                                               is ended by the abort word
+same connection on both ring ports at once     a copy decided while the other is in
+                                               flight is dropped and counted, and a later
+                                               copy with the same number does not advance
+class 1 frame while a complete frame of its    dropped, output bank drops counts it
+connection waits to swap
+class 1 frame longer than its slot             dropped, output bank drops counts it
+stalled egress                                 as under Frame ports in normal operation.
+                                               The producer starts no copy on it and
+                                               abandons a copy under way, which the
+                                               egress ends with the abort word.
 core reset                                     abort words as above
 connection table write while a frame of that   the frame's data are not stored and its
 index is in flight                             sequence number is not committed
-mailbox request while the core is in reset     MBX_STATUS error
+mailbox request while the core is not ready    MBX_STATUS error
 unknown command on the register ring           bits 7 and 6 of the command byte set
 unknown application opcode                     the command is discarded
 =============================================  ===========================================

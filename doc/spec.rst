@@ -28,7 +28,7 @@ core clock        ``core_clk``, 7.5 ns (133 MHz)
 register clock    ``reg_clk``, 50 ns (20 MHz), asynchronous to ``core_clk``
 resets            ``core_rst_n``, ``reg_rst_n``, active low
 modes             ``func``, and ``shift`` at 40 ns (25 MHz) on both clocks
-``CONN_COUNT``    CAM depth, 32 planned, 24 to 48 legal
+``CONN_COUNT``    CAM depth, 24 to 48 legal, 24 as built
 ``SLOT_WORDS``    floor(256 / ``CONN_COUNT``): 10 at 24, 8 at 32, 5 at 48
 ``STALL_CYCLES``  8,192 core cycles (61.6 us)
 ================  ===========================================================
@@ -66,6 +66,11 @@ output goes straight into a register clocked like the SRAM. Clock gates are
 ``clock_gate``, synchronizers ``sync_2ff`` and reset synchronizers
 ``reset_sync``.
 
+The placed netlist is about twice the planned 32,000 cells (about 69,000
+placed cells and 12,509 flops in the first placements). ``CONN_COUNT`` is set
+to 24, the legal value nearest the plan, and the outline follows the measured
+cell area (Ovar-DLR floorplan and clocking).
+
 Frame classes
 -------------
 
@@ -78,8 +83,8 @@ class                  test
 =====================  ==================================================
 DLR                    EtherType 0x80E1 (bytes 12-13)
 own beacon             DLR, frame type 0x01 (beacon), source MAC = ``cfg_mac``
-class 1                destination MAC = ``cfg_mac``, EtherType 0x0800, IHL 5,
-                       protocol 17, UDP destination port 2222 (0x08AE)
+class 1                destination MAC = ``cfg_mac``, EtherType 0x0800, byte 14
+                       0x45, protocol 17, UDP destination port 2222 (0x08AE)
 local                  destination MAC = ``cfg_mac``, not class 1
 transit                all other frames
 =====================  ==================================================
@@ -98,18 +103,23 @@ word   bytes        field
 15..   60..         CIP sequence count (2 bytes), then I/O data
 =====  ===========  ===============================================
 
-CPF numbers are little-endian on the wire. The connection ID is handled as the
-ID word as received, byte 48 in bits [31:24], and the connection table holds
-it in that form. The encapsulation sequence number is a number: the ring port
-swaps the bytes of word 13 before ``flt_req_seq``, and the producer sends its
-own number with the bytes swapped.
+The CPF numbers (encapsulation sequence number, data item length and CIP
+sequence count) are little-endian on the wire, as EtherNet/IP sends them. The
+connection ID is handled as the ID word exactly as received, byte 48 in bits
+[31:24], and the connection table holds it in that form. The encapsulation
+sequence number is compared as a number: the filter reverses the bytes of
+``flt_req_seq`` (word 13 as received) before the sequence check and stores
+the number in the watchdog row. The producer sends its own numbers with the
+bytes reversed.
 
-Own beacons are consumed. Other DLR frames are transit frames. Class 1 frames
-go to the connection filter and are never forwarded. Local frames go to the
-host port. Transit frames take the forwarding decision.
+Own beacons are consumed. Other DLR frames go to the other ring port. Class 1
+frames go to the connection filter and are never forwarded. Local frames go to
+the host port. Transit frames take the forwarding decision.
 
 The output bank stores a class 1 frame from word 15 to its last word, packed
-two words to a 64-bit bank word (word 15 in bits [63:32]).
+two words to a 64-bit bank word (word 15 in bits [63:32]). Whole words are
+stored: the keep of the last word is not kept, and when the payload has an odd
+number of words the last bank word's bits [31:0] are zero.
 
 Memory map
 ----------
@@ -120,20 +130,20 @@ memory                 address      content
 queue lane SRAM        write        [31:0] frame word. The address is the lane's
 (2P 256x32, 6 lanes)   pointer      9-bit write pointer [7:0], the ninth bit
                        [7:0]        tells full from empty.
-descriptor FIFO        17 entries   [12:5] end address, [4:1] keep of the last
+descriptor FIFO        16 entries   [12:5] end address, [4:1] keep of the last
 (flops, one per lane)               word, [0] error. One entry per frame end.
-forwarding way 0, 1    h0(MAC),     [63] valid, [57:56] port, [55:48] age in
-(1P 256x64 each)       h1(MAC)      seconds, [47:0] MAC, other bits zero
-watchdog (1P 64x64)    index        [31:0] last sequence number, [55:32]
-                                    deadline in us, [63:56] zero
+forwarding way 0, 1    h0(MAC),     [63] valid, [62:61] port, [60:53] learn
+(1P 256x64 each)       h1(MAC)      time in seconds, [47:0] MAC, other bits zero
+watchdog (1P 64x64)    index        [31:0] last sequence number (a number),
+                                    [55:32] deadline in us, [63:56] zero
 output bank 0, 1       index x      two frame words per bank word, the first
 (1P 256x64 each)       SLOT_WORDS   in [63:32]
                        + k
 input bank 0, 1        index x      I/O data, byte 8k in [63:56]
 (1P 256x64 each)       SLOT_WORDS
                        + k
-producer state         index        [23:0] RPI in us, [47:24] next due time in
-(1P 64x64)                          us, [63:48] CIP sequence count
+producer state         index        the row as read on mailbox target 2
+(1P 64x64)                          (interface document)
 header templates       0 to 15,     shared header, then a 5-word slot per
 (1P 256x32)            16 + 5 x     connection (layout in the interface document)
                        index + k
@@ -141,11 +151,14 @@ header templates       0 to 15,     shared header, then a 5-word slot per
 
 The two forwarding hashes fold the six bytes of the MAC, b5 = MAC[47:40] down
 to b0 = MAC[7:0], into a row. Way 0 uses h0 = b0 ^ b1 ^ b2 ^ b3 ^ b4 ^ b5, and
-way 1 uses h1 = b0 ^ rol(b1, 1) ^ rol(b2, 2) ^ rol(b3, 3) ^ rol(b4, 4) ^
-rol(b5, 5), where rol rotates a byte left. Both are a few XOR levels.
+way 1 uses h1 = rol(b0, 7) ^ rol(b1, 6) ^ rol(b2, 5) ^ rol(b3, 4) ^
+rol(b4, 3) ^ rol(b5, 2), where rol rotates a byte left. Both are a few XOR
+levels.
 
-The template fit (16 + 5 x ``CONN_COUNT`` words, 256 at 48) and the slot fit
-(``CONN_COUNT`` x ``SLOT_WORDS`` at most 256) are checked at elaboration.
+The template fit (16 + 5 x ``CONN_COUNT`` words, 256 at 48) and the legal
+range of ``CONN_COUNT`` are checked at elaboration, and the slot fit
+(``CONN_COUNT`` x ``SLOT_WORDS`` at most 256) holds by the definition of
+``SLOT_WORDS``.
 Rows and slots past ``CONN_COUNT`` are never read. Each connection has a front
 bit in the output buffer and one in the input buffer, which says which of the
 two bank SRAMs holds its front bank.
@@ -157,45 +170,53 @@ Ingress pipeline
 ~~~~~~~~~~~~~~~~
 
 The ring port registers each received word at the pin and keeps it in a delay
-line until the frame's destination is known. Cycle k below is the cycle in
-which word k is registered, for a frame without gaps (a VLAN tag adds one from
-word 4 on).
+line of 16 entries until the frame's destination is known. Cycle k below is
+the cycle in which word k is in the pin register, for a frame without gaps (a
+VLAN tag moves the class fields from word 4 on by one word).
 
 =========  ===================================================================
 cycle      step
 =========  ===================================================================
-1          destination MAC known: ours, group or other
-3          EtherType known
-4          ``fwd_req_valid`` with ``fwd_req_dst`` and ``fwd_req_src``
-5          frame type known, own beacon decided
-10         class 1 or local decided (UDP port in word 9)
-12         ID word registered (filter cycle 0)
-at most    ``fwd_resp_valid``, 8 cycles after the request
-12
-14         earliest cycle in which a frame's first word leaves the delay line
-at most    first word of a transit frame leaves the delay line
-14
-at most    ``flt_resp_valid`` (filter cycle 10)
-22
+2          source MAC complete, destination own, group or other
+3          ``fwd_req_valid`` with ``fwd_req_dst`` and ``fwd_req_src``
+8 to 11    ``fwd_resp_valid``, 5 to 8 cycles after the request
+10         class fields complete (UDP port in word 9, cycle 11 with a tag),
+           decision in that cycle or in the cycle of the forwarding answer
+11         first word of the frame leaves the delay line at the earliest
+13         ``flt_req_id`` holds the ID word (filter cycle 0)
+14         ``flt_req_valid``, held until ``flt_req_ready``
 =========  ===================================================================
 
-- The ring port requests a decision for every frame that it does not drop. A
-  frame's source is learned whatever its class, and the response is used for
-  transit frames only. Local frames go to the host queue lane, class 1 frames
-  to the filter and own beacons to the DLR engine.
-- A frame's first word leaves no earlier than the cycle in which word 14 is
-  registered, or the frame has ended, so that a frame shorter than 15 words is
-  dropped whole. A frame cut upstream is forwarded as it came, with its error
-  flag.
-- The delay line holds 15 words. That covers the wait for word 14, a tagged
-  transit frame whose decision comes in cycle 13, and the 8 payload words of a
-  class 1 frame that wait for the filter.
-- Blocking is sampled once per frame, in cycle 4. On a blocked port every frame
-  but a DLR frame is dropped without a request.
+- The ring port requests a decision for every frame on an unblocked port,
+  whatever its class, so the source is learned from every such frame. The
+  answer is used for transit frames only. Local frames go to the host lane,
+  class 1 frames to the filter and own beacons to the DLR engine.
+- One lookup per port is open at a time. A frame whose word 2 arrives while
+  the previous frame's lookup is still open gets none, and is dropped unless
+  it is a DLR, class 1 or local frame. This happens only after a frame shorter
+  than 15 words. A port's lookup is answered 5 to 8 cycles after the request
+  when its previous request was at least 12 cycles earlier, and otherwise
+  within 11 cycles.
+- A frame leaves the delay line from the cycle after its decision, and a
+  frame that ends before its decision is dropped, so a frame shorter than 15
+  words may be dropped or forwarded. A class 1 frame goes to the filter only
+  if word 13 (14 tagged) is not its last word.
+- ``rx_ready`` is registered and is high while the delay line with the pin
+  word holds at most 14 words and at most one decision waits.
+- A DLR frame that is not our own beacon goes to the other ring port only. It
+  ignores the lookup and the blocking, and never goes to the host.
+- A blocked ring port makes no lookup, so nothing is learned from it, and it
+  drops every frame but a DLR frame. Blocking is sampled at word 2 (no lookup)
+  and again at the decision (drop).
 - ``beacon_rx`` pulses in the cycle after the last word of an own beacon with
-  ``rx_error`` low is registered.
+  ``rx_error`` low is in the pin register.
 - The host port works the same way, but sends every frame to the forwarding
-  decision and never to the filter or the DLR engine.
+  decision and never to the filter or the DLR engine. Its decision waits only
+  for word 2 and the answer.
+
+A multi-destination frame raises ``flood_req`` when its decision reaches the
+head of the decision queue and sends its first word in the cycle after
+``flood_grant``.
 
 Forwarding engine
 ~~~~~~~~~~~~~~~~~
@@ -206,61 +227,79 @@ host port and slot 3 maintenance. Way 0 and way 1 are read in the same cycle,
 each at its own hash, so that no user waits on another.
 
 In its own slots a port does, in order: the destination lookup, the source
-lookup, and the learn write when one is needed. Any 15 consecutive cycles hold
-three slots of each port, so a stream of shortest frames keeps up.
-
-A destination lookup is answered within 8 cycles of the request: up to 4
-cycles to the port's slot, one for the SRAM read, one to capture the data, one
-to compare both ways and one to form the mask.
+lookup and the learn write. The answer (``respN_valid``, ``respN_mask``) comes
+5 cycles after the destination lookup's slot: one cycle to register the SRAM
+controls, one for the read, one to capture the data, one to compare both ways
+and one to form the mask. A request made while the port's previous three
+slots are still in use waits for them.
 
 - A group destination, or a unicast destination in neither way, is flooded to
   every port but the source.
 - A hit sends the frame to the entry's port. A hit on the source port itself
   gives an empty mask, and the frame is dropped.
 - Blocked ring ports are removed from every mask.
+- The producer's lookup (``prd_req_valid``) is answered 5 to 8 cycles later
+  with ``prd_resp_mask[1:0]``, the ring port bits of the same rule without a
+  source port. A unicast address behind the host answers 00.
 
-Learning follows the source lookup. A hit with the same port and age zero
-writes nothing. Otherwise the engine writes {valid, port, age 0, MAC} into the
-way that holds the MAC, or else into an invalid way (way 0 first), or else
-into the way with the higher age (way 0 on a tie). Group sources and frames
-from a blocked port are not learned.
+Every learn step writes {valid, port, learn time, MAC} for a unicast source,
+so the learn time is refreshed by every frame. The row goes into the way that
+holds the MAC, or else into a way whose row is invalid (way 0 first), or else
+into way 0 (way 1 while a flush walk has not yet cleared way 0's row). Group
+sources are not learned.
 
 Maintenance slots serve, in order: a producer lookup, the flush walk and the
 age walk.
 
-- Flush. ``flush_start`` (and every core reset) sets the walk pointer to 0.
-  Each maintenance slot then writes one row invalid in both ways, and the walk
-  ends after row 255, at least 1,024 cycles later. While it runs, rows at or
-  above the pointer read as misses and learning into them is dropped, so the
-  flush takes effect in the cycle after ``flush_start``. A new flush restarts
-  the walk. The flush count in the core status counts ``flush_start`` pulses.
-- Age. Every second (1,000,000 ticks of ``tick_us``) the walk reads each row
-  and writes it back one maintenance slot later with the age one higher, or
-  invalid once the age reaches ``cfg_age_limit``. A limit of 0 stops ageing. If
-  a learn writes a row between the walk's read and its write-back, the
-  write-back is dropped, so a learn is never undone.
+- Flush. ``flush_start`` and every core reset set the walk pointer to 0 and
+  raise ``flush_busy``. Each maintenance slot then writes one row invalid in
+  both ways, and ``flush_busy`` falls after row 255, at least 1,024 cycles
+  later. While it runs, rows at or above the pointer read as misses and
+  learning into them is dropped, so the flush takes effect in the cycle of
+  ``flush_start``. Only an address learned into a row that the walk has
+  already passed can hit. A new flush restarts the walk.
+- Age. The engine counts seconds (1,000,000 ticks of ``tick_us``) in 8 bits.
+  The age walk runs whenever no flush runs: it reads a row in one maintenance
+  slot and, in the next, writes invalid each way whose entry is older than
+  ``cfg_age_limit`` seconds (the count minus the learn time, modulo 256). A
+  full walk takes 2,048 cycles. A limit of 0 removes an entry once the second
+  count has moved past its learn time, and a limit of 255 never removes one.
+  If a learn writes the row between the walk's read and its write-back, the
+  write-back of that way is dropped.
 
-Egress queues and the flood token
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Flood token
+~~~~~~~~~~~
+
+A frame with more than one destination needs the flood token before its first
+word enters a queue (design rule 1). The ports raise ``flood_req``, and the
+forwarding engine grants ``flood_grant`` in the cycle after the request when
+the token is free, round robin from the port after the last holder (0, 1,
+2). The holder drops ``flood_req`` and pulses ``flood_done`` in the cycle
+after its last word has entered the fan-out stage, and the token is free again
+one cycle later. Unicast frames never ask for it.
+
+Egress queues
+~~~~~~~~~~~~~
+
+Each ingress stream passes a register stage (``ingress_fanout``) before its
+two queue lanes. The stage moves a word into every lane that the word goes to
+in the same cycle, and its ready is the AND of those lanes' readies. Lane
+readies are registers that keep three spare words, so a lane takes every word
+that the stage delivers.
 
 Each egress port has two lanes, so that its two sources can write in the same
 cycle. Lane a of a ring port's queue takes transit traffic from the other ring
 port and lane b local traffic from the host. Lane a of the host queue takes
 ring port 0 and lane b ring port 1. Each lane is one 256-word SRAM written at
-its write pointer, plus a flop descriptor FIFO that receives the end address,
-keep and error of every frame's last word. The FIFO's 17 entries cover a lane
-full of shortest frames. The egress may read a frame before its last word has
-arrived, and it knows the frame's end when the read pointer meets the oldest
-descriptor.
+its write pointer, plus a flop descriptor FIFO of 16 entries that receives the
+end address, keep and error of every frame's last word. A lane's ready falls
+when more than 253 words or more than 13 frame ends are stored. The egress may
+read a frame before its last word has arrived, and it knows the frame's end
+when the read pointer meets the oldest descriptor.
 
 While its ``drop`` input is high, a queue accepts and discards every word on
-both lanes and empties itself.
-
-A frame with more than one destination needs the flood token before its first
-word enters a queue (design rule 1). The ports raise ``flood_req``, and the
-forwarding engine grants one ``flood_grant`` at a time, round robin from the
-port after the last holder. The holder keeps ``flood_req`` high until the cycle
-after its last word has entered the queues. Unicast frames never ask for it.
+both lanes and empties itself. After ``drop`` falls, a lane also discards the
+rest of a frame that the drop cut.
 
 Egress scheduler
 ~~~~~~~~~~~~~~~~
@@ -269,18 +308,21 @@ At each frame boundary a ring port sends, in order of priority, an own beacon
 (``bcn_*``), a producer frame (``prd_*``), a transit frame (``tq_*``) and a
 local frame (``lq_*``). Beacons and producer frames are built at egress time
 and need no queue space. Both are short and rare, so the transit lane absorbs
-the delay that they add.
+the delay that they add. The priority is fixed, so under continuous transit a
+ring egress never serves its local lane.
 
-- A blocked ring port sends beacons only. It reads and discards whole frames
-  from its two lanes, and the producer offers it nothing. A frame already on
-  the wire when the block comes is finished.
-- The host port takes its two lanes round robin at frame boundaries.
-- An egress that presents a word and sees ``tx_ready`` low for
-  ``STALL_CYCLES`` consecutive cycles raises ``egress_stalled`` (design
-  rule 2). It keeps presenting that word. Meanwhile it accepts and discards the
-  beacon and producer words that it would have sent, and its queue drops
-  everything. When the word is accepted, ``egress_stalled`` falls, and if the
-  stall cut a frame the next word sent is the abort word.
+- A blocked ring port sends beacons and its transit lane, which then carries
+  only DLR frames and frames queued before the block. It reads and discards
+  whole local and producer frames. A frame already on the wire when the block
+  comes is finished.
+- The host port takes its two lanes in turn at frame boundaries.
+- An egress raises ``egress_stalled`` after ``STALL_CYCLES`` consecutive
+  cycles with ``tx_valid`` high and ``tx_ready`` low (design rule 2). It keeps
+  presenting its word, its queue drops everything, and it takes no beacon or
+  producer word while the stall lasts. ``egress_stalled`` falls in the cycle
+  after the next accepted word. A transit, local or producer frame in
+  progress when the stall starts is cut, and the next word sent after its
+  buffered words is the abort word.
 
 DLR engine
 ----------
@@ -290,9 +332,9 @@ the secondary port. It also makes ``tick_us``, a one-cycle pulse after 133,
 133 and 134 cycles in turn, so that 400 cycles are exactly 3 us.
 
 With ``cfg_supervisor_en`` set it starts a beacon on both ring ports every
-``cfg_interval_us`` ticks, both with the same sequence ID, which then counts
-up. A beacon that finds the previous one on its port still waiting is
-dropped.
+``cfg_interval_us`` ticks. The sequence ID starts at 0 after a core reset,
+rises by one per interval and is the same on both ports. A beacon that finds
+the previous one on its port still waiting is dropped for that port.
 
 =====  =======================  ================================================
 word   bytes                    beacon content
@@ -302,8 +344,8 @@ word   bytes                    beacon content
 4      16-19                    frame type 0x01, source port (1 for ring port 0,
                                 2 for ring port 1), source IP [31:16] = 0
 5      20-23                    source IP [15:0] = 0, sequence ID [31:16]
-6      24-27                    sequence ID [15:0], ring state (1 normal,
-                                2 fault), precedence 0
+6      24-27                    sequence ID [15:0], ring state (0x01 normal,
+                                0x02 fault), 0x00
 7      28-31                    beacon interval in us
 8      32-35                    beacon timeout in us
 9..14  36-59                    zero
@@ -317,14 +359,17 @@ live.
 - Fault to normal: both ports live and no timeout in this cycle. Ring port 1
   is blocked and the flush starts.
 - Normal to fault: a timeout on either port, or the supervisor disabled. Both
-  ports are unblocked and the flush starts.
+  ports are unblocked and the flush starts, so ``flush_start`` also pulses
+  when the supervisor is disabled while the ring is normal.
 - After reset, and while the supervisor is disabled, the ring state is fault,
   no port is blocked and no beacon is sent.
 
-The timer event is the cycle in which a timer reaches its limit, or in which
-the second port becomes live. ``blocked`` and ``flush_start`` follow at most 5
-cycles after it, from separate registers fed by the same event flops, so that
-neither the unblock nor the flush waits for the other.
+``ring_state`` is 1 for normal and 0 for fault. ``blocked``, ``ring_state``
+and ``flush_start`` change 3 cycles after the ``tick_us`` pulse that brings a
+timer to its limit, or after the ``beacon_rx`` pulse that makes the second
+port live. They are separate registers fed by the same event flops, so that
+neither the unblock nor the flush waits for the other. The engine counts
+``flush_start`` pulses for the core status (target 3, address 2).
 
 Connection filter
 -----------------
@@ -333,31 +378,34 @@ The filter holds ``CONN_COUNT`` connection IDs in a flop CAM. The ID word is
 copied into one register per group of at most six entries, which keeps the
 fan-out within the Liberty limit of 8 with the scan input, and synthesis keeps
 the copies apart. The watchdog SRAM holds each connection's last sequence
-number and deadline.
+number and deadline. The timeouts are kept in flops with the CAM entries,
+because the watchdog row has no room for them.
 
 Pipeline
 ~~~~~~~~
 
-Cycle 0 is the cycle in which the ring port registers the ID word.
+Cycle 0 is the first cycle in which ``flt_req_id`` holds the ID word.
 
 =========  ==================================================================
 cycle      step
 =========  ==================================================================
-1          sequence word registered, ``flt_req_valid`` with ID and sequence
-A, 1 to 5  admission: the ID goes into the group copies
+1          ``flt_req_valid`` with ID and sequence, held until ``flt_req_ready``
+A, 1 to 5  admission (valid and ready): the ID goes into the group copies
 A + 1      CAM compare, one cycle
-A + 2      index encode, watchdog SRAM read, pending records checked
-A + 3      SRAM data registered at the macro
-A + 4      sequence check, one cycle
+A + 2      lowest matching index, watchdog SRAM read of its row
+A + 3      SRAM data out, pending records and the fresh bit checked
+A + 4      captured row, sequence check, one cycle
 A + 5      ``flt_resp_valid`` with accept and index, at most cycle 10
 =========  ==================================================================
 
-The filter admits a frame in any cycle, but at most one every 4 cycles. When
-both ring ports request in the same cycle, ring port 0 goes first and ring
-port 1 is admitted 4 cycles later. A port can't request again within 15
-cycles, so no request waits more than 4 cycles, and the decision is due at
-most 9 cycles after the request. If the sequence word comes late because of a
-gap in ``rx_valid``, the budget counts from the request.
+``flt_req_ready`` is high when stages A + 1 to A + 3 are empty, and for ring
+port 1 only while ring port 0 does not request. The filter therefore admits at
+most one frame every 4 cycles, and the decision comes exactly 5 cycles after
+admission. Admission takes the oldest request and ring port 0 on a tie, since
+a ring port's requests are at least 15 cycles apart. A request waits at most 4
+cycles. If the sequence word comes late because of a gap in ``rx_valid``, the
+budget counts from the request. When two valid entries hold the same ID, the
+lowest index wins.
 
 Decision
 ~~~~~~~~
@@ -365,37 +413,46 @@ Decision
 A frame is accepted when all of these hold:
 
 - the filter is enabled and the ID matches a valid entry,
-- no other frame of that connection is in flight, counting from admission to
-  the last word, so the same frame on the other ring port during a ring
-  transition is refused,
+- no accepted frame of that connection is in flight (from its decision to its
+  last word, even if it later ends bad), checked at the sequence check, so the
+  same frame on the other ring port during a ring transition is refused,
 - the entry is fresh, or the sequence number advances: (seq - last) modulo
-  2^32 lies in 1 to 2^31 - 1.
+  2^32 lies in 1 to 2^31 - 1, both taken as numbers after the byte reversal.
 
-A refused frame is counted as a filter drop and its words are discarded.
+The previous number is taken from a commit of the connection that still waits
+for the SRAM (the newer one when both ring ports have one), and otherwise from
+the captured row. A commit written between the frame's SRAM read and its
+check still waits at cycle A + 3, so it is seen too. A refused frame is
+counted as a filter drop, and the ring port discards its words. The ring port
+gives ``flt_end_valid`` only after the frame's decision.
 
 Commit
 ~~~~~~
 
 The decision is provisional. An accepted frame leaves a pending record in its
 ring port's slot, holding the index, the sequence number and the new deadline
-(the time of the decision plus the entry's timeout). At ``flt_end_valid`` the
-record is written to the watchdog SRAM when ``flt_end_good`` is set, which also
-clears fresh and expired, and dropped when it is not. A frame read that finds
-a commit still waiting for the SRAM takes the record's values instead.
+(the filter time at the sequence check plus the entry's timeout). At
+``flt_end_valid`` the record waits to be written to the watchdog SRAM when
+``flt_end_good`` is set, and is dropped when it is not. The write clears fresh
+and expired. Two waiting commits of one connection are written oldest first,
+so the row ends with the newer number.
 
-The watchdog SRAM serves, in each cycle, a frame read first, then a table
-write, then a commit, then the scanner.
+The watchdog SRAM port serves, in each cycle, a frame read first, then a table
+write's initial row, then a commit, then the scanner. No commit is granted in
+the two cycles of a table write, so a cancelled record is never written.
 
 Watchdog
 ~~~~~~~~
 
-The filter keeps a 24-bit microsecond time from ``tick_us``. The scanner walks
-the valid entries in the SRAM's free cycles, fresh entries included, and skips
-an entry with a pending record. An entry whose deadline has passed (the time
-minus the deadline, as a signed 24-bit number, is positive) is marked expired.
-The scanner drops its verdict if the entry was admitted, committed or written
-between its read and its verdict. A full pass takes well under 1 us, and
-expired is set at most 4 us after the deadline.
+The filter keeps a 24-bit microsecond time from ``tick_us``. Every
+``tick_us`` starts a sweep over entries 0 to ``CONN_COUNT`` - 1 (if the last
+one has ended). The scanner reads one row in each free port cycle and gives
+its verdict two cycles later. It sets expired when the entry is valid, no
+pending record of it exists (in flight or waiting to commit), the row was not
+written in the cycle before the verdict, and the time minus the deadline, as a
+signed 24-bit number, is positive. Fresh entries are checked too. A sweep
+takes well under 1 us, so expired is set within 1 us after the time reaches
+the deadline plus 1, unless a record or a write made the sweep skip the entry.
 
 Table writes
 ~~~~~~~~~~~~
@@ -403,54 +460,63 @@ Table writes
 A connection table write for index i (design rules 3 and 5) goes in this
 order:
 
-1. Entry i is made invalid in a cycle without a CAM compare. Frames compared
-   from then on miss it.
-2. The filter waits until no frame that matched entry i is between admission
-   and decision, at most 5 cycles.
-3. Entry i's pending records are cancelled, so their commit is never written,
-   and ``cancel_valid`` with ``cancel_index`` = i goes to the output buffer.
-4. The watchdog row is written with sequence 0 and the deadline of the time
-   plus the new timeout.
-5. The entry takes the new ID, timeout and valid bit, with fresh set and
-   expired clear.
+1. The filter waits until stages A + 1 to A + 3 are empty and no frame is
+   admitted in that cycle (W - 1).
+2. In cycle W entry i takes the new ID, timeout and valid bit, with fresh set
+   and expired clear, and its watchdog row is written with sequence 0 and the
+   deadline of the time plus the new timeout. Entry i's pending records are
+   cancelled, also that of a frame decided in cycle W - 1, so their commit is
+   never written.
+3. In cycle W + 1 ``cancel_valid`` pulses with ``cancel_index`` = i and
+   ``cancel_port``, whose bit p is set when ring port p had an accepted frame
+   of entry i that had not ended. The mailbox response comes in the same
+   cycle.
 
-The timeouts are kept in flops with the CAM entries, because the watchdog row
-has no room for them. A removal (valid 0) stops after step 3.
+Frames admitted in cycle W or later compare against the new entry, and the
+new connection's first frame is accepted with any sequence number. A removal
+(valid 0) takes the same steps, and the entry then reads back with valid 0 and
+fresh 1.
 
 Output buffer
 -------------
 
 Connection i owns bank words i x ``SLOT_WORDS`` to i x ``SLOT_WORDS`` +
 ``SLOT_WORDS`` - 1 in both output bank SRAMs, and its front bit says which SRAM
-holds its front bank. Per connection the buffer also keeps the word count of
-each bank, a has-data bit and a swap-pending bit.
+holds its front bank. Per connection the buffer also keeps the front length,
+the number of bank words of the front frame.
 
-- Payload words of an accepted frame arrive on ``pay0_*`` or ``pay1_*`` with
-  their index and are packed in pairs, so that each ring port writes at most
-  one bank word every 2 cycles. Bytes past the frame's end are written as zero
-  and words past the slot are discarded.
-- A good last word swaps the banks and sets has-data, unless a read of that
-  connection is in progress. The swap then waits for the read's last word. A
-  bad last word leaves the front bank as it was.
-- A frame whose connection has a swap waiting is discarded whole and counted
-  as an output bank drop.
-- ``cancel_valid`` abandons the back-bank fill of that index (its remaining
-  words are discarded), clears a waiting swap and clears has-data, so that
-  reads answer "no data yet" until the new connection's first frame is
-  stored. A read already in progress finishes.
+- Payload and cancel are registered on entry. Payload words of an accepted
+  frame arrive on ``pay0_*`` or ``pay1_*`` with their index and are packed in
+  pairs into a two-entry write queue per ring port, so that each ring port
+  writes at most one bank word every 2 cycles. The frame goes into the bank
+  that is not the front at its first payload word.
+- A good last word swaps the banks when its write is granted and sets the
+  front length. If the application is reading that connection and has not yet
+  issued its last bank read, the swap waits until it has. A bad last word
+  leaves the front bank as it was.
+- A frame is dropped whole and counted as an output bank drop when its
+  payload exceeds the slot (more than 2 x ``SLOT_WORDS`` words), or when, at
+  its first payload word, a complete frame of its connection still waits to
+  swap (in a write queue or behind a read). The front bank stays as it was.
+- ``cancel_valid`` sets the connection's front length to 0, so that reads
+  answer "no data yet" until the next good frame is stored. It also drops a
+  waiting or queued swap of that index and cuts a fill of that index in
+  progress. A ring port named in ``cancel_port`` whose frame has not started
+  its payload has that payload discarded when it comes. Cut and discarded
+  frames are not counted. A read already in progress finishes.
 
-Ring writes take the bank SRAM first, each ring port with a one-word skid
-buffer, and application reads take the other cycles. Each ring port writes at
-most ``SLOT_WORDS`` bank words per frame, one every 2 cycles, and the next
-frame's payload starts at least 15 cycles later. A bank is therefore busy for
-at most 2 x ``SLOT_WORDS`` cycles in a row, and that is the longest wait of a
-read word.
+Ring writes take the bank SRAM first, alternating when both ring ports want
+the same bank, and application reads take the other cycles. A read waits at
+most 2 x ``SLOT_WORDS`` + 4 cycles for its bank (24 at ``CONN_COUNT`` 24),
+which the RTL checks with an assertion.
 
-The read stream to the application port starts with the response header
-(opcode 2, status, index, length), followed by the front bank's words.
-``rd_last`` marks the last bank word, or the header when there are none, and
-``rd_status`` repeats the header's status. The application port adds the
-trailer word.
+The output buffer builds the whole read response. The header (opcode 2,
+status, index, length) is on ``rd_*`` 3 cycles after the ``rd_req``
+handshake, then come the front bank's words and the trailer word with
+``rd_last``. A read of an index of ``CONN_COUNT`` or above, or of a connection
+with front length 0, gives the header with status 1 and length 0 and then the
+trailer. ``rd_status`` repeats the header's status, and ``rd_req_ready`` stays
+low until the trailer has left the buffer.
 
 Input buffer and producer
 -------------------------
@@ -459,60 +525,66 @@ Input buffer
 ~~~~~~~~~~~~
 
 The input banks use the same slot layout as the output banks. The application
-port writes a connection's back bank from word 0, keeping at most
-``SLOT_WORDS`` words, and the write's last word swaps the banks and records
-the front word count, which the producer sees as ``rd_len``.
+port writes a connection's back bank from word 0, and the write's last word
+swaps the banks and records the front word count, which the producer sees as
+``rd_len``.
 
+- Writes enter a two-word queue, and ``wr_ready`` is low only when it is full.
+  The queue head waits while it is the first word of a write to a connection
+  whose previous write still waits for its swap, or a last word whose swap
+  must wait while another swap already waits. Either stalls ``app_in`` for
+  every connection until the pin is released. The head also waits in a cycle
+  in which the producer reads the same bank SRAM.
+- A write longer than ``SLOT_WORDS`` words, or to an index of ``CONN_COUNT``
+  or above, is consumed and discarded without a swap and is not counted.
 - The producer pins a connection's front bank (``pin_valid``, ``pin_index``)
   for every copy of a frame and releases it with ``unpin``. A write that ends
-  while its connection is pinned leaves the swap waiting until ``unpin``, and
-  the application port holds ``app_in_ready`` low for a further write to that
-  connection until the swap has happened.
+  while its connection is pinned leaves the swap waiting until ``unpin``. If a
+  pin and a swap of one connection fall in one cycle, the pin wins and the
+  swap waits.
 - A producer read (``rd_valid``, ``rd_addr``) takes the bank SRAM before an
   application write, and its data come two cycles later. The producer reads
-  at most one bank word every 2 cycles, so writes keep at least half the
-  cycles.
-- Bank words at or past ``rd_len`` are sent as zero.
+  at most one bank word every 2 cycles.
 
 Producer
 ~~~~~~~~
 
-The producer walks the state SRAM once per microsecond. A row is due when its
-enable bit is set, its RPI is not zero and its next due time has come (the
-time minus the due time, as a signed 24-bit number, is not negative). For a
-due connection it:
+The producer walks the state SRAM from row 0 to row ``CONN_COUNT`` - 1,
+starting a pass at each ``tick_us``, or when the previous pass ends if it is
+still running. A row is due when its RPI is not zero and the time minus its
+next due time, as a signed 24-bit number, is not negative. For a due row it:
 
-1. prefetches the slot and the shared header words and sums the IP header
-   checksum,
+1. pins the front input bank, prefetches the slot and shared header words and
+   sums the IP header checksum,
 2. asks the forwarding engine for the destination in a maintenance slot,
-3. writes back the slot's encapsulation sequence number plus one, and the
-   state row with the CIP sequence count plus one and the next due time plus
-   the RPI (or the time plus the RPI if that is already past, so that a late
-   producer never sends a burst),
-4. pins the front input bank and sends one copy to each usable ring port, ring
-   port 0 first, and unpins.
+3. sends one copy to each ring port in ``prd_resp_mask`` that is neither
+   blocked nor stalled, ring port 0 first, and unpins,
+4. writes back the state row and the slot's encapsulation sequence number.
 
-A hit on a ring port sends one copy there, a miss or group destination sends
-one to each ring port, and a hit on the host sends none. A ring port that is
-blocked or stalled is not usable. Both copies are built from the same pinned
-bank, the same prefetched fields and the same sequence numbers, so they are
-identical.
+The CIP sequence count and the encapsulation sequence number advance by one
+only when a copy was sent. The next due time becomes the due time plus the
+RPI, or the time plus the RPI when the time has reached the due time plus the
+RPI, so that a late producer never sends a burst. With ``cfg_producer_en`` low
+a due row is written back with its next due time advanced and nothing is
+sent. Both copies are built from the same pinned bank, the same prefetched
+fields and the same sequence numbers, so they are identical. The produced
+frame's layout is given in the interface document.
 
-A produced frame always carries the template's VLAN tag. It is 66 bytes plus
-the I/O data length long. The producer fills in the IP total length (48 plus
-the data length), the IP header checksum, the UDP length (28 plus the data
-length), a zero UDP checksum, the data item length (2 plus the data length)
-and the CIP sequence count, which comes first in the data item.
+A copy whose ring port stalls while it is sent is abandoned (design rule 2),
+the next copy goes on, and the pin is released after the last copy, so that a
+hung egress never holds the producer or ``app_in`` for longer than one frame.
+The egress ends the cut copy with the abort word.
 
 When only one connection is due, each copy's first word leaves at most 1,000
-cycles after the due time, even under full transit load. That allows for one
-longest transit frame and one beacon ahead of each copy. With n connections
-due at once the bound is n x 1,000 cycles.
+cycles after the due time, even under full transit load. That allows for the
+pass up to the row, one longest transit frame and one beacon ahead of each
+copy. With n connections due at once the bound is n x 1,000 cycles.
 
-Table requests for targets 1 and 2 are taken only between connections, so a
-connection's read, increment and write-back never meet a mailbox write. A
-mailbox write therefore lands before the prefetch, and is used by the next
-frame, or after the write-back.
+Table requests for targets 1 and 2 are taken only while the producer is
+between rows, so a connection's read, increment and write-back never meet a
+mailbox write, and the response comes 4 cycles after the request is taken. A mailbox
+write therefore lands before a row's prefetch and is used by its next frame,
+or after its write-back.
 
 Register node and mailbox
 -------------------------
@@ -525,12 +597,16 @@ register side holds the request and flips its toggle, and the core side raises
 ``tbl_resp_valid`` pulse. One request is outstanding at a time. The core holds
 the response data and flips its own toggle back.
 
-Each domain's reset state is synchronized into the other domain. While one
-side is in reset the other treats the handshake as idle, and when that side
-leaves reset it copies the other's toggle afresh, so that a reset never
-creates or repeats a transfer. A request while the core is in reset ends with
-an error, and the register side sends the whole configuration again whenever
-either domain leaves reset.
+Each domain's reset state is synchronized into the other domain, and each
+toggle passes one synchronizer stage more than the reset state that goes with
+it, so a reset is always seen before its cleared toggle. While one side is in
+reset the other treats the handshake as idle, and when that side leaves reset
+it copies the other's toggle afresh, so that a reset never creates or repeats
+a transfer. After its own reset the core stays out of the handshake for 3
+cycles, until its synchronizers have passed settled register-side values, and
+copies the request toggle in the next cycle. A request while the core is in
+reset ends with an error, and the register side sends the whole configuration
+again whenever it sees the core leave reset and after its own reset.
 
 Unit boundaries
 ---------------
@@ -547,9 +623,10 @@ signal                       dir  meaning
 ===========================  ===  ===============================================
 ``rx_*``, ``tx_*``           pin  the port's pins, registered near the pins
 ``cfg_mac[47:0]``            in   own MAC address (static)
-``blocked``                  in   port blocked: only DLR frames pass in and out
-``ing_*`` stream,            out  ingress words with their destination mask.
-``ing_dest[2:0]``                 Ready is the AND of the selected lanes.
+``blocked``                  in   port blocked (Egress scheduler, Ingress
+                                  pipeline)
+``ing_*`` stream,            out  ingress words with their destination mask,
+``ing_dest[2:0]``                 into the port's ``ingress_fanout`` stage
 ``fwd_req_valid``            out  one-cycle pulse per frame, dst and src held
 ``fwd_req_dst[47:0]``        out
 ``fwd_req_src[47:0]``        out
@@ -557,17 +634,22 @@ signal                       dir  meaning
 ``fwd_resp_mask[2:0]``       in   destinations (own port and blocked ports
                                   removed)
 ``flood_req``                out  held from a multi-destination decision to
-                                  the cycle after the last word is queued
+                                  the cycle after the last word is sent
 ``flood_grant``              in   the flood token is held
-``flt_req_valid``            out  pulse when the sequence word is registered
-``flt_req_id[31:0]``         out
-``flt_req_seq[31:0]``        out  byte-swapped from the wire
+``flood_done``               out  pulse in the cycle after the token's frame
+                                  sent its last word
+``flt_req_valid``            out  held from the cycle after the ID word is
+                                  registered until ``flt_req_ready``
+``flt_req_ready``            in   request admitted
+``flt_req_id[31:0]``         out  word 12 as received
+``flt_req_seq[31:0]``        out  word 13 as received
 ``flt_resp_valid``           in   pulse, at most 10 cycles after the ID word
 ``flt_resp_accept``          in
 ``flt_resp_index[5:0]``      in
 ``flt_end_valid``            out  pulse at the last word of an admitted frame
 ``flt_end_good``             out  last word without error
-``pay_*`` stream (no ready)  out  words 15.. of an accepted class 1 frame
+``pay_*`` stream (no ready)  out  words 15.. (16.. tagged) of an accepted class
+                                  1 frame
 ``pay_index[5:0]``           out  connection index, held with each word
 ``beacon_rx``                out  pulse: own beacon ended good on this port
 ``tq_*`` stream              in   transit lane of this port's queue (other ring)
@@ -575,6 +657,7 @@ signal                       dir  meaning
 ``bcn_*`` stream             in   beacon from the DLR engine
 ``prd_*`` stream             in   producer frame
 ``egress_stalled``           out  egress accepted no word for ``STALL_CYCLES``
+                                  cycles
 ===========================  ===  ===============================================
 
 ``host_port`` (``u_host``): pins ``host_rx_*``, ``host_tx_*``; ``fwd_req_*``,
@@ -590,25 +673,27 @@ At the top, ``drop`` is the ``egress_stalled`` of the queue's port.
 ``fwd_engine`` (``u_fwd``): request ports ``req0_*``, ``req1_*``, ``req2_*``
 (valid, dst, src) and ``resp0_*`` to ``resp2_*`` (valid, mask); producer
 lookup ``prd_req_valid``, ``prd_req_dst``, ``prd_resp_valid``,
-``prd_resp_mask``; ``flood_req[2:0]``, ``flood_grant[2:0]`` indexed by port;
+``prd_resp_mask[1:0]``; ``flood_req[2:0]``, ``flood_grant[2:0]``,
+``flood_done[2:0]`` indexed by port;
 ``flush_start`` pulse; ``blocked[1:0]``; ``tick_us``; ``cfg_age_limit[7:0]``
 (seconds); status ``flush_busy``.
 
 ``dlr_engine`` (``u_dlr``): ``cfg_mac``, ``cfg_supervisor_en``,
 ``cfg_interval_us[8:0]``, ``cfg_timeout_us[15:0]``; ``beacon_rx[1:0]``;
 beacon streams ``bcn0_*``, ``bcn1_*``; outputs ``blocked[1:0]``,
-``flush_start``, ``tick_us``, ``ring_state`` (0 fault, 1 normal).
+``flush_start``, ``flush_count[31:0]``, ``tick_us``, ``ring_state``.
 
 ``conn_filter #(CONN_COUNT)`` (``u_filter``): ``req0_*``, ``resp0_*``,
 ``end0_*`` and ``req1_*``, ``resp1_*``, ``end1_*`` as at the ring port;
 ``tick_us``; ``cfg_filter_en``; table port (target 0); ``cancel_valid``,
-``cancel_index[5:0]`` to the output buffer.
+``cancel_index[5:0]``, ``cancel_port[1:0]`` to the output buffer;
+``drop_count[31:0]`` (filter drops).
 
 ``output_buffer #(CONN_COUNT)`` (``u_obuf``): ``pay0_*``, ``pay1_*`` with
-their index; ``cancel_valid``, ``cancel_index``; read request
-``rd_req_valid``, ``rd_req_index[5:0]``, ``rd_req_ready``; read stream
+their index; ``cancel_valid``, ``cancel_index``, ``cancel_port``; read
+request ``rd_req_valid``, ``rd_req_index[5:0]``, ``rd_req_ready``; read stream
 ``rd_data[63:0]``, ``rd_last``, ``rd_valid``, ``rd_ready`` and
-``rd_status[3:0]``.
+``rd_status[3:0]``; ``drop_count[31:0]`` (output bank drops).
 
 ``input_buffer #(CONN_COUNT)`` (``u_ibuf``): write stream ``wr_index[5:0]``,
 ``wr_data[63:0]``, ``wr_last``, ``wr_valid``, ``wr_ready``; producer side
@@ -630,16 +715,19 @@ outputs (``cfg_*``, registered in ``core_clk``); table port master
 (``tbl_req_valid``, ``tbl_req_write``, ``tbl_req_target[1:0]``,
 ``tbl_req_addr[7:0]``, ``tbl_req_wdata[63:0]``, ``tbl_req_ready``,
 ``tbl_resp_valid``, ``tbl_resp_rdata[63:0]``, ``tbl_resp_error``); core status
-inputs for target 3.
+inputs for target 3, which the node answers itself.
 
 A table request transfers with ``tbl_req_valid`` and ``tbl_req_ready``. The
 addressed unit answers with one ``tbl_resp_valid`` pulse some cycles later.
+Response data and error are zero outside that pulse, so the top gathers them
+by OR.
 
 Design rules
 ------------
 
-These rules close hazards found in a second reading of the design. Each is
-held by the RTL and by a directed test.
+These rules close hazards found in a second reading of the design. Each must
+be held by the RTL and by a directed test, and the design review lists the
+test that covers it.
 
 1. Flood token. A frame with more than one destination needs the flood token
    before its first word enters a queue, and gives it back after its last word.
@@ -667,8 +755,9 @@ held by the RTL and by a directed test.
    asynchronous assertion reaches output pins and SRAM enables at an untimed
    moment, which can glitch a handshake or start an SRAM access.
 5. Fresh connection watchdog. A connection table write stores the initial
-   deadline (the time plus the entry's timeout) in the watchdog SRAM before the
-   entry becomes valid, and the scanner checks fresh entries too. The fresh bit
+   deadline (the time plus the entry's timeout) in the watchdog SRAM no later
+   than the edge at which the entry becomes valid, so no frame read or scan
+   sees the old row, and the scanner checks fresh entries too. The fresh bit
    waives only the sequence check. Reason: a connection whose first frame never
    comes would otherwise never expire.
 
@@ -685,32 +774,38 @@ two ingresses into one queue lane             cannot happen: each lane has one s
                                               the egress orders the lanes
 two ring ports into the filter in one cycle   ring port 0 first, ring port 1 admitted 4
                                               cycles later, both within budget
+two valid entries with the same ID            the lowest index wins
 two ports learning the same MAC               each in its own slot, the later slot wins
 two multi-destination frames                  round robin on the flood token, the other
                                               frame waits in its delay line
-ring payload writes and application reads     writes first, a read word waits at most
-on one output bank SRAM                       2 x ``SLOT_WORDS`` cycles
-swap and an application read of the same      the swap waits for the read's last word, also
-connection                                    under ``app_out_ready`` back-pressure. The read
-                                              returns the old frame whole, and a further
-                                              frame of that connection is dropped and counted
+ring payload writes and application reads     writes first, a read waits at most
+on one output bank SRAM                       2 x ``SLOT_WORDS`` + 4 cycles
+both ring ports' payload into one bank SRAM   the two write queues take turns
+swap and an application read of the same      the swap waits until the read has issued its
+connection                                    last bank read, also under ``app_out_ready``
+                                              back-pressure. The read returns the old frame
+                                              whole, and a further frame of that connection
+                                              is dropped and counted
 producer read and application write on one    producer first, the write waits that cycle
 input bank SRAM
+pin and swap of one input connection in one   the pin wins, the swap waits for ``unpin``
+cycle
 input bank swap while the producer sends      the swap waits for ``unpin``, also under
 from the front bank                           ``tx_ready`` back-pressure. A further write to
                                               that connection holds ``app_in_ready`` low.
                                               Every copy comes from the old bank.
-mailbox and the filter on one entry           table write steps 1 to 5. A frame compared
-                                              before step 1 is decided on the old entry and
-                                              its record is cancelled. Frames compared
-                                              during the write miss.
+mailbox and the filter on one entry           table write steps 1 to 3. A frame admitted
+                                              before the write is decided on the old entry
+                                              and its record is cancelled. Frames admitted
+                                              in cycle W or later see the new entry.
 mailbox and the producer (targets 1, 2)       taken only between connections
 frame read, table write, commit and scanner   in that order
 on the watchdog SRAM
-commit and a frame read of the same entry     the read takes the record's values
+commit and a frame read of the same entry     the check takes the waiting commit's number
+two waiting commits of one connection         written oldest first
 commit and a cancel in the same cycle         no commit is granted in a cancel cycle, so a
                                               cancelled record is never written
-scanner and a commit, admission or write      the scanner drops its verdict
+scanner and a pending record or a row write   the scanner drops its verdict
 flush and learn                               learning at or above the walk pointer is
                                               dropped, below it is kept. A new flush clears
                                               everything learned before it.
@@ -760,47 +855,56 @@ A core reset alone:
 
 - empties every delay line, queue, descriptor FIFO and pipeline, frees the
   flood token and drops every pending record,
-- clears the connection table (valid, fresh, expired), the producer enables,
-  the banks' has-data and swap bits and the status counters,
-- puts the ring in fault with no port blocked, restarts the tick divider and
-  the microsecond time at 0, and starts a flush walk,
-- keeps SRAM contents. Only the header templates are used again as they are.
-  The forwarding table reads as empty through the flush, and watchdog and
-  state rows are written before their entries are enabled.
+- clears the connection table (valid, fresh, expired, ID and timeout), the
+  front lengths of the output and input banks and the status counters,
+- puts the ring in fault with no port blocked, restarts the tick divider, the
+  microsecond times and the beacon sequence ID at 0, and starts a flush walk
+  (not counted),
+- loads the reset configuration into the core (supervisor, filter and
+  producer disabled) until the register side sends the configuration again,
+  at most 12 ``core_clk`` plus 4 ``reg_clk`` periods (290 ns) after
+  ``core_rst_n`` rises,
+- keeps SRAM contents. Header templates and producer state rows are used as
+  they are. Because the time restarts at 0, a kept state row's next due time
+  is stale, so software writes every state row again after a core reset. The
+  forwarding table reads as empty through the flush, and watchdog rows are
+  written by the next table write of their entry.
 
-The register side keeps its registers. It shows core in reset in MBX_STATUS,
-ends a transfer in progress with an error, and sends the configuration again
-when the core leaves reset.
+The register side keeps its registers. It shows MBX_STATUS bit 2 while it sees
+the core in reset, ends a transfer in progress with an error, and sends the
+configuration again when it sees the core leave reset. After its reset the
+core stays out of the mailbox handshake until its synchronizers have passed
+settled register-side values (4 ``core_clk`` cycles).
 
-A register ring reset alone loads the registers' reset values, clears
-MBX_STATUS, and stops the node's output while it lasts. The core keeps its
-tables, finishes a table request that it has taken, and then takes the reset
-configuration, so the supervisor, filter and producer are disabled until
-software writes them again.
+A register ring reset alone loads the registers' reset values, clears busy and
+error in MBX_STATUS and holds ``reg_out_valid`` low while it lasts. The core
+keeps its tables and its configuration while the register side is in reset,
+finishes a table request that it has taken without answering it, and then
+takes the reset configuration, so the supervisor, filter and producer are
+disabled until software writes them again.
 
-Both resets may come in any order and overlap. The minimum lengths follow from
-what each reset must clear:
+Both resets may come in any order and overlap. Each has one minimum length,
+set by the synchronizers:
 
 ==============  ===========  ======================================================
 reset           minimum      derivation
 ==============  ===========  ======================================================
-``core_rst_n``  160 ns       The register side must register the core reset
-                             before the core's toggles return to their reset
-                             values: one ``reg_clk`` period to reach a sampling
-                             edge and two for the synchronizer, 150 ns. The core's
-                             own assertion takes 2 ``core_clk`` edges and the
-                             outputs clear at the third, and the assertion delay
-                             exceeds the release delay by up to one period, so
-                             the pin is held 7.5 ns longer. Rounded up.
+``core_rst_n``  165 ns       The register side must sample the core's reset
+                             state through its synchronizer whatever the phase
+                             of the two clocks: three ``reg_clk`` periods
+                             (150 ns). The core's reset state falls only after
+                             the two ``core_clk`` edges of ``reset_sync``
+                             (15 ns).
 ``reg_rst_n``   150 ns       The reset synchronizer may miss the first edge and
                              takes two more, and the outputs cleared through D
-                             need the third: 3 ``reg_clk`` periods. The core
-                             registers the reset within 3 ``core_clk`` cycles
-                             (22.5 ns).
+                             need the third: three ``reg_clk`` periods. The core
+                             samples the register side's reset state within 3
+                             ``core_clk`` cycles (22.5 ns).
 ==============  ===========  ======================================================
 
 Every pipeline and handshake clears in one edge once its synchronized reset is
 asserted, and no SRAM needs clearing, so the synchronizers set both lengths.
+The flush walk after a core reset runs after the reset has ended.
 
 Modes, scan and clock gating
 ----------------------------
@@ -813,14 +917,14 @@ shift    1                1                  both 40 ns (25 MHz)
 =======  ===============  =================  =====================================
 
 - Every flop is a scan flop. There are eight chains, stitched by location
-  after placement. Chains never mix clock domains, so the ``reg_clk`` flops
-  have a chain of their own, and no chain ends on a synchronizer's first
-  stage. Chains are about 1,200 flops long.
+  after global placement: seven ``core_clk`` chains of 1,745 or 1,746 flops
+  and one ``reg_clk`` chain of 292 flops (12,509 flops in all). No chain ends
+  on a synchronizer's first stage.
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.
-- Clock gates (``clock_gate``) sit on the CAM and its timeouts, the
-  connection tables, the register banks and units while idle. Each takes
-  ``scan_en`` as test enable, so every gated flop shifts.
+- Clock gates (``clock_gate``) sit on each CAM entry (ID, timeout and valid)
+  and on the register node's register bank. Each takes ``scan_en`` as test
+  enable, so every gated flop shifts.
 - SRAM controls come from scan flops, so SRAMs may be accessed during shift,
   and their contents are not kept across scan.
 - The scan outputs are tied low in the RTL until the flow stitches the chains.
@@ -828,10 +932,14 @@ shift    1                1                  both 40 ns (25 MHz)
 Protocol models
 ---------------
 
-The filter commit, the output bank swap and the application read are
-model-checked with ``make model`` at the smallest size at which requests
-collide: two ring ports, two connections, eight sequence numbers and two
-payload words per frame. The model carries two fault switches, a commit at the
-decision and a swap during a read, which break the commit and swap rules above
-and must each give a counterexample. Each counterexample is also a testbench
-case.
+The filter pipeline and commit, the output bank swap and read, the input bank
+pin and the mailbox under resets are model-checked with ``make model``
+(Protocol models). The rules listed there under "Rules the specification must
+carry" are held in this specification: rules 1 to 9 under Connection filter,
+10 to 13 under Output buffer, 14 to 17 under Input buffer and producer, and 18
+to 25 under Register node and mailbox and Resets. The RTL takes two of them in
+a different form with the same outcome: two waiting commits of one connection
+are both written, oldest first, where rule 5 drops the older one, and a table
+write's initial row goes ahead of a waiting commit on the SRAM port, where
+rule 6 puts commits first. Rule 25 is met by the extra synchronizer stage on
+each toggle. Each counterexample is a testbench case.

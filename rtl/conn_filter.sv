@@ -137,7 +137,7 @@ module conn_filter #(
       s4_seq <= s3_seq;
       if (admit) begin
         s1_port <= admit1;
-        s1_seq <= admit1 ? req1_seq : req0_seq;
+        s1_seq <= admit1 ? {req1_seq[7:0], req1_seq[15:8], req1_seq[23:16], req1_seq[31:24]} : {req0_seq[7:0], req0_seq[15:8], req0_seq[23:16], req0_seq[31:24]};
       end
     end
   end

@@ -88,7 +88,7 @@ module port_egress #(
     end else if (prd_valid) begin
       pick = FROM_PRODUCER;
     end
-    pick_discard = ~ROUND_ROBIN & blocked & ((pick == FROM_PRODUCER) | (pick == FROM_LOCAL));
+    pick_discard = ~ROUND_ROBIN & ((blocked & ((pick == FROM_PRODUCER) | (pick == FROM_LOCAL))) | (egress_stalled & (pick == FROM_PRODUCER)));
   end
 
   logic [1:0]  sel_source;
@@ -159,6 +159,12 @@ module port_egress #(
   assign stall_start = ~egress_stalled & tx_valid & ~tx_ready & (stall_count == COUNT_BITS'(STALL_CYCLES - 1));
   assign cut = stall_start & active & ((source == FROM_TRANSIT) | (source == FROM_LOCAL));
 
+  // A producer copy cut by a stall is read to its end and thrown away, so the
+  // producer's pin on the input bank is always released.
+  logic cut_producer;
+
+  assign cut_producer = stall_start & active & (source == FROM_PRODUCER) & ~discard;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_count <= '0;
@@ -191,7 +197,10 @@ module port_egress #(
         source <= sel_source;
         discard <= sel_discard;
       end
-      if (cut && !discard) begin
+      if (cut_producer) begin
+        discard <= 1'b1;
+      end
+      if ((cut || cut_producer) && !discard) begin
         abort_pending <= 1'b1;
       end else if (abort_now && up_ready) begin
         abort_pending <= 1'b0;
