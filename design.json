@@ -28,6 +28,7 @@
     "rtl/reg_node_ring.sv",
     "rtl/ring_port.sv",
     "rtl/ingress_fanout.sv",
+    "rtl/stream_skid.sv",
     "rtl/ovar_dlr.sv"
   ],
   "inc": [],

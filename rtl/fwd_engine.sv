@@ -71,15 +71,53 @@ module fwd_engine (
   logic [47:0] req_dst [3];
   logic [47:0] req_src [3];
 
-  assign req_valid[0] = req0_valid;
-  assign req_valid[1] = req1_valid;
-  assign req_valid[2] = req2_valid;
+  // REQUEST REGISTERS
+  // Requests and their row addresses are registered here, because the ports
+  // sit at both edges of the die. Addresses stay valid until the port's next
+  // request, at least 12 cycles later.
+  logic [2:0] req_valid_q;
+  logic [7:0] dst_addr0 [3];
+  logic [7:0] dst_addr1 [3];
+  logic [7:0] src_addr0 [3];
+  logic [7:0] src_addr1 [3];
+  logic [7:0] prd_addr0;
+  logic [7:0] prd_addr1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid_q <= 3'b000;
+    end else begin
+      req_valid_q <= {req2_valid, req1_valid, req0_valid};
+    end
+  end
+
+  assign req_valid[0] = req_valid_q[0];
+  assign req_valid[1] = req_valid_q[1];
+  assign req_valid[2] = req_valid_q[2];
   assign req_dst[0] = req0_dst;
   assign req_dst[1] = req1_dst;
   assign req_dst[2] = req2_dst;
   assign req_src[0] = req0_src;
   assign req_src[1] = req1_src;
   assign req_src[2] = req2_src;
+
+  for (genvar p = 0; p < 3; p++) begin : g_addr
+    always_ff @(posedge clk) begin
+      if ((p == 0 && req0_valid) || (p == 1 && req1_valid) || (p == 2 && req2_valid)) begin
+        dst_addr0[p] <= hash_way0(req_dst[p]);
+        dst_addr1[p] <= hash_way1(req_dst[p]);
+        src_addr0[p] <= hash_way0(req_src[p]);
+        src_addr1[p] <= hash_way1(req_src[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prd_req_valid) begin
+      prd_addr0 <= hash_way0(prd_req_dst);
+      prd_addr1 <= hash_way1(prd_req_dst);
+    end
+  end
 
   // TIME IN SECONDS
   logic [19:0] micro_count;
@@ -174,7 +212,7 @@ module fwd_engine (
   logic prd_pending;
   logic prd_now;
 
-  assign prd_now = prd_pending | prd_req_valid;
+  assign prd_now = prd_pending;
 
   // ISSUE
   logic [1:0]  port;
@@ -222,8 +260,23 @@ module fwd_engine (
     endcase
   end
 
-  assign key_addr0 = hash_way0(key);
-  assign key_addr1 = hash_way1(key);
+  always_comb begin
+    case (slot)
+      2'd0: key_addr0 = (port_step == STEP_DST) ? dst_addr0[0] : src_addr0[0];
+      2'd1: key_addr0 = (port_step == STEP_DST) ? dst_addr0[1] : src_addr0[1];
+      2'd2: key_addr0 = (port_step == STEP_DST) ? dst_addr0[2] : src_addr0[2];
+      default: key_addr0 = prd_addr0;
+    endcase
+  end
+
+  always_comb begin
+    case (slot)
+      2'd0: key_addr1 = (port_step == STEP_DST) ? dst_addr1[0] : src_addr1[0];
+      2'd1: key_addr1 = (port_step == STEP_DST) ? dst_addr1[1] : src_addr1[1];
+      2'd2: key_addr1 = (port_step == STEP_DST) ? dst_addr1[2] : src_addr1[2];
+      default: key_addr1 = prd_addr1;
+    endcase
+  end
 
   // Rows at or above the walk pointer read as misses and are not learned
   // while a flush runs, and a flush that starts now counts already.

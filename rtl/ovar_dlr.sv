@@ -294,6 +294,101 @@ module ovar_dlr #(
   logic        prd1_ready;
   logic [1:0]  beacon_rx;
 
+  // The centre units reach the ring ports through register slices.
+  logic [31:0] bcn0_up_data;
+  logic [3:0]  bcn0_up_keep;
+  logic        bcn0_up_last;
+  logic        bcn0_up_error;
+  logic        bcn0_up_valid;
+  logic        bcn0_up_ready;
+  logic [31:0] bcn1_up_data;
+  logic [3:0]  bcn1_up_keep;
+  logic        bcn1_up_last;
+  logic        bcn1_up_error;
+  logic        bcn1_up_valid;
+  logic        bcn1_up_ready;
+  logic [31:0] prd0_up_data;
+  logic [3:0]  prd0_up_keep;
+  logic        prd0_up_last;
+  logic        prd0_up_error;
+  logic        prd0_up_valid;
+  logic        prd0_up_ready;
+  logic [31:0] prd1_up_data;
+  logic [3:0]  prd1_up_keep;
+  logic        prd1_up_last;
+  logic        prd1_up_error;
+  logic        prd1_up_valid;
+  logic        prd1_up_ready;
+
+  stream_skid u_bcn0_slice (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (bcn0_up_data),
+    .in_keep   (bcn0_up_keep),
+    .in_last   (bcn0_up_last),
+    .in_error  (bcn0_up_error),
+    .in_valid  (bcn0_up_valid),
+    .in_ready  (bcn0_up_ready),
+    .out_data  (bcn0_data),
+    .out_keep  (bcn0_keep),
+    .out_last  (bcn0_last),
+    .out_error (bcn0_error),
+    .out_valid (bcn0_valid),
+    .out_ready (bcn0_ready)
+  );
+
+  stream_skid u_bcn1_slice (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (bcn1_up_data),
+    .in_keep   (bcn1_up_keep),
+    .in_last   (bcn1_up_last),
+    .in_error  (bcn1_up_error),
+    .in_valid  (bcn1_up_valid),
+    .in_ready  (bcn1_up_ready),
+    .out_data  (bcn1_data),
+    .out_keep  (bcn1_keep),
+    .out_last  (bcn1_last),
+    .out_error (bcn1_error),
+    .out_valid (bcn1_valid),
+    .out_ready (bcn1_ready)
+  );
+
+  stream_skid u_prd0_slice (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (prd0_up_data),
+    .in_keep   (prd0_up_keep),
+    .in_last   (prd0_up_last),
+    .in_error  (prd0_up_error),
+    .in_valid  (prd0_up_valid),
+    .in_ready  (prd0_up_ready),
+    .out_data  (prd0_data),
+    .out_keep  (prd0_keep),
+    .out_last  (prd0_last),
+    .out_error (prd0_error),
+    .out_valid (prd0_valid),
+    .out_ready (prd0_ready)
+  );
+
+  stream_skid u_prd1_slice (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (prd1_up_data),
+    .in_keep   (prd1_up_keep),
+    .in_last   (prd1_up_last),
+    .in_error  (prd1_up_error),
+    .in_valid  (prd1_up_valid),
+    .in_ready  (prd1_up_ready),
+    .out_data  (prd1_data),
+    .out_keep  (prd1_keep),
+    .out_last  (prd1_last),
+    .out_error (prd1_error),
+    .out_valid (prd1_valid),
+    .out_ready (prd1_ready)
+  );
+
+
   // FORWARDING
   logic        r0_fwd_req_valid;
   logic [47:0] r0_fwd_req_dst;
@@ -705,18 +800,18 @@ module ovar_dlr #(
     .cfg_interval_us   (cfg_interval_us),
     .cfg_timeout_us    (cfg_timeout_us),
     .beacon_rx         (beacon_rx),
-    .bcn0_data         (bcn0_data),
-    .bcn0_keep         (bcn0_keep),
-    .bcn0_last         (bcn0_last),
-    .bcn0_error        (bcn0_error),
-    .bcn0_valid        (bcn0_valid),
-    .bcn0_ready        (bcn0_ready),
-    .bcn1_data         (bcn1_data),
-    .bcn1_keep         (bcn1_keep),
-    .bcn1_last         (bcn1_last),
-    .bcn1_error        (bcn1_error),
-    .bcn1_valid        (bcn1_valid),
-    .bcn1_ready        (bcn1_ready),
+    .bcn0_data         (bcn0_up_data),
+    .bcn0_keep         (bcn0_up_keep),
+    .bcn0_last         (bcn0_up_last),
+    .bcn0_error        (bcn0_up_error),
+    .bcn0_valid        (bcn0_up_valid),
+    .bcn0_ready        (bcn0_up_ready),
+    .bcn1_data         (bcn1_up_data),
+    .bcn1_keep         (bcn1_up_keep),
+    .bcn1_last         (bcn1_up_last),
+    .bcn1_error        (bcn1_up_error),
+    .bcn1_valid        (bcn1_up_valid),
+    .bcn1_ready        (bcn1_up_ready),
     .blocked           (blocked),
     .flush_start       (flush_start),
     .flush_count       (flush_count),
@@ -865,18 +960,18 @@ module ovar_dlr #(
     .prd_req_dst     (prd_req_dst),
     .prd_resp_valid  (prd_resp_valid),
     .prd_resp_mask   (prd_resp_mask),
-    .prd0_data       (prd0_data),
-    .prd0_keep       (prd0_keep),
-    .prd0_last       (prd0_last),
-    .prd0_error      (prd0_error),
-    .prd0_valid      (prd0_valid),
-    .prd0_ready      (prd0_ready),
-    .prd1_data       (prd1_data),
-    .prd1_keep       (prd1_keep),
-    .prd1_last       (prd1_last),
-    .prd1_error      (prd1_error),
-    .prd1_valid      (prd1_valid),
-    .prd1_ready      (prd1_ready)
+    .prd0_data       (prd0_up_data),
+    .prd0_keep       (prd0_up_keep),
+    .prd0_last       (prd0_up_last),
+    .prd0_error      (prd0_up_error),
+    .prd0_valid      (prd0_up_valid),
+    .prd0_ready      (prd0_up_ready),
+    .prd1_data       (prd1_up_data),
+    .prd1_keep       (prd1_up_keep),
+    .prd1_last       (prd1_up_last),
+    .prd1_error      (prd1_up_error),
+    .prd1_valid      (prd1_up_valid),
+    .prd1_ready      (prd1_up_ready)
   );
 
   // REGISTER RING NODE
