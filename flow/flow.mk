@@ -61,3 +61,9 @@ check-floorplan-fails:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/base $(FLOW_BUILD)/narrow
+
+# Layout picture of a variant's placed database, for runs/
+picture-%:
+	PICTURE_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/3_place.odb PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.boxes \
+	openroad -exit -no_splash flow/picture.tcl
+	PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.boxes PICTURE_PNG=$(FLOW_BUILD)/$*/placed.png $(PYTHON_EXE) flow/picture.py

@@ -3,3 +3,7 @@ r01,base,floorplan (MPL-0065),,,,,,2396396,65589,63.0
 r02,base,detailed placement,-0.51,-3.96,-0.64,,,2547027,67223,46.2
 r03,base,detailed placement,-0.26,-8.34,-0.63,,,2561523,69256,46.5
 r03,narrow,detailed placement,-0.66,-5.12,-0.65,,,2563138,69493,51.1
+r04,base,detailed placement,-0.53,-12.09,-0.63,,,2615485,,47.5
+r04,narrow,detailed placement,-0.59,-12.06,-0.64,,,2616873,,52.2
+r05,base,detailed placement,-0.07,-0.07,-0.63,,,2615485,72253,47.5
+r05,narrow,detailed placement,-0.02,-0.02,-0.64,,,2616873,72383,52.2

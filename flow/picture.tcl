@@ -1,0 +1,43 @@
+read_db $::env(PICTURE_ODB)
+
+set block [ord::get_db_block]
+set out [open $::env(PICTURE_BOXES) w]
+
+# OUTLINE
+set core [$block getCoreArea]
+puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+
+# INSTANCES
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match "*fill*" [$master getName]] || [string match "*decap*" [$master getName]]} {
+    continue
+  } elseif {[$master isSequential]} {
+    set kind flop
+  } else {
+    set kind cell
+  }
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+# UPPER GRID
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      if {[[$wire getTechLayer] getName] eq "TopMetal1"} {
+        puts $out "strap [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
+      }
+    }
+  }
+}
+
+close $out
