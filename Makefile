@@ -6,7 +6,7 @@ include flow/flow.mk
 
 # CI: the function checks beside the flow through global placement
 ci:
-	$(MAKE) -j2 function place-check
+	$(MAKE) -k -j2 function place-check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function

@@ -1,0 +1,751 @@
+module ref_model
+  import ovar_dlr_tb_pkg::*;
+();
+
+  typedef struct {
+    frame_t words;
+    int source;
+    bit optional;
+    longint cycle;
+  } expected_t;
+
+  // CONFIGURATION
+  logic [47:0] own_mac = 48'h0;
+  bit supervisor_enable = 1'b0;
+  bit filter_enable = 1'b0;
+  bit producer_enable = 1'b0;
+  bit [1:0] blocked = 2'b00;
+  bit check_producer = 1'b1;
+  int latency_limit = 0;                       // cycles from ingress to egress first word when egress is idle
+  longint uncertain_until = -1;                // forwarding of ring traffic is ambiguous up to here
+  int learn_slack = 64;                        // cycles in which a new learn may not be seen yet
+  int swap_slack = 64;
+  int slot_words = 8;                          // bank words of one connection                         // cycles from a frame's last word to a settled bank swap
+
+  // FORWARDING TABLE
+  int learned_port[logic [47:0]];
+  longint learned_cycle[logic [47:0]];
+  bit stale[logic [47:0]];                     // learned before a reset or flush; lookups may still hit
+
+  // EXPECTED FRAMES, keyed by egress * 8 + source
+  expected_t expected[int][$];
+  int errors = 0;
+  longint delivered[3] = '{0, 0, 0};
+  longint delivered_optional_skipped = 0;
+  longint expected_count = 0;
+  bit abort_allowed[3] = '{1'b0, 1'b0, 1'b0};
+  bit abort_required[3] = '{1'b0, 1'b0, 1'b0};
+  longint aborts_seen[3] = '{0, 0, 0};
+  longint beacons_seen[3] = '{0, 0, 0};
+  longint producer_seen[3] = '{0, 0, 0};
+  longint other_drops = 0;
+  int host_order[$];                           // source of each frame sent by the host egress
+
+  // CONNECTIONS
+  bit connection_valid[64];
+  logic [31:0] connection_id[64];
+  int connection_timeout[64];
+  bit connection_fresh[64];
+  logic [31:0] connection_sequence[64];
+  longint frame_id_cycle[64];                  // last admitted frame of each entry, for overlap
+  longint frame_end_cycle[64];
+  int frame_port[64];
+  int frame_version[64];
+  int reads_active[64];
+  longint read_end_cycle[64];
+  longint commit_cycle[64];                    // last good accepted frame
+  longint table_start_cycle[64];               // window of the last connection table write
+  longint table_end_cycle[64];
+  longint filter_refused = 0;
+
+  // OUTPUT BANK VERSIONS, keyed by index * 65536 + number
+  qframe_t versions[int];
+  bit version_required[int];
+  longint version_cycle[int];
+  int version_count[64];
+  int version_returned[64];
+  int version_floor[64];                       // first number of the current connection
+  longint class1_accepted = 0;
+  longint class1_dropped = 0;
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      connection_valid[i] = 1'b0;
+      connection_id[i] = 32'h0;
+      connection_timeout[i] = 0;
+      connection_fresh[i] = 1'b0;
+      connection_sequence[i] = 32'h0;
+      frame_id_cycle[i] = -1000;
+      frame_end_cycle[i] = -1000;
+      frame_port[i] = -1;
+      frame_version[i] = -1;
+      reads_active[i] = 0;
+      read_end_cycle[i] = -1000000;
+      commit_cycle[i] = -1;
+      table_start_cycle[i] = -1;
+      table_end_cycle[i] = -1;
+      version_count[i] = 0;
+      version_returned[i] = -1;
+      version_floor[i] = 0;
+      producer_enabled[i] = 1'b0;
+      producer_rpi[i] = 0;
+      input_count[i] = 0;
+      input_used[i] = -1;
+      producer_frames[i] = 0;
+      producer_copy_ports[i] = 2'b00;
+    end
+    for (int i = 0; i < 256; i++)
+      template_word[i] = 32'h0;
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    report_error(text);
+  endfunction
+
+  // FORWARDING
+  typedef struct {
+    bit drop;                                  // blocked ingress or a discarded frame
+    bit optional;
+    bit [2:0] sure;
+    bit [2:0] maybe;
+    longint cycle;
+  } decision_t;
+
+  decision_t decisions[int][$];                // by ingress port, in frame order
+
+  function automatic void expect_frame(int egress, int source, frame_t frame, bit optional, longint cycle);
+    expected_t entry;
+    entry.words = frame;
+    entry.source = source;
+    entry.optional = optional;
+    entry.cycle = cycle;
+    expected[egress * 8 + source].push_back(entry);
+    if (!optional)
+      expected_count++;
+  endfunction
+
+  function automatic void learn(int port, logic [47:0] mac, longint cycle);
+    if (is_multicast(mac))
+      return;
+    if (!learned_port.exists(mac) || learned_port[mac] != port || stale.exists(mac))
+      learned_cycle[mac] = cycle;
+    learned_port[mac] = port;
+    if (stale.exists(mac))
+      stale.delete(mac);
+  endfunction
+
+  // Forwarding decision at word 4: learning, blocking and the destination mask
+  function automatic void header(int port, frame_t words, longint cycle, int after_reset);
+    decision_t decision;
+    logic [47:0] destination = frame_destination(words);
+    logic [47:0] source = frame_source(words);
+    bit uncertain = cycle <= uncertain_until;
+    bit dlr = frame_ethertype(words) == ETHERTYPE_DLR;
+    bit [2:0] flood;
+    bit [2:0] unicast;
+    bit known;
+
+    decision.cycle = cycle;
+    decision.drop = (after_reset == 2);
+    decision.optional = (after_reset == 1) || uncertain;
+    decision.sure = 3'b000;
+    decision.maybe = 3'b000;
+    if (decision.drop) begin
+      decisions[port].push_back(decision);
+      return;
+    end
+
+    if (port != PORT_HOST && blocked[port]) begin
+      if (!dlr && !uncertain)
+        decision.drop = 1'b1;
+      if (uncertain)
+        stale[source] = 1'b1;
+    end else if (words.size() < 5 || uncertain) begin
+      stale[source] = 1'b1;
+      if (learned_port.exists(source))
+        learned_port.delete(source);
+    end else begin
+      learn(port, source, cycle);
+    end
+
+    for (int e = 0; e < 3; e++)
+      flood[e] = (e != port) && (e == PORT_HOST || !blocked[e]);
+    known = !is_multicast(destination) && learned_port.exists(destination);
+    unicast = 3'b000;
+    if (known && learned_port[destination] != port && (learned_port[destination] == PORT_HOST
+                                                        || !blocked[learned_port[destination]]))
+      unicast[learned_port[destination]] = 1'b1;
+
+    if (is_multicast(destination) || (!known && !stale.exists(destination))) begin
+      decision.sure = flood;
+    end else if (stale.exists(destination) || (known && learned_cycle[destination] + learn_slack >= cycle)) begin
+      decision.sure = flood & unicast;
+      decision.maybe = (flood | unicast) & ~decision.sure;
+    end else begin
+      decision.sure = unicast;
+    end
+    if (uncertain) begin
+      for (int e = 0; e < 3; e++)
+        if (e != port)
+          decision.maybe[e] = 1'b1;
+      decision.sure = 3'b000;
+    end
+    decisions[port].push_back(decision);
+  endfunction
+
+  // INGRESS
+  // after_reset: 0 normal, 1 completed during a reset, 2 first frame after a reset (discarded)
+  function automatic void ingress(int port, frame_t frame, longint first_cycle, longint id_cycle,
+                                  longint last_cycle, int after_reset);
+    decision_t decision;
+    bit optional;
+    if (decisions[port].size() == 0) begin
+      fail($sformatf("%s ingress: frame without a decision at cycle %0d", source_name(port), last_cycle));
+      return;
+    end
+    decision = decisions[port].pop_front();
+    optional = decision.optional || after_reset == 1;
+    if (after_reset == 2 || decision.drop || frame.size() < MIN_FRAME_WORDS) begin
+      other_drops++;
+      return;
+    end
+
+    if (port != PORT_HOST) begin
+      if (frame_ethertype(frame) == ETHERTYPE_DLR && frame_source(frame) == own_mac)
+        return;
+      if (frame_ethertype(frame) != ETHERTYPE_DLR) begin
+        if (is_class1(frame, own_mac)) begin
+          class1(port, frame, id_cycle, last_cycle, optional);
+          return;
+        end
+        if (frame_destination(frame) == own_mac) begin
+          expect_frame(PORT_HOST, port, frame, optional, first_cycle);
+          return;
+        end
+      end
+    end
+
+    for (int e = 0; e < 3; e++)
+      if (decision.sure[e] || decision.maybe[e])
+        expect_frame(e, port, frame, optional || decision.maybe[e], first_cycle);
+  endfunction
+
+  // CONNECTION FILTER
+  function automatic bit sequence_advances(logic [31:0] sequence_number, logic [31:0] previous);
+    logic [31:0] difference = sequence_number - previous;
+    return difference != 0 && !difference[31];
+  endfunction
+
+  function automatic int find_connection(logic [31:0] id);
+    for (int i = 0; i < 64; i++)
+      if (connection_valid[i] && connection_id[i] == id)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void class1(int port, frame_t frame, longint id_cycle, longint last_cycle, bit optional);
+    logic [31:0] id = frame_field(frame, 12);
+    logic [31:0] sequence_number = byte_swap(frame_field(frame, 13));
+    int index = find_connection(id);
+    bit overlap;
+    bit possible;
+    int key;
+
+    for (int i = 0; i < 64; i++)
+      if (table_end_cycle[i] >= 0 && id_cycle <= table_end_cycle[i] && last_cycle >= table_start_cycle[i]
+          && id_cycle >= table_start_cycle[i] - 400) begin
+        // admitted around a table write of an entry: cancelled, or decided on either entry
+        if (id_cycle < table_start_cycle[i] && last_cycle > table_end_cycle[i] && connection_id[i] == id) begin
+          class1_dropped++;
+          return;
+        end
+        if (connection_id[i] == id || index == i)
+          optional = 1'b1;
+      end
+
+    if (!filter_enable || index < 0) begin
+      class1_dropped++;
+      filter_refused++;
+      return;
+    end
+
+    overlap = frame_port[index] >= 0 && frame_port[index] != port
+           && frame_id_cycle[index] <= last_cycle && frame_end_cycle[index] >= id_cycle;
+    if (overlap && frame_version[index] >= 0)
+      version_required[index * 65536 + frame_version[index]] = 1'b0;
+
+    if (overlap && frame_end_cycle[index] >= id_cycle && frame_id_cycle[index] <= id_cycle)
+      filter_refused++;
+    if (!overlap && !connection_fresh[index] && !sequence_advances(sequence_number, connection_sequence[index])) begin
+      class1_dropped++;
+      filter_refused++;
+      return;
+    end
+
+    frame_port[index] = port;
+    frame_id_cycle[index] = id_cycle;
+    frame_end_cycle[index] = last_cycle;
+    frame_version[index] = -1;
+    if (frame_bad(frame)) begin
+      class1_dropped++;
+      return;
+    end
+
+    connection_fresh[index] = 1'b0;
+    connection_sequence[index] = sequence_number;
+    commit_cycle[index] = last_cycle;
+    possible = optional || overlap || reads_active[index] > 0 || read_end_cycle[index] + swap_slack >= id_cycle - 20;
+    key = index * 65536 + version_count[index];
+    versions[key] = class1_bank_words(frame);
+    while (versions[key].size() > slot_words)
+      void'(versions[key].pop_back());
+    version_required[key] = !possible;
+    version_cycle[key] = last_cycle;
+    frame_version[index] = version_count[index];
+    version_count[index]++;
+    class1_accepted++;
+  endfunction
+
+  function automatic void table_connection(int index, logic [63:0] entry, longint start_cycle, longint end_cycle);
+    table_start_cycle[index] = start_cycle;
+    table_end_cycle[index] = end_cycle;
+    connection_valid[index] = entry[63];
+    connection_id[index] = entry[31:0];
+    connection_timeout[index] = int'(entry[55:32]);
+    connection_fresh[index] = 1'b1;
+    frame_port[index] = -1;
+    frame_version[index] = -1;
+    for (int v = 0; v < version_count[index]; v++)
+      version_required[index * 65536 + v] = 1'b0;
+    version_floor[index] = version_count[index];
+    version_returned[index] = -1;
+  endfunction
+
+  // APPLICATION READS
+  function automatic void read_started(int index);
+    reads_active[index]++;
+  endfunction
+
+  function automatic void read_check(int index, qframe_t response, longint issue_cycle, longint end_cycle);
+    int floor = -1;
+    int length;
+    int match = -1;
+    logic [63:0] header;
+    reads_active[index]--;
+    read_end_cycle[index] = end_cycle;
+
+    if (response.size() < 2) begin
+      fail($sformatf("app read %0d: response of %0d words at cycle %0d", index, response.size(), end_cycle));
+      return;
+    end
+    header = response[0];
+    length = int'(header[15:0]);
+    if (header[63:60] != 4'h2 || header[53:48] != 6'(index))
+      fail($sformatf("app read %0d: header %016h at cycle %0d", index, header, end_cycle));
+    if (response[response.size() - 1] != APP_TRAILER)
+      fail($sformatf("app read %0d: trailer %016h at cycle %0d", index, response[response.size() - 1], end_cycle));
+    if (response.size() != length + 2)
+      fail($sformatf("app read %0d: %0d data words for length %0d at cycle %0d", index, response.size() - 2, length,
+                     end_cycle));
+
+    for (int v = version_floor[index]; v < version_count[index]; v++) begin
+      int key = index * 65536 + v;
+      if (version_required[key] && version_cycle[key] + swap_slack < issue_cycle)
+        floor = v;
+    end
+
+    if (header[59:56] == 4'h1) begin
+      if (floor >= 0)
+        fail($sformatf("app read %0d: no data, but frame %0d was accepted at cycle %0d", index, floor,
+                       version_cycle[index * 65536 + floor]));
+      return;
+    end
+    if (header[59:56] != 4'h0) begin
+      fail($sformatf("app read %0d: status %0h at cycle %0d", index, header[59:56], end_cycle));
+      return;
+    end
+
+    for (int v = version_count[index] - 1; v >= version_floor[index] && v >= floor && match < 0; v--) begin
+      int key = index * 65536 + v;
+      qframe_t words = versions[key];
+      bit same = (words.size() == response.size() - 2);
+      for (int w = 0; same && w < words.size(); w++)
+        if (words[w] != response[w + 1])
+          same = 1'b0;
+      if (same)
+        match = v;
+    end
+
+    if (match < 0)
+      fail($sformatf("app read %0d: data matches no accepted frame from number %0d on (%0d accepted) at cycle %0d",
+                     index, floor, version_count[index], end_cycle));
+    else if (match < version_returned[index])
+      fail($sformatf("app read %0d: returned frame %0d after frame %0d at cycle %0d", index, match,
+                     version_returned[index], end_cycle));
+    else
+      version_returned[index] = match;
+  endfunction
+
+  // PRODUCER
+  logic [31:0] template_word[256];
+  bit producer_enabled[64];
+  int producer_rpi[64];
+  longint producer_start_cycle[64];
+  logic [31:0] producer_encap[64];              // encapsulation sequence_number of the next new frame
+  logic [15:0] producer_cip[64];
+  bit producer_cip_known[64];
+  int producer_frames[64];
+  longint producer_frame_cycle[64];
+  longint producer_longest_gap[64];
+  longint producer_cycles[int];                // first word of each new frame, by index * 65536 + number
+  frame_t producer_previous[int];               // last frame of each connection, keyed by index
+  bit [1:0] producer_copy_ports[64];
+  qframe_t inputs[int];                         // application writes, keyed by index * 65536 + number
+  longint input_cycle[int];
+  int input_count[64];
+  int input_used[64];
+  real cycles_per_us = 133.333;
+
+  function automatic void template_write(int address, logic [31:0] value);
+    template_word[address] = value;
+  endfunction
+
+  function automatic void producer_write(int index, logic [63:0] entry, longint cycle);
+    producer_enabled[index] = entry[63];
+    producer_rpi[index] = int'(entry[23:0]);
+    producer_start_cycle[index] = cycle;
+    producer_encap[index] = template_word[16 + 5 * index + 4];
+    producer_cip_known[index] = 1'b0;
+    producer_frames[index] = 0;
+    producer_frame_cycle[index] = cycle;
+    producer_longest_gap[index] = 0;
+    producer_copy_ports[index] = 2'b00;
+    if (producer_previous.exists(index))
+      producer_previous.delete(index);
+  endfunction
+
+  function automatic void input_write(int index, qframe_t words, longint cycle);
+    int key = index * 65536 + input_count[index];
+    if (words.size() == 0)
+      return;
+    while (words.size() > slot_words)
+      void'(words.pop_back());
+    inputs[key] = words;
+    input_cycle[key] = cycle;
+    input_count[index]++;
+  endfunction
+
+  function automatic logic [15:0] ones_sum(logic [15:0] value[$]);
+    logic [31:0] sum = 0;
+    foreach (value[i])
+      sum += value[i];
+    while (sum[31:16] != 0)
+      sum = sum[15:0] + sum[31:16];
+    return ~sum[15:0];
+  endfunction
+
+  function automatic int producer_data_bytes(int index);
+    return int'(template_word[16 + 5 * index + 1][26:16]);
+  endfunction
+
+  // Frame that the templates and one input write give. The CIP count and data item length come from the frame
+  // seen, since their byte order is checked apart.
+  function automatic frame_t producer_expected(int index, qframe_t bank, frame_t seen, logic [31:0] encap);
+    int slot = 16 + 5 * index;
+    logic [47:0] destination = {template_word[slot], template_word[slot + 1][15:0]};
+    logic [47:0] source = {template_word[0][15:0], template_word[1]};
+    int data_bytes = producer_data_bytes(index);
+    int ip_bytes = 48 + data_bytes;
+    int udp_bytes = 28 + data_bytes;
+    logic [31:0] data[$];
+    logic [7:0] bytes[$];
+    logic [15:0] header[$];
+    int total;
+    put_header(data, destination, source);
+    data.push_back(template_word[2]);
+    data.push_back(template_word[3]);
+    data.push_back({ip_bytes[15:0], template_word[4][15:0]});
+    data.push_back(template_word[5]);
+    data.push_back({16'h0, template_word[6][31:16]});
+    data.push_back({template_word[6][15:0], template_word[slot + 2][31:16]});
+    data.push_back({template_word[slot + 2][15:0], template_word[7][31:16]});
+    data.push_back({template_word[7][15:0], udp_bytes[15:0]});
+    data.push_back({16'h0, template_word[8][15:0]});
+    data.push_back(template_word[9]);
+    data.push_back(template_word[slot + 3]);
+    data.push_back(byte_swap(encap));
+    data.push_back({template_word[10][31:16], seen.size() > 15 ? word_data(seen[15])[15:0] : 16'h0});
+    header = {data[4][15:0], data[5][31:16], data[5][15:0], data[6][31:16], data[6][15:0], 16'h0,
+              data[7][15:0], data[8][31:16], data[8][15:0], data[9][31:16]};
+    data[7][31:16] = ones_sum(header);
+    bytes.push_back(seen.size() > 16 ? word_data(seen[16])[31:24] : 8'h0);
+    bytes.push_back(seen.size() > 16 ? word_data(seen[16])[23:16] : 8'h0);
+    for (int j = 0; j < data_bytes; j++)
+      bytes.push_back(j / 8 < bank.size() ? bank[j / 8][63 - 8 * (j % 8) -: 8] : 8'h00);
+    for (int i = 0; i < bytes.size(); i += 4) begin
+      logic [31:0] value = 32'h0;
+      for (int b = 0; b < 4; b++)
+        if (i + b < bytes.size())
+          value[31 - 8 * b -: 8] = bytes[i + b];
+      data.push_back(value);
+    end
+    total = 64 + bytes.size();
+    return frame_from_data(data, (total % 4 == 0) ? 4 : total % 4, 1'b0);
+  endfunction
+
+  function automatic void producer_frame(int port, frame_t frame, longint cycle);
+    logic [31:0] id = frame_field(frame, 12);
+    logic [31:0] encap = byte_swap(frame_field(frame, 13));
+    logic [15:0] item_length;
+    int index = -1;
+    int match = -1;
+    int floor = -1;
+    frame_t expected;
+    logic [15:0] cip;
+
+    for (int i = 0; i < 64 && index < 0; i++)
+      if (producer_enabled[i] && template_word[16 + 5 * i + 3] == id)
+        index = i;
+    if (index < 0) begin
+      fail($sformatf("%s egress: producer frame for unknown connection %08h at cycle %0d", source_name(port), id, cycle));
+      return;
+    end
+    cip = frame.size() > 16 ? half_swap(word_data(frame[16])[31:16]) : 16'h0;
+    item_length = frame.size() > 15 ? word_data(frame[15])[15:0] : 16'h0;
+    if (!frame_tagged(frame))
+      fail($sformatf("%s egress: producer frame without the VLAN tag at cycle %0d", source_name(port), cycle));
+    if (item_length != half_swap(16'(2 + producer_data_bytes(index))) && item_length != 16'(2 + producer_data_bytes(index)))
+      fail($sformatf("%s egress: producer frame %0d data item length %04h for %0d data bytes at cycle %0d",
+                     source_name(port), index, item_length, producer_data_bytes(index), cycle));
+
+    // second copy of a flooded frame
+    if (producer_previous.exists(index) && producer_copy_ports[index] != 2'b11 && !producer_copy_ports[index][port]
+        && byte_swap(frame_field(producer_previous[index], 13)) == encap) begin
+      if (first_mismatch(producer_previous[index], frame) >= 0)
+        fail($sformatf("%s egress: copy of producer frame %0d differs at word %0d at cycle %0d", source_name(port),
+                       index, first_mismatch(producer_previous[index], frame), cycle));
+      producer_copy_ports[index][port] = 1'b1;
+      return;
+    end
+
+    if (encap != producer_encap[index])
+      fail($sformatf("%s egress: producer frame %0d encapsulation sequence_number %08h, expected %08h at cycle %0d",
+                     source_name(port), index, encap, producer_encap[index], cycle));
+    if (producer_cip_known[index] && cip != producer_cip[index] + 16'd1
+        && half_swap(cip) != half_swap(producer_cip[index]) + 16'd1)
+      fail($sformatf("%s egress: producer frame %0d CIP count %04h after %04h at cycle %0d", source_name(port), index,
+                     cip, producer_cip[index], cycle));
+
+    for (int v = 0; v < input_count[index]; v++)
+      if (input_cycle[index * 65536 + v] + swap_slack < cycle - 2 * frame.size())
+        floor = v;
+    for (int v = input_count[index] - 1; v >= 0 && v >= floor && match < 0; v--) begin
+      qframe_t bank = inputs[index * 65536 + v];
+      expected = producer_expected(index, bank, frame, encap);
+      if (first_mismatch(expected, frame) < 0)
+        match = v;
+    end
+    if (match < 0) begin
+      qframe_t bank;
+      if (input_count[index] != 0)
+        bank = inputs[index * 65536 + input_count[index] - 1];
+      expected = producer_expected(index, bank, frame, encap);
+      fail($sformatf("%s egress: producer frame %0d matches no input write from number %0d at cycle %0d, newest differs at word %0d: %08h for %08h",
+                     source_name(port), index, floor, cycle, first_mismatch(expected, frame),
+                     first_mismatch(expected, frame) < frame.size() ? word_data(frame[first_mismatch(expected, frame)]) : 0,
+                     first_mismatch(expected, frame) < expected.size() ? word_data(expected[first_mismatch(expected, frame)]) : 0));
+    end else if (match < input_used[index])
+      fail($sformatf("%s egress: producer frame %0d sent input write %0d after %0d at cycle %0d", source_name(port),
+                     index, match, input_used[index], cycle));
+    else
+      input_used[index] = match;
+
+    producer_cycles[index * 65536 + producer_frames[index]] = cycle;
+    if (producer_frames[index] != 0 && cycle - producer_frame_cycle[index] > producer_longest_gap[index])
+      producer_longest_gap[index] = cycle - producer_frame_cycle[index];
+    producer_frame_cycle[index] = cycle;
+    producer_frames[index]++;
+    producer_encap[index] = encap + 1;
+    producer_cip[index] = cip;
+    producer_cip_known[index] = 1'b1;
+    producer_previous[index] = frame;
+    producer_copy_ports[index] = 2'b00;
+    producer_copy_ports[index][port] = 1'b1;
+  endfunction
+
+  // BEACONS
+  longint beacon_cycle[2] = '{-1, -1};
+  longint beacon_shortest[2] = '{1000000000, 1000000000};
+  longint beacon_longest[2] = '{0, 0};
+  frame_t beacon_last[2];
+
+  function automatic void beacon_frame(int port, frame_t frame, longint cycle);
+    if (frame.size() < MIN_FRAME_WORDS)
+      fail($sformatf("%s egress: beacon of %0d words at cycle %0d", source_name(port), frame.size(), cycle));
+    if (!is_multicast(frame_destination(frame)))
+      fail($sformatf("%s egress: beacon to %012h at cycle %0d", source_name(port), frame_destination(frame), cycle));
+    if (beacon_cycle[port] >= 0) begin
+      longint gap = cycle - beacon_cycle[port];
+      if (gap < beacon_shortest[port])
+        beacon_shortest[port] = gap;
+      if (gap > beacon_longest[port])
+        beacon_longest[port] = gap;
+    end
+    beacon_cycle[port] = cycle;
+    beacon_last[port] = frame;
+  endfunction
+
+  // EGRESS SCOREBOARD
+  // First expected frame of one source that matches; required frames that it overtakes are reported as lost
+  function automatic int match_source(int egress, int source, frame_t frame);
+    int key = egress * 8 + source;
+    if (!expected.exists(key))
+      return -1;
+    foreach (expected[key][i])
+      if (first_mismatch(expected[key][i].words, frame) < 0)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void egress(int port, frame_t frame, longint cycle);
+    int key;
+    int best_source = -1;
+    int best_index = -1;
+
+    if (frame.size() != 0 && is_abort_word(frame[frame.size() - 1])) begin
+      aborts_seen[port]++;
+      if (!abort_allowed[port])
+        fail($sformatf("%s egress: unexpected abort after %0d words at cycle %0d", source_name(port),
+                       frame.size() - 1, cycle));
+      abort_allowed[port] = 1'b0;
+      abort_required[port] = 1'b0;
+      return;
+    end
+    if (abort_required[port]) begin
+      fail($sformatf("%s egress: first frame after reset is not the abort word at cycle %0d", source_name(port), cycle));
+      abort_required[port] = 1'b0;
+    end
+    abort_allowed[port] = 1'b0;
+
+    if (frame_ethertype(frame) == ETHERTYPE_DLR && frame_source(frame) == own_mac && port != PORT_HOST) begin
+      beacons_seen[port]++;
+      beacon_frame(port, frame, cycle);
+      return;
+    end
+    if (frame_source(frame) == own_mac && port != PORT_HOST && frame_ethertype(frame) == ETHERTYPE_IP
+        && frame_field(frame, 9)[31:16] == CLASS1_UDP_PORT) begin
+      producer_seen[port]++;
+      if (check_producer)
+        producer_frame(port, frame, cycle);
+      return;
+    end
+
+    for (int s = 0; s < 3; s++) begin
+      int index = match_source(port, s, frame);
+      if (index >= 0 && (best_source < 0 || expected[port * 8 + s][index].cycle < expected[port * 8 + best_source][best_index].cycle)) begin
+        best_source = s;
+        best_index = index;
+      end
+    end
+
+    if (best_source < 0) begin
+      string heads = "";
+      for (int s = 0; s < 3; s++) begin
+        key = port * 8 + s;
+        if (expected.exists(key) && expected[key].size() != 0)
+          heads = {heads, $sformatf("\n  %s head: %s, first difference at word %0d", source_name(s),
+                                    frame_text(expected[key][0].words), first_mismatch(expected[key][0].words, frame))};
+      end
+      fail($sformatf("%s egress: frame matches no expected frame at cycle %0d: %s%s", source_name(port), cycle,
+                     frame_text(frame), heads));
+      return;
+    end
+
+    key = port * 8 + best_source;
+    if (latency_limit != 0 && cycle - expected[key][best_index].cycle > latency_limit)
+      fail($sformatf("%s egress: first word %0d cycles after the ingress first word at cycle %0d", source_name(port),
+                     cycle - expected[key][best_index].cycle, cycle));
+    if (port == PORT_HOST)
+      host_order.push_back(best_source);
+    for (int i = 0; i < best_index; i++) begin
+      expected_t lost = expected[key].pop_front();
+      if (lost.optional)
+        delivered_optional_skipped++;
+      else begin
+        expected_count--;
+        fail($sformatf("%s egress: frame from %s that entered at cycle %0d is lost or out of order (%s), a later one left at cycle %0d",
+                       source_name(port), source_name(best_source), lost.cycle, frame_text(lost.words), cycle));
+      end
+    end
+    if (!expected[key][0].optional)
+      expected_count--;
+    void'(expected[key].pop_front());
+    delivered[port]++;
+  endfunction
+
+  // Frames still owed. A report also forgets them, so that each is reported once.
+  function automatic int outstanding(bit report);
+    int count = 0;
+    foreach (expected[key]) begin
+      foreach (expected[key][i])
+        if (!expected[key][i].optional) begin
+          count++;
+          if (report && count <= 5)
+            fail($sformatf("%s egress: missing frame from %s, entered at cycle %0d: %s", source_name(key / 8),
+                           source_name(key % 8), expected[key][i].cycle, frame_text(expected[key][i].words)));
+        end
+      if (report)
+        expected[key] = {};
+    end
+    if (report)
+      expected_count = 0;
+    return count;
+  endfunction
+
+  function automatic void forget_optional();
+    foreach (expected[key]) begin
+      expected_t kept[$];
+      foreach (expected[key][i])
+        if (!expected[key][i].optional)
+          kept.push_back(expected[key][i]);
+      expected[key] = kept;
+    end
+  endfunction
+
+  // RESET AND FLUSH
+  function automatic void flush_table();
+    foreach (learned_port[mac])
+      stale[mac] = 1'b1;
+    learned_port.delete();
+    learned_cycle.delete();
+  endfunction
+
+  function automatic void core_reset();
+    foreach (expected[key])
+      foreach (expected[key][i])
+        if (!expected[key][i].optional) begin
+          expected[key][i].optional = 1'b1;
+          expected_count--;
+        end
+    flush_table();
+    for (int p = 0; p < 3; p++) begin
+      abort_allowed[p] = 1'b1;
+      abort_required[p] = 1'b1;
+    end
+    blocked = 2'b00;
+    for (int i = 0; i < 64; i++) begin
+      connection_valid[i] = 1'b0;
+      frame_port[i] = -1;
+      frame_version[i] = -1;
+      version_count[i] = 0;
+      version_returned[i] = -1;
+      reads_active[i] = 0;
+      producer_enabled[i] = 1'b0;
+    end
+    versions.delete();
+    version_required.delete();
+    version_cycle.delete();
+  endfunction
+
+endmodule
