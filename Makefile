@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG = signoff/ovar_dlr.toml
 
 include flow/flow.mk
+include scripts/scripts.mk
 
 .PHONY: ci function early model model-faults signoff clean
 
@@ -10,6 +11,7 @@ ci:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	$(MAKE) reset-xcheck reset-xcheck-fails
 
 place-check: check-constraints-matched
 	$(MAKE) early check-floorplan check-floorplan-fails

@@ -454,7 +454,10 @@ module conn_filter #(
           rec_deadline[p] <= new_deadline;
           rec_sched[p] <= 1'b0;
         end else if (end_valid[p] && rec_state[p] == REC_FLIGHT) begin
-          rec_state[p] <= end_good[p] ? REC_COMMIT : REC_IDLE;
+          if (end_good[p])
+            rec_state[p] <= REC_COMMIT;
+          else
+            rec_state[p] <= REC_IDLE;
         end else if (mem_commit && mem_commit_port == p[0]) begin
           rec_state[p] <= REC_IDLE;
           rec_sched[p] <= 1'b0;

@@ -281,13 +281,17 @@ module output_buffer #(
         end
       end
     end else begin
-      queue_valid <= queue_valid_next;
-      queue_bank <= queue_bank_next;
-      queue_addr <= queue_addr_next;
-      queue_data <= queue_data_next;
-      queue_swap <= queue_swap_next;
-      queue_index <= queue_index_next;
-      queue_len <= queue_len_next;
+      for (int s = 0; s < 2; s++) begin
+        queue_valid[s] <= queue_valid_next[s];
+        for (int e = 0; e < 2; e++) begin
+          queue_bank[s][e] <= queue_bank_next[s][e];
+          queue_addr[s][e] <= queue_addr_next[s][e];
+          queue_data[s][e] <= queue_data_next[s][e];
+          queue_swap[s][e] <= queue_swap_next[s][e];
+          queue_index[s][e] <= queue_index_next[s][e];
+          queue_len[s][e] <= queue_len_next[s][e];
+        end
+      end
     end
   end
 

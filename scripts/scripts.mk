@@ -1,0 +1,132 @@
+FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_RESULTS ?= results/ihp-sg13g2/ovar_dlr
+SCRIPTS_BUILD = $(CURDIR)/build/scripts
+
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+design_list = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['$(1)']))")
+DESIGN_FILES := $(call design_list,files)
+SRAM_MODELS := $(foreach macro,$(call design_list,macros),$(SRAM_VERILOG)/$(macro).v) \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+placed_odb = $(FLOW_BUILD)/$(1)/$(FLOW_RESULTS)/$(1)/$(2).odb
+
+.PHONY: scripts-checks scripts-fails reset-xcheck reset-xcheck-fails compare-pins compare-pins-fails \
+	scan-flush scan-flush-fails clock-tree clock-tree-fails
+
+scripts-checks: reset-xcheck compare-pins scan-flush clock-tree
+
+scripts-fails: reset-xcheck-fails compare-pins-fails scan-flush-fails clock-tree-fails
+
+# RESET X CHECK
+# Icarus prints a "sorry" for every specify path of the kit's cell file that it
+# drops, so compiler output goes to a log and only its other lines are shown.
+# $(1) is the run's name, $(2) the RTL files.
+reset_xcheck = mkdir -p $(SCRIPTS_BUILD) && \
+	{ iverilog -g2012 -DFUNCTIONAL -s reset_xcheck -o $(SCRIPTS_BUILD)/$(1).vvp \
+	  scripts/reset_xcheck.sv $(2) $(SRAM_MODELS) $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v \
+	  > $(SCRIPTS_BUILD)/$(1).compile.log 2>&1 || { grep -v sorry $(SCRIPTS_BUILD)/$(1).compile.log; exit 1; }; } && \
+	vvp -n $(SCRIPTS_BUILD)/$(1).vvp > $(SCRIPTS_BUILD)/$(1).log 2>&1
+
+reset-xcheck:
+	@$(call reset_xcheck,reset_xcheck,$(DESIGN_FILES)); status=$$?; \
+	cat $(SCRIPTS_BUILD)/reset_xcheck.log; test $$status -eq 0 && tail -2 $(SCRIPTS_BUILD)/reset_xcheck.log | grep -q "reset_xcheck: passed"
+
+# A reset synchronizer that never asserts leaves every output unknown.
+reset-xcheck-fails:
+	@$(call reset_xcheck,reset_xcheck_fails,$(filter-out rtl/reset_sync.sv,$(DESIGN_FILES)) tests/cases/reset_sync_released.sv); \
+	status=$$?; cat $(SCRIPTS_BUILD)/reset_xcheck_fails.log; test $$status -ne 0
+	grep -q "FAIL ring0_rx_ready is unknown" $(SCRIPTS_BUILD)/reset_xcheck_fails.log
+	grep -q "FAIL app_out_valid is unknown" $(SCRIPTS_BUILD)/reset_xcheck_fails.log
+
+# PIN COMPARISON
+compare-pins:
+	BASE_ODB=$(call placed_odb,base,3_place) NARROW_ODB=$(call placed_odb,narrow,3_place) \
+	openroad -exit -no_splash -threads 1 scripts/compare_pins.tcl
+
+compare-pins-fails:
+	@mkdir -p $(SCRIPTS_BUILD)
+	BASE_ODB=$(call placed_odb,base,3_place) NARROW_ODB=$(call placed_odb,narrow,3_place) \
+	PINS_DAMAGE=tests/cases/compare_pins_damage.tcl \
+	openroad -exit -no_splash -threads 1 scripts/compare_pins.tcl > $(SCRIPTS_BUILD)/compare_pins_fails.log 2>&1; \
+	status=$$?; cat $(SCRIPTS_BUILD)/compare_pins_fails.log; test $$status -ne 0
+	for rule in "east pin host_tx_valid moved" "south pin scan_in\[0\] moved" "north pins .* are out of order"; do \
+	  grep -q "FAIL $$rule" $(SCRIPTS_BUILD)/compare_pins_fails.log || { echo "missed: $$rule"; exit 1; }; \
+	done
+
+# SCAN FLUSH
+# Cells come from the kit's Liberty through Yosys. Their flops update with
+# nonblocking assignments, so a chain shifts right however many buffers and
+# gates its clock passes. The kit's flop primitives update Q as an ordinary
+# event, and whether the next flop takes the old or the new value then depends
+# on how many gates deep each clock pin sits. The clock gate has no function
+# in Liberty, so its model is taken from the kit's cell file.
+SCAN_STAGE ?= 3_place
+scan_list = $(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/ovar_dlr/$(1)/scan_chains.txt
+SCAN_CELLS = $(SCRIPTS_BUILD)/cells/liberty_cells.v $(SCRIPTS_BUILD)/cells/sg13g2_slgcp_1.v $(CELL_VERILOG)/sg13g2_udp.v
+
+$(SCRIPTS_BUILD)/cells/liberty_cells.v: $(CELL_LIBERTY)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $@"
+
+$(SCRIPTS_BUILD)/cells/sg13g2_slgcp_1.v: $(CELL_VERILOG)/sg13g2_stdcell.v
+	@mkdir -p $(dir $@)
+	sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' $< > $@
+	grep -q endmodule $@
+
+# $(1) is the run's name, $(2) the variant and $(3) settings for the netlist step.
+scan_flush = mkdir -p $(SCRIPTS_BUILD)/$(1) && \
+	{ $(3) SCAN_ODB=$(call placed_odb,$(2),$(SCAN_STAGE)) SCAN_LIST=$(call scan_list,$(2)) \
+	  SCAN_NETLIST=$(SCRIPTS_BUILD)/$(1)/netlist.v SCAN_ARGS=$(SCRIPTS_BUILD)/$(1)/chains.args \
+	  openroad -exit -no_splash -threads 1 scripts/scan_flush.tcl > $(SCRIPTS_BUILD)/$(1)/netlist.log 2>&1 \
+	  || { cat $(SCRIPTS_BUILD)/$(1)/netlist.log; exit 1; }; } && \
+	{ iverilog -g2012 -DFUNCTIONAL -s scan_flush -o $(SCRIPTS_BUILD)/$(1)/flush.vvp \
+	  scripts/scan_flush.sv $(SCRIPTS_BUILD)/$(1)/netlist.v $(SCAN_CELLS) $(SRAM_MODELS) \
+	  > $(SCRIPTS_BUILD)/$(1)/compile.log 2>&1 || { grep -v sorry $(SCRIPTS_BUILD)/$(1)/compile.log; exit 1; }; } && \
+	vvp -n $(SCRIPTS_BUILD)/$(1)/flush.vvp $$(cat $(SCRIPTS_BUILD)/$(1)/chains.args) > $(SCRIPTS_BUILD)/$(1)/flush.log 2>&1
+
+scan-flush: scan-flush-base scan-flush-narrow
+
+scan-flush-base scan-flush-narrow: scan-flush-%: $(SCAN_CELLS)
+	@$(call scan_flush,scan_flush_$*,$*); status=$$?; \
+	cat $(SCRIPTS_BUILD)/scan_flush_$*/flush.log; test $$status -eq 0 && grep -q "^scan_flush: passed" $(SCRIPTS_BUILD)/scan_flush_$*/flush.log
+
+# One chain skips a flop and another has its first flop out of scan.
+scan-flush-fails: $(SCAN_CELLS)
+	@$(call scan_flush,scan_flush_fails,base,SCAN_DAMAGE=tests/cases/scan_damage.tcl); status=$$?; \
+	cat $(SCRIPTS_BUILD)/scan_flush_fails/flush.log; test $$status -ne 0
+	grep -q "FAIL chain 3: the pattern leaves scan_out\[3\] after" $(SCRIPTS_BUILD)/scan_flush_fails/flush.log
+	grep -q "FAIL chain 5: the pattern never leaves scan_out\[5\]" $(SCRIPTS_BUILD)/scan_flush_fails/flush.log
+
+# CLOCK TREE
+# Insertion delay and skew are judged at the slow corner. Where the
+# constraints limit the slew on clock paths, the typical and fast corners run
+# too, each in a session of its own.
+TREE_STAGE ?= 4_cts
+TREE_SDC = constraints/func.sdc
+TREE_CORNERS = slow $(if $(shell grep -l -- "^ *set_max_transition.*-clock_path" $(TREE_SDC)),typ fast)
+
+# $(1) is the run's name, $(2) the database and $(3) other settings.
+clock_tree = mkdir -p $(SCRIPTS_BUILD) && \
+	$(3) TREE_ODB=$(2) SDC=$(TREE_SDC) TREE_LISTING=$(SCRIPTS_BUILD)/$(1).tsv \
+	openroad -exit -no_splash -threads 2 scripts/clock_tree.tcl > $(SCRIPTS_BUILD)/$(1).log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(SCRIPTS_BUILD)/$(1).log
+
+clock-tree: clock-tree-base clock-tree-narrow
+
+clock-tree-base clock-tree-narrow: clock-tree-%:
+	@for corner in $(TREE_CORNERS); do \
+	  $(call clock_tree,clock_tree_$*_$$corner,$(call placed_odb,$*,$(TREE_STAGE)),CORNER=$$corner); \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# A placed database has no tree, and a tree with four slow branches misses
+# the skew limit.
+clock-tree-fails:
+	@$(call clock_tree,clock_tree_fails_placed,$(call placed_odb,base,3_place)); test $$status -ne 0
+	grep -q "FAIL no clock tree" $(SCRIPTS_BUILD)/clock_tree_fails_placed.log
+	@$(call clock_tree,clock_tree_fails_skew,$(call placed_odb,base,$(TREE_STAGE)),TREE_DAMAGE=tests/cases/clock_tree_damage.tcl); test $$status -ne 0
+	grep -q "FAIL skew" $(SCRIPTS_BUILD)/clock_tree_fails_skew.log
