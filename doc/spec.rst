@@ -179,7 +179,7 @@ cycle      step
 =========  ===================================================================
 2          source MAC complete, destination own, group or other
 3          ``fwd_req_valid`` with ``fwd_req_dst`` and ``fwd_req_src``
-8 to 11    ``fwd_resp_valid``, 5 to 8 cycles after the request
+9 to 12    ``fwd_resp_valid``, 6 to 9 cycles after the request
 10         class fields complete (UDP port in word 9, cycle 11 with a tag),
            decision in that cycle or in the cycle of the forwarding answer
 11         first word of the frame leaves the delay line at the earliest
@@ -194,9 +194,9 @@ cycle      step
 - One lookup per port is open at a time. A frame whose word 2 arrives while
   the previous frame's lookup is still open gets none, and is dropped unless
   it is a DLR, class 1 or local frame. This happens only after a frame shorter
-  than 15 words. A port's lookup is answered 5 to 8 cycles after the request
+  than 15 words. A port's lookup is answered 6 to 9 cycles after the request
   when its previous request was at least 12 cycles earlier, and otherwise
-  within 11 cycles.
+  within 12 cycles.
 - A frame leaves the delay line from the cycle after its decision, and a
   frame that ends before its decision is dropped, so a frame shorter than 15
   words may be dropped or forwarded. A class 1 frame goes to the filter only
@@ -238,7 +238,7 @@ slots are still in use waits for them.
 - A hit sends the frame to the entry's port. A hit on the source port itself
   gives an empty mask, and the frame is dropped.
 - Blocked ring ports are removed from every mask.
-- The producer's lookup (``prd_req_valid``) is answered 5 to 8 cycles later
+- The producer's lookup (``prd_req_valid``) is answered 6 to 9 cycles later
   with ``prd_resp_mask[1:0]``, the ring port bits of the same rule without a
   source port. A unicast address behind the host answers 00.
 
