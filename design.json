@@ -73,7 +73,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=filter",
+      "+test=dlr",
+      "+test=resets",
+      "+test=mailbox",
+      "+test=stall",
+      "+test=producer",
+      "+test=app"
     ]
   },
   "spec": "doc/spec.rst",

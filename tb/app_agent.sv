@@ -40,6 +40,7 @@ module app_agent
   bit reset_between = 1'b0;
   int reset_low_cycles = 0;
   int settle_cycles = 0;
+  bit discard_next = 1'b0;
 
   initial begin
     in_data = '0;
@@ -113,12 +114,20 @@ module app_agent
     if (in_valid && !in_ready)
       in_ready_low_cycles++;
 
+    // The first command that ends after a core reset is discarded, and so is one that ends inside it
+    if (!rst_n)
+      discard_next = 1'b1;
+
     if (in_valid && in_ready) begin
       in_words++;
       if (in_last) begin
         command_t command;
         command = commands[offered.command];
         command.cycle = cycle;
+        if (discard_next)
+          command.kind = COMMAND_OTHER;
+        if (rst_n)
+          discard_next = 1'b0;
         done.push_back(command);
         commands.delete(offered.command);
       end
@@ -146,8 +155,10 @@ module app_agent
     word = {out_last, out_data};
     cycle <= cycle + 1;
 
-    if (!rst_n)
+    if (!rst_n) begin
       reset_between = 1'b1;
+      current = {};
+    end
     if (settle_cycles > 2 && $isunknown({out_valid, out_last}))
       report_error($sformatf("app_out control unknown at cycle %0d", cycle));
     if (!rst_n && reset_low_cycles > reset_slack && out_valid)

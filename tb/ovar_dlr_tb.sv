@@ -11,6 +11,7 @@ module ovar_dlr_tb;
   logic core_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
   longint core_cycle = 0;
+  longint core_release_cycle = 0;
   longint reg_cycle = 0;
   string test_name = "workload";
   int seed = 1;
@@ -170,10 +171,14 @@ module ovar_dlr_tb;
   bit app_abort_due = 1'b1;
   longint app_responses = 0;
   bit loop_beacons = 1'b0;                     // return own beacons as a closed ring would
+  bit loop_into[2] = '{1'b1, 1'b1};            // ring ingresses that receive the looped beacons
+  longint beacon_in_cycle[2] = '{-1, -1};      // last own beacon accepted on each ring ingress
   bit corrupt_beacons = 1'b0;                  // return them with rx_error instead
   longint beacons_looped = 0;
-  int app_header_limit = 8;
-  int app_word_gap_limit = 20;
+  int app_header_cycles = 6;
+  int app_word_gap_limit = 2 * SLOT_WORDS + 8;
+  int app_trailer_lead = 3;                    // a further read may be taken this close before the trailer leaves
+  longint app_trailer_cycle = -1;
 
   function automatic void push_frame(int port, frame_t frame);
     case (port)
@@ -198,6 +203,8 @@ module ovar_dlr_tb;
       return;
     if (corrupt_beacons)
       copy[copy.size() - 1][37] = 1'b1;
+    if (!loop_into[port == PORT_RING0 ? PORT_RING1 : PORT_RING0])
+      return;
     push_frame(port == PORT_RING0 ? PORT_RING1 : PORT_RING0, copy);
     beacons_looped++;
   endfunction
@@ -225,41 +232,47 @@ module ovar_dlr_tb;
     end
     while (ring0_source.completed.size() != 0) begin
       sent = ring0_source.completed.pop_front();
+      note_ingress(PORT_RING0, sent);
       model.ingress(PORT_RING0, sent.words, sent.first_cycle, sent.id_cycle, sent.last_cycle, sent.after_reset);
     end
     while (ring1_source.completed.size() != 0) begin
       sent = ring1_source.completed.pop_front();
+      note_ingress(PORT_RING1, sent);
       model.ingress(PORT_RING1, sent.words, sent.first_cycle, sent.id_cycle, sent.last_cycle, sent.after_reset);
     end
     while (host_source.completed.size() != 0) begin
       sent = host_source.completed.pop_front();
+      note_ingress(PORT_HOST, sent);
       model.ingress(PORT_HOST, sent.words, sent.first_cycle, sent.id_cycle, sent.last_cycle, sent.after_reset);
     end
 
     while (ring0_sink.received.size() != 0) begin
       received = ring0_sink.received.pop_front();
+      note_egress(PORT_RING0, received);
       model.egress(PORT_RING0, received.words, received.first_cycle);
       loop_back(PORT_RING0, received.words);
     end
     while (ring1_sink.received.size() != 0) begin
       received = ring1_sink.received.pop_front();
+      note_egress(PORT_RING1, received);
       model.egress(PORT_RING1, received.words, received.first_cycle);
       loop_back(PORT_RING1, received.words);
     end
     while (host_sink.received.size() != 0) begin
       received = host_sink.received.pop_front();
+      note_egress(PORT_HOST, received);
       model.egress(PORT_HOST, received.words, received.first_cycle);
     end
 
     while (app.done.size() != 0) begin
       command = app.done.pop_front();
-      if (command.kind == COMMAND_WRITE && command.index < 64)
+      if (command.kind == COMMAND_WRITE)
         model.input_write(command.index, command.words, command.cycle);
       if (command.kind == COMMAND_READ) begin
         read.index = command.index;
         read.cycle = command.cycle;
         reads_outstanding.push_back(read);
-        if (command.index < 64)
+        if (command.index < CONN_COUNT)
           model.read_started(command.index);
       end
     end
@@ -271,7 +284,6 @@ module ovar_dlr_tb;
         if (!app_abort_due)
           report_error($sformatf("app_out abort response without a core reset at cycle %0d", response.last_cycle));
         app_abort_due = 1'b0;
-        reads_outstanding = {};
         continue;
       end
       if (app_abort_due) begin
@@ -284,10 +296,18 @@ module ovar_dlr_tb;
         continue;
       end
       read = reads_outstanding.pop_front();
-      if (app.out_ready_percent == 100 && response.first_cycle - read.cycle > app_header_limit)
+      if (app.out_ready_percent == 100 && !app.out_stall && read.cycle > app_trailer_cycle
+          && response.first_cycle - read.cycle != app_header_cycles)
         report_error($sformatf("app read %0d: header %0d cycles after the command", read.index,
                                response.first_cycle - read.cycle));
-      if (read.index < 64)
+      // A further read is held until the earlier response's trailer has left the output buffer
+      if (reads_outstanding.size() != 0 && app.out_ready_percent == 100 && !app.out_stall
+          && reads_outstanding[0].cycle < response.last_cycle - app_trailer_lead)
+        report_error($sformatf("app read %0d taken at cycle %0d, %0d cycles before the trailer of the read before it",
+                               reads_outstanding[0].index, reads_outstanding[0].cycle,
+                               response.last_cycle - reads_outstanding[0].cycle));
+      app_trailer_cycle = response.last_cycle;
+      if (read.index < CONN_COUNT)
         model.read_check(read.index, response.words, read.cycle, response.last_cycle);
       else if (response.words.size() != 2 || response.words[0][59:56] != 4'h1 || response.words[0][15:0] != 0)
         report_error($sformatf("app read %0d: header %016h for an index past CONN_COUNT", read.index,
@@ -297,7 +317,6 @@ module ovar_dlr_tb;
 
   // Gaps between response words with app_out_ready high
   longint app_last_word_cycle = 0;
-  longint ready_reported_read = -1;
   bit app_in_response = 1'b0;
   always @(posedge core_clk) begin
     if (app_out_valid && app_out_ready) begin
@@ -307,13 +326,9 @@ module ovar_dlr_tb;
       app_in_response = !app_out_last;
       app_last_word_cycle = core_cycle;
     end
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       app_in_response = 1'b0;
-    if (reads_outstanding.size() != 0 && app_in_ready && core_rst_n && app.reset_low_cycles == 0
-        && core_cycle > reads_outstanding[0].cycle + 1) begin
-      if (ready_reported_read != reads_outstanding[0].cycle)
-        report_error($sformatf("app_in_ready high while a read response is owed at cycle %0d", core_cycle));
-      ready_reported_read = reads_outstanding[0].cycle;
+      reads_outstanding = {};
     end
   end
 
@@ -383,6 +398,8 @@ module ovar_dlr_tb;
   task automatic release_resets();
     #(core_reset_ns);
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    model.learn_unsure_until = core_cycle + 1300;
     #(reg_reset_ns);
     reg_rst_n = 1'b1;
     wait_reg(4);
@@ -411,6 +428,14 @@ module ovar_dlr_tb;
     if (value != ID_VALUE)
       report_error($sformatf("ID register reads %08h", value));
     write_config(control, interval_us, timeout_us);
+    discard_first_frames();
+  endtask
+
+  // Each ingress discards the first frame after a core reset
+  task automatic discard_first_frames();
+    for (int p = 0; p < 3; p++)
+      push_frame(p, random_frame(station(99), station(98), 15, 15, 0));
+    wait_core(60);
   endtask
 
   // Mailbox writes that also keep the model in step
@@ -442,9 +467,9 @@ module ovar_dlr_tb;
   endtask
 
   task automatic set_producer(int index, int rpi_us, bit enabled);
-    logic [63:0] entry = {enabled, 39'h0, 24'(rpi_us)};
-    regs.table_write(TARGET_PRODUCER, 8'(index), entry);
+    logic [63:0] entry = {40'h0, enabled ? 24'(rpi_us) : 24'd0};
     model.producer_write(index, entry, core_cycle);
+    regs.table_write(TARGET_PRODUCER, 8'(index), entry);
   endtask
 
   task automatic read_status(int address, output logic [31:0] value);
@@ -543,7 +568,6 @@ module ovar_dlr_tb;
   // WORKLOAD
   // ring0 -> ring1 learned transit, ring1 -> host local, host -> ring0 learned unicast, every source saturated
   bit feeding = 1'b0;
-  localparam int CONN_COUNT = 32;
   localparam int WINDOW_CYCLES = 20000;
 
   task automatic feed(int port, logic [47:0] destination, logic [47:0] source);
@@ -823,9 +847,15 @@ module ovar_dlr_tb;
     send_cip(PORT_RING1, 9, 32'h0000_0200, 12, 1'b0);
     wait_streams(500);
     app_read(0);
+    read_status(4, value);
+    model.bank_drops = value;
     send_cip(PORT_RING1, 0, 32'h0000_0107, 7, 1'b0);
     send_cip(PORT_RING0, 1, 32'h0000_0001, 40, 1'b0);
     wait_streams(800);
+    read_status(4, value);
+    if (value != model.bank_drops)
+      report_error($sformatf("output bank drops read %0d after a frame longer than its slot, expected %0d", value,
+                             model.bank_drops));
     app_read(0);
     app_read(1);
     app_read(40);
@@ -947,6 +977,701 @@ module ovar_dlr_tb;
   endtask
 
 
+  // PROBES AND RESETS
+  localparam logic [15:0] PROBE_TYPE = 16'h88B6;
+  longint probe_ingress[int];                  // first word cycle of each probe frame, by number
+  int probe_first_flooded = -1;                // first probe that left on ring port 1
+  bit watch_host = 1'b0;
+  bit host_first_seen = 1'b0;
+  frame_t host_first_frame;                    // first host egress frame after watch_host was set
+  longint host_stall_count = 0;
+
+  always @(posedge core_clk)
+    host_stall_count <= (host_tx_valid && !host_tx_ready) ? host_stall_count + 1 : 0;
+
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+
+  function automatic void note_ingress(int port, sent_t sent);
+    if (trace)
+      $display("in  %s %0d..%0d after_reset %0d %s", source_name(port), sent.first_cycle, sent.last_cycle,
+               sent.after_reset, frame_text(sent.words));
+    if (port != PORT_HOST && frame_ethertype(sent.words) == ETHERTYPE_DLR && frame_source(sent.words) == own_mac)
+      beacon_in_cycle[port] = sent.last_cycle;
+    if (frame_ethertype(sent.words) == PROBE_TYPE && sent.words.size() > 4)
+      probe_ingress[int'(word_data(sent.words[4]))] = sent.first_cycle;
+  endfunction
+
+  function automatic void note_egress(int port, received_t received);
+    if (trace)
+      $display("out %s %0d..%0d %s", source_name(port), received.first_cycle, received.last_cycle,
+               frame_text(received.words));
+    if (port == PORT_RING1 && probe_first_flooded < 0 && frame_ethertype(received.words) == PROBE_TYPE)
+      probe_first_flooded = int'(word_data(received.words[4]));
+    if (port == PORT_HOST && watch_host && !host_first_seen) begin
+      host_first_frame = received.words;
+      host_first_seen = 1'b1;
+    end
+  endfunction
+
+  task automatic core_reset_pulse(real length_ns);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    model.beacon_sequence_known = '{1'b0, 1'b0};
+    app_abort_due = 1'b1;
+    $display("core reset from cycle %0d", core_cycle);
+    #(length_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    model.learn_unsure_until = core_cycle + 1300;
+  endtask
+
+  // The core takes the reset configuration after a register reset
+  task automatic reg_reset_pulse(real length_ns);
+    reg_rst_n = 1'b0;
+    model.supervisor_enable = 1'b0;
+    model.filter_enable = 1'b0;
+    model.producer_enable = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_feeding();
+    feeding = 1'b1;
+    fork
+      feed(PORT_RING0, station(2), station(1));
+      feed(PORT_RING1, station(3), station(2));
+      feed(PORT_HOST, station(1), station(3));
+    join_none
+  endtask
+
+  task automatic stop_feeding();
+    feeding = 1'b0;
+    wait_core(2);
+  endtask
+
+  task automatic learn_stations();
+    for (int p = 0; p < 3; p++)
+      send_alone(p, random_frame(BROADCAST_MAC, station(p + 1), 20, 20, 0));
+  endtask
+
+  // Mailbox transfer with its status, polled until busy clears
+  task automatic mailbox_status(bit write_access, int target, int address, logic [63:0] value,
+                                output logic [63:0] entry, output logic [31:0] status);
+    regs.mailbox(write_access, target, 8'(address), value, entry, status);
+    if (status[0])
+      report_error($sformatf("mailbox target %0d address %0d still busy", target, address));
+  endtask
+
+  // Retries while the core side is not yet ready after a reset
+  task automatic mailbox_retry(bit write_access, int target, int address, logic [63:0] value,
+                               output logic [63:0] entry);
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      mailbox_status(write_access, target, address, value, entry, status);
+      tries++;
+    end while (status[1] && tries < 6);
+    if (status[1])
+      report_error($sformatf("mailbox target %0d address %0d ends with error %0d times after a reset", target,
+                             address, tries));
+  endtask
+
+  task automatic expect_status(int address, logic [31:0] expected, string when);
+    logic [63:0] entry;
+    mailbox_retry(1'b0, TARGET_STATUS, address, 64'h0, entry);
+    if (entry[31:0] != expected)
+      report_error($sformatf("core status %0d reads %0d %s, expected %0d", address, entry[31:0], when, expected));
+  endtask
+
+  task automatic expect_entry_invalid(int index, string when);
+    logic [63:0] entry;
+    mailbox_retry(1'b0, TARGET_CONNECTIONS, index, 64'h0, entry);
+    if (entry[63])
+      report_error($sformatf("connection %0d reads %016h %s, expected invalid", index, entry, when));
+  endtask
+
+  // A connection table write of entry 3 cut by a core reset offset core cycles after MBX_CMD byte 6
+  task automatic mailbox_reset_case(int offset, bit error_due, bit read_after, bit prepared = 1'b0);
+    logic [31:0] status;
+    logic [63:0] entry;
+    int polls = 0;
+    if (!prepared) begin
+      regs.write(REG_MBX_ADDR, 32'd3);
+      regs.write(REG_MBX_WDATA_HI, {1'b1, 7'h0, 24'd5000});
+      regs.write(REG_MBX_WDATA_LO, connection(3));
+    end
+    fork
+      regs.write(REG_MBX_CMD, 32'h1);
+      begin
+        while (regs.sent.size() < 7)
+          @(posedge core_clk);
+        wait_core(offset);
+        core_reset_pulse(CORE_RESET_MIN_NS);
+      end
+    join
+    do begin
+      regs.read(REG_MBX_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 20);
+    if (status[0] || (error_due && !status[1]))
+      report_error($sformatf("core reset %0d cycles into a table write: MBX_STATUS %0h", offset, status));
+    regs.high_known = 1'b0;
+    wait_app_abort();
+    model.table_connection(3, 64'h0, core_cycle, core_cycle);
+    if (read_after)
+      expect_entry_invalid(3, $sformatf("after a core reset %0d cycles into its write", offset));
+  endtask
+
+  // DLR SUPERVISOR
+  task automatic wait_beacons(int count, int limit);
+    longint deadline = core_cycle + limit;
+    longint first[2] = '{model.beacons_seen[0], model.beacons_seen[1]};
+    while (core_cycle < deadline
+           && (model.beacons_seen[0] < first[0] + count || model.beacons_seen[1] < first[1] + count))
+      @(posedge core_clk);
+    if (core_cycle >= deadline)
+      report_error($sformatf("fewer than %0d beacons on a ring port in %0d cycles", count, limit));
+  endtask
+
+  task automatic wait_ring_state(logic [31:0] state, int limit);
+    logic [63:0] entry;
+    longint deadline = core_cycle + limit;
+    do
+      mailbox_retry(1'b0, TARGET_STATUS, 0, 64'h0, entry);
+    while (entry[31:0] != state && core_cycle < deadline);
+    if (entry[31:0] != state)
+      report_error($sformatf("ring state %0d after %0d cycles, expected %0d", entry[31:0], limit, state));
+  endtask
+
+  task automatic dlr_blocked_traffic(logic [47:0] near, logic [47:0] far);
+    // ring port 1 blocked: it passes DLR frames only, both ways
+    send_alone(PORT_RING1, random_frame(BROADCAST_MAC, station(90), 20, 20, 0));
+    send_alone(PORT_RING1, random_frame(near, station(91), 30, 30, 0));
+    send_alone(PORT_RING1, ether_frame(48'h01_21_6C_00_00_02, station(92), ETHERTYPE_DLR, 18, 2, 1'b0, 32'h0201_0500));
+    send_alone(PORT_RING0, ether_frame(48'h01_21_6C_00_00_03, station(93), ETHERTYPE_DLR, 16, 4, 1'b0, 32'h0201_0600));
+    send_alone(PORT_RING0, random_frame(BROADCAST_MAC, near, 20, 20, 0));
+    send_alone(PORT_HOST, random_frame(BROADCAST_MAC, far, 20, 20, 0));
+    send_alone(PORT_HOST, random_frame(own_mac, far, 20, 20, 0));
+    send_alone(PORT_HOST, random_frame(near, far, 25, 25, 0));
+  endtask
+
+  task automatic test_dlr();
+    int interval_us = 100;
+    int timeout_us = 200;
+    logic [47:0] near = station(61);
+    logic [47:0] far = station(62);
+    real timeout_cycles = real'(timeout_us) * 400.0 / 3.0;
+    longint expiry;
+    longint first_flood;
+    int probe = 0;
+
+    bring_up(32'h0, interval_us, timeout_us);
+    model.beacon_interval = interval_us;
+    model.beacon_timeout = timeout_us;
+    model.beacon_state = 2;
+    loop_beacons = 1'b1;
+    write_config(32'h1, interval_us, timeout_us);
+
+    // first round in fault, then own beacons back on both ports close the ring
+    wait_beacons(1, 16000);
+    model.beacon_state = 0;
+    wait_ring_state(32'd1, 16000);
+    model.blocked = 2'b10;
+    model.flush_table();
+    wait_core(100);
+    model.beacon_state = 1;
+    expect_status(1, 32'b10, "in the normal state");
+    expect_status(2, 32'd1, "after the ring closed");
+    dlr_blocked_traffic(near, far);
+    wait_beacons(1, 16000);
+
+    // own beacons no longer return on ring port 0
+    loop_into[PORT_RING0] = 1'b0;
+    while (!ring0_source.idle())
+      @(posedge core_clk);
+    expiry = beacon_in_cycle[PORT_RING0] + longint'(timeout_cycles);
+    model.beacon_state = 0;
+    model.uncertain_until = expiry + 800;
+    probe_first_flooded = -1;
+    while (core_cycle < expiry - 3 * 134)
+      @(posedge core_clk);
+    while (core_cycle < expiry + 3 * 134) begin
+      if (queued_frames(PORT_HOST) < 2) begin
+        push_frame(PORT_HOST, ether_frame(near, far, PROBE_TYPE, 15, 4, 1'b0, 32'(probe)));
+        probe++;
+      end
+      @(posedge core_clk);
+    end
+    drain(3000);
+    model.blocked = 2'b00;
+    model.flush_table();
+    model.beacon_state = 2;
+
+    // unblock and flush seen at the ports within one tick of the timeout
+    if (probe_first_flooded < 0)
+      report_error($sformatf("no flooding after the ring port 0 timeout due at cycle %0d", expiry));
+    else begin
+      first_flood = probe_ingress[probe_first_flooded];
+      if (first_flood < expiry - 134 - 16 || first_flood > expiry + 134 + 16)
+        report_error($sformatf("first flooded frame entered at cycle %0d, timeout due at cycle %0d", first_flood,
+                               expiry));
+      $display("timeout due at cycle %0d, first flooded frame entered at cycle %0d", expiry, first_flood);
+    end
+    expect_status(0, 32'd0, "after the timeout");
+    expect_status(1, 32'd0, "after the timeout");
+    expect_status(2, 32'd2, "after the timeout");
+    send_alone(PORT_RING1, random_frame(BROADCAST_MAC, station(94), 20, 20, 0));
+    send_alone(PORT_HOST, random_frame(station(94), far, 20, 20, 0));
+    wait_beacons(1, 16000);
+    for (int p = 0; p < 2; p++)
+      if (model.beacon_shortest[p] < interval_us * 400 / 3 - 400 || model.beacon_longest[p] > interval_us * 400 / 3 + 400)
+        report_error($sformatf("%s beacons %0d to %0d cycles apart for %0d us", source_name(p),
+                               model.beacon_shortest[p], model.beacon_longest[p], interval_us));
+    finish_test();
+  endtask
+
+  // STALLED EGRESS
+  task automatic test_stall();
+    logic [47:0] west = station(71);
+    logic [47:0] east = station(72);
+    longint beacons[2];
+    longint ring1_frames;
+    longint deadline;
+
+    bring_up(32'h1, 100, 1960);
+    send_alone(PORT_RING0, random_frame(BROADCAST_MAC, west, 20, 20, 0));
+    send_alone(PORT_RING1, random_frame(BROADCAST_MAC, east, 20, 20, 0));
+
+    // broadcasts into a host egress that accepts nothing
+    host_sink.stall = 1'b1;
+    model.egress_optional = 3'b100;
+    ring0_source.gap_percent = 30;
+    ring1_source.gap_percent = 30;
+    feeding = 1'b1;
+    fork
+      feed(PORT_RING0, BROADCAST_MAC, west);
+      feed(PORT_RING1, west, east);
+    join_none
+    // ring port 0 waits for the full host lane until the stall, and no longer
+    deadline = core_cycle + 3 * STALL_CYCLES;
+    while (!(ring0_rx_valid && !ring0_rx_ready && host_stall_count > 1000) && core_cycle < deadline)
+      @(posedge core_clk);
+    while (!(ring0_rx_valid && ring0_rx_ready) && core_cycle < deadline)
+      @(posedge core_clk);
+    if (host_stall_count < STALL_CYCLES || host_stall_count > STALL_CYCLES + 64)
+      report_error($sformatf("ring port 0 resumed after the host egress held its word for %0d cycles",
+                             host_stall_count));
+    wait_core(40);
+
+    // stalled: transit and beacons go on, and no ingress waits
+    ring0_source.insist_ready = 1'b1;
+    ring1_source.insist_ready = 1'b1;
+    beacons[0] = model.beacons_seen[0];
+    beacons[1] = model.beacons_seen[1];
+    ring1_frames = model.delivered[1];
+    wait_core(14000);
+    if (model.beacons_seen[0] == beacons[0] || model.beacons_seen[1] == beacons[1])
+      report_error("no beacon while the host egress was stalled");
+    if (model.delivered[1] < ring1_frames + 20)
+      report_error($sformatf("ring port 1 sent %0d frames while the host egress was stalled",
+                             model.delivered[1] - ring1_frames));
+    feeding = 1'b0;
+    while (!(ring0_source.idle() && ring1_source.idle()))
+      @(posedge core_clk);
+    wait_core(50);
+    ring0_source.insist_ready = 1'b0;
+    ring1_source.insist_ready = 1'b0;
+    drain(2000);
+
+    // the host egress restarts with the abort word
+    model.abort_allowed[PORT_HOST] = 1'b1;
+    watch_host = 1'b1;
+    host_first_seen = 1'b0;
+    host_sink.stall = 1'b0;
+    wait_core(500);
+    model.egress_optional = 3'b000;
+    if (!host_first_seen || !is_abort_word(host_first_frame[host_first_frame.size() - 1]))
+      report_error("host egress did not end its cut frame with the abort word after the stall");
+    watch_host = 1'b0;
+    ring0_source.gap_percent = 0;
+    ring1_source.gap_percent = 0;
+    for (int i = 0; i < 4; i++)
+      send_alone(i % 2, random_frame(BROADCAST_MAC, i % 2 ? east : west, 40, 60, 0));
+    finish_test();
+  endtask
+
+  // RESETS
+  // A core reset alone in mid-traffic, then an access on every port in the first cycle after it
+  task automatic reset_core_alone();
+    logic [63:0] entry;
+    logic [31:0] status;
+    regs.write(REG_MBX_ADDR, 32'd2);
+    start_feeding();
+    app.out_ready_percent = 30;
+    app.push_read(CONN_COUNT);
+    wait_core($urandom_range(400, 150));
+    #($urandom_range(7000) / 1000.0);
+    fork
+      core_reset_pulse(CORE_RESET_MIN_NS);
+      begin
+        #(CORE_RESET_MIN_NS - 20.0);
+        app.push_read(1);
+      end
+    join
+    fork
+      regs.write(REG_MBX_CMD, 32'h30);
+      wait_core(300);
+    join
+    app.out_ready_percent = 100;
+    stop_feeding();
+    regs.read(REG_MBX_STATUS, status);
+    if (status[0])
+      report_error($sformatf("MBX_STATUS %0h after a transfer started as the core reset ended", status));
+    wait_app_abort();
+    drain(8000);
+    expect_status(2, 32'd0, "after a core reset");
+    app_read(1);
+    learn_stations();
+  endtask
+
+  // A register reset alone in mid-traffic, cutting a packet, then a packet from the first cycle after it
+  task automatic reset_reg_alone();
+    logic [31:0] value;
+    start_feeding();
+    regs.drive_data = '{8'h00, REG_NODE_ID, 8'h01, REG_AGE_LIMIT, 8'h00, 8'h00, 8'h00, 8'h21, 8'h00};
+    regs.drive_valid = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+    fork
+      begin
+        wait_reg(4);
+        #1;
+        reg_rst_n = 1'b0;
+        model.supervisor_enable = 1'b0;
+        model.filter_enable = 1'b0;
+        model.producer_enable = 1'b0;
+        #(REG_RESET_MIN_NS - 30.0);
+        regs.drive_data = '{REG_NODE_ID, 8'h01, REG_CONTROL, 8'h00, 8'h00, 8'h00, 8'h02, 8'h00};
+        regs.drive_valid = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+        #30.0;
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_reg(12);
+    stop_feeding();
+    drain(8000);
+    regs.read(REG_CONTROL, value);
+    if (value != 32'h0)
+      report_error($sformatf("CONTROL reads %08h after a packet that began in the first cycle after a register reset",
+                             value));
+    regs.read(REG_AGE_LIMIT, value);
+    if (value != 32'd20)
+      report_error($sformatf("AGE_LIMIT reads %0d after a register reset", value));
+    write_config(32'h2, 400, 1960);
+    expect_status(3, 32'd0, "after a register reset");
+  endtask
+
+  // Both resets from a random start, each at its minimum length
+  task automatic reset_both();
+    real core_delay;
+    real reg_delay;
+    for (int round = 0; round < 3; round++) begin
+      start_feeding();
+      app.push_read(CONN_COUNT);
+      wait_core($urandom_range(300, 50));
+      core_delay = $urandom_range(200000) / 1000.0;
+      reg_delay = $urandom_range(200000) / 1000.0;
+      fork
+        begin
+          #(core_delay);
+          core_reset_pulse(CORE_RESET_MIN_NS);
+        end
+        begin
+          #(reg_delay);
+          reg_reset_pulse(REG_RESET_MIN_NS);
+        end
+      join
+      wait_core(40);
+      stop_feeding();
+      wait_app_abort();
+      drain(8000);
+      wait_reg(4);
+      write_config(32'h2, 400, 1960);
+      expect_status(4, 32'd0, "after both resets");
+      app_read(0);
+      learn_stations();
+    end
+  endtask
+
+  // R9: core reset at the first, middle and last word of a longest frame, with app_in and app_out busy
+  task automatic app_busy();
+    longint deadline = core_cycle + 60;
+    app.push_read(0);
+    app.push_write(1, random_words(SLOT_WORDS));
+    while (!app_out_valid && core_cycle < deadline)
+      @(posedge core_clk);
+  endtask
+
+  task automatic reset_long_frame();
+    int positions[3] = '{1, MAX_FRAME_WORDS / 2, MAX_FRAME_WORDS - 1};
+    longint deadline;
+    foreach (positions[k]) begin
+      set_connection(0, connection(0), 100000, 1'b1);
+      send_cip(PORT_RING1, 0, 32'h0000_0001, 2 * SLOT_WORDS, 1'b0);
+      wait_streams(500);
+      app.out_ready_percent = 20;
+      app.in_gap_percent = 85;
+      if (k == 0)
+        app_busy();
+      push_frame(PORT_RING0, random_frame(BROADCAST_MAC, station(1), MAX_FRAME_WORDS, MAX_FRAME_WORDS, 0));
+      deadline = core_cycle + 2000;
+      while (ring0_source.current.size() < positions[k] - 12 && core_cycle < deadline)
+        @(posedge core_clk);
+      if (k != 0)
+        app_busy();
+      while (ring0_source.current.size() < positions[k] && core_cycle < deadline)
+        @(posedge core_clk);
+      if (ring0_source.current.size() != positions[k] || !(app_out_valid || app.current.size() != 0)
+          || !(app_in_valid || app.pending.size() != 0))
+        report_error($sformatf("reset meant for word %0d comes at word %0d, %0d response words in, %0d command words to go",
+                               positions[k], ring0_source.current.size(), app.current.size(), app.pending.size()));
+      core_reset_pulse(CORE_RESET_MIN_NS);
+      push_frame(PORT_RING0, random_frame(BROADCAST_MAC, station(1), 30, 30, 0));
+      wait_core(100);
+      app.out_ready_percent = 100;
+      app.in_gap_percent = 0;
+      wait_app_abort();
+      drain(8000);
+      discard_first_frames();
+    end
+    learn_stations();
+  endtask
+
+  task automatic test_resets();
+    bring_up(32'h2, 400, 1960);
+    learn_stations();
+    reset_core_alone();
+    reset_reg_alone();
+    reset_both();
+    reset_long_frame();
+    // The mailbox registers keep their values across core resets, so only MBX_CMD is written again
+    for (int offset = 0; offset < 112; offset++)
+      mailbox_reset_case(offset, offset < 2, 1'b1, offset != 0);
+    expect_entry_invalid(3, "after the reset sweep");
+    finish_test();
+  endtask
+
+  // MAILBOX AND REGISTERS
+  task automatic check_registers();
+    logic [7:0] addresses[11] = '{REG_CONTROL, REG_MAC_HI, REG_MAC_LO, REG_BEACON_INTERVAL, REG_BEACON_TIMEOUT,
+                                  REG_AGE_LIMIT, REG_MBX_ADDR, REG_MBX_WDATA_HI, REG_MBX_WDATA_LO, REG_MBX_CMD,
+                                  REG_ID};
+    logic [31:0] resets[11] = '{0, 0, 0, 400, 1960, 20, 0, 0, 0, 0, ID_VALUE};
+    logic [31:0] masks[10] = '{32'h7, 32'hFFFF, 32'hFFFF_FFFF, 32'h1FF, 32'hFFFF, 32'hFF, 32'hFF, 32'hFFFF_FFFF,
+                               32'hFFFF_FFFF, 32'h31};
+    logic [31:0] patterns[10] = '{32'hFFFF_FFFA, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FEC8, 32'h1234_5678,
+                                  32'h8765_4321, 32'h0000_0000, 32'h0F0F_F0F0, 32'hF0F0_0F0F, 32'hFFFF_FFFE};
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] read_data;
+    logic [7:0] answer_command;
+    logic [7:0] answer_address;
+    bit answered;
+    logic [7:0] packet[7];
+    logic [7:0] answer[7];
+    logic [7:0] unknown[4] = '{8'h07, 8'h0F, 8'h17, 8'hFF};
+
+    foreach (resets[i]) begin
+      regs.read(addresses[i], value);
+      if (value != resets[i])
+        report_error($sformatf("register %02h reads %08h after reset, expected %08h", addresses[i], value, resets[i]));
+    end
+    foreach (patterns[i]) begin
+      regs.write(addresses[i], patterns[i]);
+      if (addresses[i] == REG_MBX_CMD)
+        wait_reg(20);
+      regs.read(addresses[i], value);
+      if (value != (patterns[i] & masks[i]))
+        report_error($sformatf("register %02h reads %08h after writing %08h", addresses[i], value, patterns[i]));
+    end
+
+    // read-only and unknown registers
+    regs.write(REG_ID, 32'h1234_5678);
+    regs.read(REG_ID, value);
+    if (value != ID_VALUE)
+      report_error($sformatf("ID reads %08h after a write", value));
+    for (int address = REG_MBX_RDATA_HI; address <= REG_MBX_STATUS; address++) begin
+      regs.read(8'(address), previous);
+      regs.write(8'(address), ~previous);
+      regs.read(8'(address), value);
+      if (value != previous)
+        report_error($sformatf("read-only register %02h changed from %08h to %08h", address, previous, value));
+    end
+    foreach (unknown[u]) begin
+      regs.write(unknown[u], 32'hFFFF_FFFF);
+      regs.read(unknown[u], value);
+      if (value != 32'h0)
+        report_error($sformatf("unknown register %02h reads %08h", unknown[u], value));
+    end
+
+    // unknown command, a packet for another node and one already answered
+    regs.access(8'h03, REG_AGE_LIMIT, 32'h11, read_data, answer_command, answer_address, answered);
+    if (!answered || answer_command != 8'hC3)
+      report_error($sformatf("unknown command answered %02h", answer_command));
+    packet = '{8'h2B, 8'h01, REG_AGE_LIMIT, 8'h00, 8'h00, 8'h00, 8'h22};
+    regs.transfer(packet, answer, answered);
+    if (!answered || answer != packet)
+      report_error("packet for another node changed on its way through");
+    packet = '{REG_NODE_ID, 8'h81, REG_AGE_LIMIT, 8'h00, 8'h00, 8'h00, 8'h33};
+    regs.transfer(packet, answer, answered);
+    if (!answered || answer != packet)
+      report_error("packet with its command already answered changed on its way through");
+    regs.read(REG_AGE_LIMIT, value);
+    if (value != 32'h21)
+      report_error($sformatf("AGE_LIMIT reads %08h after packets that must not execute", value));
+  endtask
+
+  task automatic mailbox_targets();
+    logic [63:0] entry;
+    logic [31:0] status;
+    logic [31:0] time_us;
+    int template_addresses[6] = '{0, 15, 16, 135, 136, 255};
+
+    // connection table, every index
+    for (int i = 0; i < CONN_COUNT; i++)
+      set_connection(i, connection(i) ^ 32'(i << 24), 100000 + i * 4097, 1'b1);
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      read_connection(i, entry);
+      if (entry != {4'b1100, 4'h0, 24'(100000 + i * 4097), connection(i) ^ 32'(i << 24)})
+        report_error($sformatf("connection %0d reads %016h", i, entry));
+    end
+    set_connection(9, connection(9), 100, 1'b0);
+    read_connection(9, entry);
+    if (entry[63:62] != 2'b01)
+      report_error($sformatf("removed connection 9 reads %016h", entry));
+
+    // templates, state rows and core status
+    foreach (template_addresses[k])
+      set_template(template_addresses[k], 32'hC0DE_0000 + 32'(template_addresses[k] * 773));
+    foreach (template_addresses[k]) begin
+      mailbox_status(1'b0, TARGET_TEMPLATES, template_addresses[k], 64'h0, entry, status);
+      if (status[1] || entry[31:0] != 32'hC0DE_0000 + 32'(template_addresses[k] * 773))
+        report_error($sformatf("template %0d reads %016h status %0h", template_addresses[k], entry, status));
+    end
+    for (int i = 0; i < CONN_COUNT; i += CONN_COUNT - 1) begin
+      logic [63:0] row = {16'h1234 + 16'(i), 24'h0, i == 0 ? 24'd0 : 24'd8388607};
+      regs.table_write(TARGET_PRODUCER, 8'(i), row);
+      time_us = 32'(longint'(real'(core_cycle - core_release_cycle) * 3.0 / 400.0));
+      regs.table_read(TARGET_PRODUCER, 8'(i), entry);
+      if (entry[63:48] != row[63:48] || entry[23:0] != row[23:0])
+        report_error($sformatf("producer row %0d reads %016h after writing %016h", i, entry, row));
+      if (!(24'(entry[47:24] - time_us[23:0] + 24'd8) inside {[24'd0 : 24'd10]})
+          && !(24'(entry[47:24] - time_us[23:0] - row[23:0] + 24'd8) inside {[24'd0 : 24'd10]}))
+        report_error($sformatf("producer row %0d next due %0d us, written at about %0d us", i, entry[47:24], time_us));
+    end
+    for (int address = 0; address < 5; address++) begin
+      mailbox_status(1'b0, TARGET_STATUS, address, 64'h0, entry, status);
+      if (status[1] || entry[31:0] != 32'h0)
+        report_error($sformatf("core status %0d reads %016h status %0h", address, entry, status));
+    end
+
+    // requests that end with error
+    mailbox_status(1'b0, TARGET_CONNECTIONS, CONN_COUNT, 64'h0, entry, status);
+    if (!status[1])
+      report_error("read of connection CONN_COUNT ends without error");
+    mailbox_status(1'b1, TARGET_CONNECTIONS, 255, 64'h8000_0000_0000_0001, entry, status);
+    if (!status[1])
+      report_error("write of connection 255 ends without error");
+    mailbox_status(1'b1, TARGET_PRODUCER, CONN_COUNT, 64'h1, entry, status);
+    if (!status[1])
+      report_error("write of producer row CONN_COUNT ends without error");
+    mailbox_status(1'b0, TARGET_STATUS, 5, 64'h0, entry, status);
+    if (!status[1])
+      report_error("read of core status 5 ends without error");
+    mailbox_status(1'b1, TARGET_STATUS, 0, 64'h1, entry, status);
+    if (!status[1])
+      report_error("write to core status ends without error");
+  endtask
+
+  // R8: register reset after an odd and an even number of transfers, the last one a write of entry 7
+  task automatic mailbox_reg_reset_parity();
+    logic [63:0] entry;
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2)
+        expect_status(3, 32'(model.filter_refused), "before a register reset");
+      set_connection(7, connection(7), 100000, 1'b1);
+      send_cip(PORT_RING0, 7, 32'h0000_0010 + round, 4, 1'b0);
+      wait_streams(400);
+      app_read(7);
+      reg_reset_pulse(REG_RESET_MIN_NS);
+      wait_reg(6);
+      write_config(32'h2, 400, 1960);
+      read_connection(7, entry);
+      if (entry[63:60] != 4'b1000 || entry[31:0] != connection(7))
+        report_error($sformatf("connection 7 reads %016h after a register reset, round %0d", entry, round));
+      read_connection(5, entry);
+      if (entry[63:62] != 2'b11 || entry[31:0] != (connection(5) ^ 32'(5 << 24)))
+        report_error($sformatf("connection 5 reads %016h after a register reset, round %0d", entry, round));
+      regs.table_read(TARGET_TEMPLATES, 8'd136, entry);
+      if (entry[31:0] != 32'hC0DE_0000 + 32'(136 * 773))
+        report_error($sformatf("template 136 reads %016h after a register reset", entry));
+    end
+  endtask
+
+  task automatic test_mailbox();
+    logic [63:0] entry;
+    logic [31:0] status;
+    model.own_mac = own_mac;
+    release_resets();
+    wait_app_abort();
+    discard_first_frames();
+    check_registers();
+    write_config(32'h2, 400, 1960);
+    mailbox_targets();
+    mailbox_reg_reset_parity();
+
+    // a request while the core is in reset
+    core_rst_n = 1'b0;
+    model.core_reset();
+    app_abort_due = 1'b1;
+    wait_reg(6);
+    regs.read(REG_MBX_STATUS, status);
+    if (status[2] != 1'b1)
+      report_error($sformatf("MBX_STATUS %0h while the core is in reset", status));
+    mailbox_status(1'b0, TARGET_STATUS, 0, 64'h0, entry, status);
+    if (status[2:0] != 3'b110)
+      report_error($sformatf("read while the core is in reset ends with MBX_STATUS %0h", status));
+    mailbox_status(1'b1, TARGET_CONNECTIONS, 2, 64'h8000_0000_0000_0002, entry, status);
+    if (status[2:0] != 3'b110)
+      report_error($sformatf("write while the core is in reset ends with MBX_STATUS %0h", status));
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    wait_app_abort();
+    expect_entry_invalid(2, "after a write refused in reset");
+
+    // protocol model cases: a core reset as a transfer starts, and a register reset after it
+    mailbox_reset_case(0, 1'b1, 1'b1);
+    mailbox_reset_case(1, 1'b1, 1'b1);
+    expect_status(0, 32'd0, "after the core reset");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        expect_status(4, 32'd0, "before a swallowed write");
+      mailbox_reset_case(0, 1'b1, 1'b0);
+      reg_reset_pulse(REG_RESET_MIN_NS);
+      wait_reg(6);
+      write_config(32'h2, 400, 1960);
+      set_connection(0, connection(20 + round), 7000, 1'b1);
+      set_connection(5, connection(25 + round), 9000, 1'b1);
+      read_connection(0, entry);
+      if (entry[63:60] != 4'b1100 || entry[55:0] != {24'd7000, connection(20 + round)})
+        report_error($sformatf("connection 0 reads %016h after the register reset", entry));
+      read_connection(5, entry);
+      if (entry[63:60] != 4'b1100 || entry[55:0] != {24'd9000, connection(25 + round)})
+        report_error($sformatf("connection 5 reads %016h after the register reset", entry));
+    end
+    expect_entry_invalid(3, "after the swallowed write");
+    finish_test();
+  endtask
+
   // PRODUCER
   // Frame k of a connection leaves within the bound of its due time, the first frame's time plus k RPIs
   task automatic check_producer_times(int index, int rpi_us, int bound_cycles);
@@ -986,7 +1711,7 @@ module ovar_dlr_tb;
     wait_core(300);
 
     // every connection with its own header, indices 16 and above included (R1)
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < CONN_COUNT; i++) begin
       logic [47:0] destination;
       case (i % 5)
         0: destination = station(50);
@@ -1003,19 +1728,19 @@ module ovar_dlr_tb;
     app.push_write(1, random_words(12));
     wait_core(100);
     start = core_cycle;
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < CONN_COUNT; i++)
       set_producer(i, 40 + i % 3, 1'b1);
     wait_core(120 * 134);
     write_config(32'h0, 400, 1960);
     drain(4000);
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < CONN_COUNT; i++) begin
       expected_frames = (i % 5 == 2) ? 0 : 2;
       if (model.producer_frames[i] < expected_frames || (i % 5 == 2 && model.producer_frames[i] != 0))
         report_error($sformatf("producer connection %0d sent %0d frames", i, model.producer_frames[i]));
     end
 
     // flooded connection under full transit load with writes during its frames (R2)
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < CONN_COUNT; i++)
       set_producer(i, 40, 1'b0);
     frame = random_frame(BROADCAST_MAC, station(31), 16, 16, 0);
     push_frame(PORT_RING0, frame);
@@ -1031,7 +1756,7 @@ module ovar_dlr_tb;
       begin
         for (int i = 0; i < 200; i++) begin
           app.push_write(0, random_words(8));
-          wait_core($urandom_range(60, 5));
+          wait_core($urandom_range(130, 50));
         end
       end
     join
@@ -1095,6 +1820,15 @@ module ovar_dlr_tb;
     app.out_ready_percent = 100;
     ring0_sink.ready_percent = 100;
     ring1_sink.ready_percent = 100;
+
+    // reads back to back: a further read waits for the trailer before it, a write may pass
+    wait_core(400);
+    for (int i = 0; i < 8; i++) begin
+      app.push_read(1 + i % 2);
+      if (i % 2 == 0)
+        app.push_write(0, random_words(3));
+    end
+    app_read(CONN_COUNT);
     write_config(32'h2, 400, 1960);
     drain(10000);
     app_read(1);
@@ -1104,22 +1838,74 @@ module ovar_dlr_tb;
     finish_test();
   endtask
 
+
   // TEST SELECTION
+  // Each test starts from its own process, so that its body is not merged with the others
+  bit test_chosen = 1'b0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     model.core_reset();
     $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns", test_name, seed, core_period, reg_period);
-    case (test_name)
-      "workload": test_workload();
-      "forward": test_forward();
-      "filter": test_filter();
-      "producer": test_producer();
-      "app": test_app();
-      default: begin
-        report_error($sformatf("unknown test %s", test_name));
-        finish_test();
-      end
-    endcase
+    if (!(test_name inside {"workload", "forward", "filter", "dlr", "resets", "mailbox", "stall", "producer", "app"})) begin
+      report_error($sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+    test_chosen = 1'b1;
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "workload")
+      test_workload();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "forward")
+      test_forward();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "filter")
+      test_filter();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "dlr")
+      test_dlr();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "resets")
+      test_resets();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "mailbox")
+      test_mailbox();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "stall")
+      test_stall();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "producer")
+      test_producer();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "app")
+      test_app();
   end
 
 endmodule

@@ -53,7 +53,9 @@ package ovar_dlr_tb_pkg;
   localparam int MIN_FRAME_WORDS = 15;
   localparam int MAX_FRAME_WORDS = 379;
   localparam int STALL_CYCLES = 8192;
-  localparam real CORE_RESET_MIN_NS = 160.0;
+  localparam int CONN_COUNT = 24;
+  localparam int SLOT_WORDS = 10;              // floor(256 / CONN_COUNT)
+  localparam real CORE_RESET_MIN_NS = 165.0;
   localparam real REG_RESET_MIN_NS = 150.0;
 
   // ADDRESSES AND CONSTANTS

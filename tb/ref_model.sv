@@ -19,13 +19,18 @@ module ref_model
   int latency_limit = 0;                       // cycles from ingress to egress first word when egress is idle
   longint uncertain_until = -1;                // forwarding of ring traffic is ambiguous up to here
   int learn_slack = 64;                        // cycles in which a new learn may not be seen yet
-  int swap_slack = 64;
-  int slot_words = 8;                          // bank words of one connection                         // cycles from a frame's last word to a settled bank swap
+  int swap_slack = 64;                         // cycles from a frame's last word to a settled bank swap
+  int slot_words = SLOT_WORDS;
+  bit [2:0] egress_optional = 3'b000;          // every copy for these egresses may be discarded
+  longint short_end_cycle[3] = '{-1000, -1000, -1000};
+  longint bank_drops = 0;                      // output bank drops certain from the frames alone
 
   // FORWARDING TABLE
   int learned_port[logic [47:0]];
   longint learned_cycle[logic [47:0]];
   bit stale[logic [47:0]];                     // learned before a reset or flush; lookups may still hit
+  int learned_previous[logic [47:0]];          // port before the last move, -1 for none
+  longint learn_unsure_until = -1;             // learning may be dropped while a flush walk runs
 
   // EXPECTED FRAMES, keyed by egress * 8 + source
   expected_t expected[int][$];
@@ -88,6 +93,7 @@ module ref_model
       version_returned[i] = -1;
       version_floor[i] = 0;
       producer_enabled[i] = 1'b0;
+      producer_stop_cycle[i] = -1000000;
       producer_rpi[i] = 0;
       input_count[i] = 0;
       input_used[i] = -1;
@@ -118,20 +124,24 @@ module ref_model
     expected_t entry;
     entry.words = frame;
     entry.source = source;
-    entry.optional = optional;
+    entry.optional = optional || egress_optional[egress];
     entry.cycle = cycle;
     expected[egress * 8 + source].push_back(entry);
-    if (!optional)
+    if (!entry.optional)
       expected_count++;
   endfunction
 
   function automatic void learn(int port, logic [47:0] mac, longint cycle);
     if (is_multicast(mac))
       return;
-    if (!learned_port.exists(mac) || learned_port[mac] != port || stale.exists(mac))
+    if (!learned_port.exists(mac) || learned_port[mac] != port || stale.exists(mac)) begin
+      learned_previous[mac] = (learned_port.exists(mac) && !stale.exists(mac)) ? learned_port[mac] : -1;
       learned_cycle[mac] = cycle;
+    end
     learned_port[mac] = port;
-    if (stale.exists(mac))
+    if (cycle <= learn_unsure_until)
+      stale[mac] = 1'b1;
+    else if (stale.exists(mac))
       stale.delete(mac);
   endfunction
 
@@ -141,14 +151,16 @@ module ref_model
     logic [47:0] destination = frame_destination(words);
     logic [47:0] source = frame_source(words);
     bit uncertain = cycle <= uncertain_until;
+    bit after_short = cycle <= short_end_cycle[port] + 16;
     bit dlr = frame_ethertype(words) == ETHERTYPE_DLR;
     bit [2:0] flood;
     bit [2:0] unicast;
+    bit [2:0] previous;
     bit known;
 
     decision.cycle = cycle;
     decision.drop = (after_reset == 2);
-    decision.optional = (after_reset == 1) || uncertain;
+    decision.optional = (after_reset == 1) || uncertain || after_short;
     decision.sure = 3'b000;
     decision.maybe = 3'b000;
     if (decision.drop) begin
@@ -161,7 +173,7 @@ module ref_model
         decision.drop = 1'b1;
       if (uncertain)
         stale[source] = 1'b1;
-    end else if (words.size() < 5 || uncertain) begin
+    end else if (words.size() < 5 || uncertain || after_short) begin
       stale[source] = 1'b1;
       if (learned_port.exists(source))
         learned_port.delete(source);
@@ -177,11 +189,17 @@ module ref_model
                                                         || !blocked[learned_port[destination]]))
       unicast[learned_port[destination]] = 1'b1;
 
+    // A recent move may not be seen yet, so the old entry's answer is allowed too
     if (is_multicast(destination) || (!known && !stale.exists(destination))) begin
       decision.sure = flood;
-    end else if (stale.exists(destination) || (known && learned_cycle[destination] + learn_slack >= cycle)) begin
-      decision.sure = flood & unicast;
-      decision.maybe = (flood | unicast) & ~decision.sure;
+    end else if (stale.exists(destination)) begin
+      decision.maybe = flood | unicast;
+    end else if (learned_cycle[destination] + learn_slack >= cycle) begin
+      previous = flood;
+      if (learned_previous.exists(destination) && learned_previous[destination] >= 0)
+        previous = 3'b000 | (flood & (3'b001 << learned_previous[destination]));
+      decision.sure = previous & unicast;
+      decision.maybe = (previous | unicast) & ~decision.sure;
     end else begin
       decision.sure = unicast;
     end
@@ -206,23 +224,32 @@ module ref_model
     end
     decision = decisions[port].pop_front();
     optional = decision.optional || after_reset == 1;
-    if (after_reset == 2 || decision.drop || frame.size() < MIN_FRAME_WORDS) begin
+    if (after_reset == 2 || decision.drop) begin
       other_drops++;
       return;
     end
 
+    // A frame under 15 words may be dropped or forwarded, and the next one may lose its lookup
+    if (frame.size() < MIN_FRAME_WORDS) begin
+      short_end_cycle[port] = last_cycle;
+      optional = 1'b1;
+    end
+
     if (port != PORT_HOST) begin
-      if (frame_ethertype(frame) == ETHERTYPE_DLR && frame_source(frame) == own_mac)
+      if (frame_ethertype(frame) == ETHERTYPE_DLR) begin
+        if (frame_source(frame) == own_mac && frame_field(frame, 4)[31:24] == 8'h01)
+          return;
+        expect_frame(port == PORT_RING0 ? PORT_RING1 : PORT_RING0, port, frame, optional, first_cycle);
         return;
-      if (frame_ethertype(frame) != ETHERTYPE_DLR) begin
-        if (is_class1(frame, own_mac)) begin
+      end
+      if (is_class1(frame, own_mac)) begin
+        if (frame.size() >= MIN_FRAME_WORDS)
           class1(port, frame, id_cycle, last_cycle, optional);
-          return;
-        end
-        if (frame_destination(frame) == own_mac) begin
-          expect_frame(PORT_HOST, port, frame, optional, first_cycle);
-          return;
-        end
+        return;
+      end
+      if (frame_destination(frame) == own_mac) begin
+        expect_frame(PORT_HOST, port, frame, optional, first_cycle);
+        return;
       end
     end
 
@@ -295,11 +322,14 @@ module ref_model
     connection_fresh[index] = 1'b0;
     connection_sequence[index] = sequence_number;
     commit_cycle[index] = last_cycle;
+    if (frame.size() - 15 - (frame_tagged(frame) ? 1 : 0) > 2 * slot_words) begin
+      class1_dropped++;
+      bank_drops++;
+      return;
+    end
     possible = optional || overlap || reads_active[index] > 0 || read_end_cycle[index] + swap_slack >= id_cycle - 20;
     key = index * 65536 + version_count[index];
     versions[key] = class1_bank_words(frame);
-    while (versions[key].size() > slot_words)
-      void'(versions[key].pop_back());
     version_required[key] = !possible;
     version_cycle[key] = last_cycle;
     frame_version[index] = version_count[index];
@@ -390,6 +420,7 @@ module ref_model
   // PRODUCER
   logic [31:0] template_word[256];
   bit producer_enabled[64];
+  longint producer_stop_cycle[64];             // frames begun before the row was disabled may still arrive
   int producer_rpi[64];
   longint producer_start_cycle[64];
   logic [31:0] producer_encap[64];              // encapsulation sequence_number of the next new frame
@@ -412,7 +443,9 @@ module ref_model
   endfunction
 
   function automatic void producer_write(int index, logic [63:0] entry, longint cycle);
-    producer_enabled[index] = entry[63];
+    if (producer_enabled[index] && entry[23:0] == 0)
+      producer_stop_cycle[index] = cycle;
+    producer_enabled[index] = entry[23:0] != 0;
     producer_rpi[index] = int'(entry[23:0]);
     producer_start_cycle[index] = cycle;
     producer_encap[index] = template_word[16 + 5 * index + 4];
@@ -427,10 +460,8 @@ module ref_model
 
   function automatic void input_write(int index, qframe_t words, longint cycle);
     int key = index * 65536 + input_count[index];
-    if (words.size() == 0)
+    if (words.size() == 0 || words.size() > slot_words || index >= CONN_COUNT)
       return;
-    while (words.size() > slot_words)
-      void'(words.pop_back());
     inputs[key] = words;
     input_cycle[key] = cycle;
     input_count[index]++;
@@ -503,9 +534,10 @@ module ref_model
     int floor = -1;
     frame_t expected;
     logic [15:0] cip;
+    int due_rows;
 
     for (int i = 0; i < 64 && index < 0; i++)
-      if (producer_enabled[i] && template_word[16 + 5 * i + 3] == id)
+      if ((producer_enabled[i] || cycle < producer_stop_cycle[i] + 4000) && template_word[16 + 5 * i + 3] == id)
         index = i;
     if (index < 0) begin
       fail($sformatf("%s egress: producer frame for unknown connection %08h at cycle %0d", source_name(port), id, cycle));
@@ -537,8 +569,12 @@ module ref_model
       fail($sformatf("%s egress: producer frame %0d CIP count %04h after %04h at cycle %0d", source_name(port), index,
                      cip, producer_cip[index], cycle));
 
+    // The bank is pinned at most 1,000 cycles per due connection before a copy's first word
+    due_rows = 0;
+    for (int i = 0; i < 64; i++)
+      due_rows += producer_enabled[i];
     for (int v = 0; v < input_count[index]; v++)
-      if (input_cycle[index * 65536 + v] + swap_slack < cycle - 2 * frame.size())
+      if (input_cycle[index * 65536 + v] + swap_slack < cycle - 1000 * due_rows)
         floor = v;
     for (int v = input_count[index] - 1; v >= 0 && v >= floor && match < 0; v--) begin
       qframe_t bank = inputs[index * 65536 + v];
@@ -546,7 +582,17 @@ module ref_model
       if (first_mismatch(expected, frame) < 0)
         match = v;
     end
-    if (match < 0) begin
+    // Before its first stored write a connection sends zero data
+    if (match < 0 && floor < 0) begin
+      qframe_t empty;
+      expected = producer_expected(index, empty, frame, encap);
+      if (first_mismatch(expected, frame) < 0)
+        match = input_used[index] < 0 ? -1 : -2;
+      else
+        match = -3;
+    end else if (match < 0)
+      match = -3;
+    if (match == -3) begin
       qframe_t bank;
       if (input_count[index] != 0)
         bank = inputs[index * 65536 + input_count[index] - 1];
@@ -555,10 +601,13 @@ module ref_model
                      source_name(port), index, floor, cycle, first_mismatch(expected, frame),
                      first_mismatch(expected, frame) < frame.size() ? word_data(frame[first_mismatch(expected, frame)]) : 0,
                      first_mismatch(expected, frame) < expected.size() ? word_data(expected[first_mismatch(expected, frame)]) : 0));
-    end else if (match < input_used[index])
+    end else if (match == -2)
+      fail($sformatf("%s egress: producer frame %0d sent zero data after a stored write at cycle %0d",
+                     source_name(port), index, cycle));
+    else if (match < input_used[index])
       fail($sformatf("%s egress: producer frame %0d sent input write %0d after %0d at cycle %0d", source_name(port),
                      index, match, input_used[index], cycle));
-    else
+    else if (match >= 0)
       input_used[index] = match;
 
     producer_cycles[index * 65536 + producer_frames[index]] = cycle;
@@ -580,7 +629,50 @@ module ref_model
   longint beacon_longest[2] = '{0, 0};
   frame_t beacon_last[2];
 
+  // Beacon content, checked when beacon_interval is set
+  int beacon_interval = 0;
+  int beacon_timeout = 0;
+  int beacon_state = 0;                        // ring state byte expected, 0 while it may change
+  logic [31:0] beacon_sequence[2];
+  bit beacon_sequence_known[2] = '{1'b0, 1'b0};
+
+  function automatic void beacon_layout(int port, frame_t frame, longint cycle);
+    logic [31:0] sequence_id;
+    logic [7:0] state;
+    logic [31:0] layout[15];
+    if (frame.size() != 15 || word_keep(frame[14]) != 4'b1111 || word_error(frame[14])) begin
+      fail($sformatf("%s egress: beacon of %0d words at cycle %0d", source_name(port), frame.size(), cycle));
+      return;
+    end
+    sequence_id = {word_data(frame[5])[15:0], word_data(frame[6])[31:16]};
+    state = word_data(frame[6])[15:8];
+    layout = '{32'h0121_6C00, {16'h0001, own_mac[47:32]}, own_mac[31:0], 32'h80E1_0201,
+               {8'h01, 8'(port + 1), 16'h0000}, {16'h0000, sequence_id[31:16]},
+               {sequence_id[15:0], state, 8'h00}, 32'(beacon_interval), 32'(beacon_timeout),
+               32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    for (int w = 0; w < 15; w++)
+      if (word_data(frame[w]) != layout[w]) begin
+        fail($sformatf("%s egress: beacon word %0d is %08h, expected %08h at cycle %0d", source_name(port), w,
+                       word_data(frame[w]), layout[w], cycle));
+        break;
+      end
+    if (!(state inside {8'h01, 8'h02}) || (beacon_state != 0 && state != 8'(beacon_state)))
+      fail($sformatf("%s egress: beacon ring state %02h, expected %02h at cycle %0d", source_name(port), state,
+                     beacon_state, cycle));
+    if (beacon_sequence_known[port] && sequence_id != beacon_sequence[port] + 1)
+      fail($sformatf("%s egress: beacon sequence %0d after %0d at cycle %0d", source_name(port), sequence_id,
+                     beacon_sequence[port], cycle));
+    if (beacon_sequence_known[1 - port] && sequence_id != beacon_sequence[1 - port]
+        && sequence_id != beacon_sequence[1 - port] + 1)
+      fail($sformatf("%s egress: beacon sequence %0d while the other port sent %0d at cycle %0d", source_name(port),
+                     sequence_id, beacon_sequence[1 - port], cycle));
+    beacon_sequence[port] = sequence_id;
+    beacon_sequence_known[port] = 1'b1;
+  endfunction
+
   function automatic void beacon_frame(int port, frame_t frame, longint cycle);
+    if (beacon_interval != 0)
+      beacon_layout(port, frame, cycle);
     if (frame.size() < MIN_FRAME_WORDS)
       fail($sformatf("%s egress: beacon of %0d words at cycle %0d", source_name(port), frame.size(), cycle));
     if (!is_multicast(frame_destination(frame)))

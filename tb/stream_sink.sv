@@ -37,10 +37,12 @@ module stream_sink
     word = make_word(data, keep, last, error);
     cycle <= cycle + 1;
 
+    // Words cut by a core reset never reach the scoreboard, so the abort word must come first after it
     if (!rst_n) begin
       reset_low_cycles++;
       reset_between = 1'b1;
       settle_cycles = 0;
+      current = {};
     end else begin
       reset_low_cycles = 0;
       if (settle_cycles < 1000000)
