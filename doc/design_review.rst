@@ -8,10 +8,16 @@ rules of the specification (D1 to D5). Writing the specification turned up
 further faults (S1 to S6), and the first placements one more (F1). No
 requirement was eased.
 
-The testbench has three runs so far (``test=workload``, ``test=forward`` and
-``test=filter``), and the flow has reached detailed placement of both outlines
-(runs r01 to r03). The last column names the run that covers each row, and
-says so where none does yet.
+The testbench has nine runs (``test=workload``, ``forward``, ``filter``,
+``dlr``, ``resets``, ``mailbox``, ``stall``, ``producer`` and ``app``), and all
+of them pass except ``test=app``. That run fails on one rule of the application
+port: a further read header is taken at ``app_in`` before the earlier
+response's trailer has left. The port registers ``app_in`` before it decodes a
+command, so it cannot hold a read at the pins without also holding the writes
+that the rule lets pass, and either the rule or the port must change. The flow
+has reached the clock tree and global route of both outlines (runs r01 to
+r07). The last column names the run or protocol model that covers each row,
+and says plainly what is not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +36,11 @@ says so where none does yet.
      - One shared 16-word header and a 5-word slot per connection, 256 words
        at 48. State row of next due, RPI and CIP sequence count. Both fits
        checked at elaboration.
-     - Elaboration checks at ``CONN_COUNT`` 24 in every build. test=workload
-       checks produced frames against the reference model. Not yet covered: a
-       distinct header at every index, 16 and above included, and elaboration
-       at 48.
+     - test=producer: all 24 connections with their own slot (destination, data
+       length, ID and start sequence), indices 16 to 23 included, and every
+       produced frame compared word for word with the reference model.
+       Elaboration checks at ``CONN_COUNT`` 24 in every build. Not yet covered:
+       elaboration at 48.
    * - R2
      - A producer frame flooded to both ring ports needs two reads per cycle
        from single-port SRAMs, a copy built later can carry other data, and
@@ -41,9 +48,11 @@ says so where none does yet.
      - high
      - One ring port at a time, every copy from the same pinned input bank.
        Egress priority beacon, producer, transit, local.
-     - test=workload: producer frames under full transit load. Not yet
-       covered: the flooded connection with ring port 1 busy and an input
-       write mid-frame.
+     - test=producer: a flooded connection at a 20 us RPI under full transit
+       load on both ring ports, with input writes every 50 to 130 cycles. Both
+       copies must match, and every frame must leave within 1,000 cycles of its
+       due time. Not yet covered: ring port 1 held busy until exactly 5 cycles
+       after ring port 0 starts the copy (the offset is left to chance).
    * - R3
      - Banks tear under legal back-pressure. The producer resumes on an input
        bank that the application has swapped twice, and a new frame writes
@@ -52,9 +61,15 @@ says so where none does yet.
      - The producer pins the front input bank, the swap waits and further
        writes hold ``app_in_ready`` low. A frame that finds its swap waiting
        is dropped and counted.
-     - Protocol models ``filter_output`` and ``input_bank``. Not yet
-       covered by a testbench run with random ``tx_ready`` and
-       ``app_out_ready`` back-pressure.
+     - test=app: random ``tx_ready`` (30% and 45%) and ``app_out_ready`` (35%)
+       back-pressure, back-to-back writes to two produced connections and
+       duplicate frames on both ring ports. Every producer copy and every read
+       is checked as one whole write or frame. This part passes, and the run
+       fails later on the read ordering rule. Protocol models ``filter_output``
+       and ``input_bank``. Not yet covered: the models' two directed cases
+       (``tx_ready`` low in a copy while two writes land, ``app_out_ready`` low
+       in a read while a frame ends), and the count of a frame dropped at a
+       waiting swap, which is printed but not checked.
    * - R4
      - The filter wrote the sequence number and deadline at the decision,
        before ``rx_error``. One bit error raises the stored sequence by up to
@@ -63,9 +78,11 @@ says so where none does yet.
      - high
      - Pending record per ring port, committed after a good last word. One
        frame in flight per connection. Bypass and scanner see the records.
-     - test=filter: a bad frame with a flipped bit, then good frames, and
-       the same connection on both ring ports with good and bad first copies.
-       Protocol models ``filter_output`` and ``filter_pipeline``.
+     - test=filter: a bad frame with a flipped sequence bit, then good frames,
+       and the same connection on both ring ports with good and bad first
+       copies. Protocol models ``filter_output`` and ``filter_pipeline``. Not
+       yet covered: a watchdog fed only by bad frames, and the model's case of
+       two waiting commits of one connection.
    * - R5
      - ID words on both ring ports in one cycle. With a fixed four-slot
        schedule the second decision lands 11 to 12 cycles after its ID word,
@@ -73,8 +90,12 @@ says so where none does yet.
      - high
      - Admission in any cycle, at most every 4 cycles, decision at most 5
        cycles after admission, watchdog SRAM next to the CAM.
-     - test=filter: ID words on both ring ports in one cycle in every phase,
-       with the RTL's 10-cycle assertion.
+     - test=filter: ID words on both ring ports in one cycle, in eight rounds
+       at four spacings with two bad frames, with ``rx_ready`` required high
+       and every decision checked against the reference model. The 10-cycle
+       limit is checked in the ``filter_pipeline`` model. Not yet covered: a
+       measurement of the limit in simulation, since the testbench sees only
+       the ports.
    * - R6
      - A reopened connection inherits the old sequence number and deadline,
        so its frames are dropped and it times out early. The scanner can read
@@ -82,16 +103,20 @@ says so where none does yet.
      - medium
      - Fresh bit set by a table write waives the sequence check. The scanner
        skips pending entries and drops stale verdicts.
-     - test=filter: reopened entry with a lower start number, watchdog kept
-       alive, left to expire and revived.
+     - test=filter: a reopened entry with a lower start number is accepted.
+       Protocol model ``filter_pipeline`` (scanner against pending records).
+       Not yet covered: a frame 1 to 5 cycles before its deadline, and a check
+       that the reopened entry does not time out.
    * - R7
      - One output bank SRAM can be wanted by both ring ports and an
        application read in the same cycle.
      - medium
      - Payload packed to 64 bits, ring writes first with a skid buffer each,
-       reads in the other cycles. Longest wait 2 x ``SLOT_WORDS`` cycles.
-     - test=filter: both ring ports into one bank while the application
-       reads it, with the RTL's read-wait assertion.
+       reads in the other cycles. Longest wait 2 x ``SLOT_WORDS`` + 4 cycles.
+     - test=filter: both ring ports stream into one bank while the application
+       reads it continuously, with ``rx_ready`` required high, every byte
+       checked, the response word gap checked against 2 x ``SLOT_WORDS`` + 8
+       cycles and the RTL's read-wait assertion on.
    * - R8
      - A reset of one domain creates, repeats or loses a mailbox or
        configuration transfer depending on toggle parity.
@@ -99,7 +124,13 @@ says so where none does yet.
      - Each reset synchronized into the other domain, handshake idle and
        resynchronized, error status while the core is in reset, configuration
        sent again, minimum lengths derived.
-     - Protocol model ``mailbox``. Not yet covered by a testbench run.
+     - test=mailbox: register reset after odd and even transfer counts, then
+       connection and template entries read back, requests while the core is in
+       reset, and the model's two counterexamples. test=resets: a core reset
+       started in each of 112 core cycles of one table write. Protocol model
+       ``mailbox``. Not yet covered: producer rows read back after a register
+       reset, a register reset swept over one transfer, and a direct comparison
+       of the configuration across a core reset.
    * - R9
      - A core reset in mid-frame merges the cut frame with the next one on
        egress, parses a frame tail as a header on ingress, and decodes
@@ -107,7 +138,12 @@ says so where none does yet.
      - high
      - Ingress discards up to the first last word, every egress starts with
        the abort word, the application port answers with the abort response.
-     - Not yet covered: no testbench reset run exists.
+     - test=resets: minimum-length core resets at the first, middle and last
+       word of a longest frame on ``ring0_rx`` with ``app_in`` and ``app_out``
+       busy, resets at random points of full traffic on every stream, an access
+       on every port in the first cycle after release, and the abort word
+       checked on every egress and ``app_out``. Not yet covered: the aimed
+       first, middle and last word cuts on ``ring1_rx`` and ``host_rx``.
    * - R10
      - Outline and ``CONN_COUNT`` fixed from synthesis miss 14 to 21% of
        placed cells, so both outlines land 2.5 to 3.5 points over their
@@ -115,8 +151,10 @@ says so where none does yet.
      - high
      - Outline sized from the first run through clock tree and hold repair,
        fixed at RTL freeze, SRAM input hold planned.
-     - Runs r01 to r03 (see F1). Not yet covered: the run to post-tree hold
-       repair.
+     - Runs r01 to r07. r07 reaches the repair after the tree at both outlines
+       and measures 50.8% and 56.0% with 78,820 and 79,212 cells, so the case
+       still fails: both outlines are 0.8 and 1.0 points over, and the cell
+       count is for the RTL (F1).
    * - R11
      - A 16-tap H-tree puts its vertical legs on the macro columns, where
        Metal4 is blocked. A buildable tree was estimated at 2.45 to 3.1 ns and
@@ -124,39 +162,49 @@ says so where none does yet.
      - high
      - South trunk, spine up the centre, matched ribs along channels, taps in
        channel rows, gates at one depth, aim at 2.7 ns.
-     - Not yet covered: no clock tree has been built.
+     - Runs r06 and r07 at both outlines: the project's tree script at the slow
+       corner with derates, ungated, gated and SRAM sinks apart, and global
+       route of the clock nets. The stock tree fails (3.53 and 4.00 ns, skew
+       0.77 and 1.17 ns). Not yet covered: the designed trunk, spine and ribs,
+       and the clock-pin slew.
    * - R12
      - A 90 um channel cannot hold a queue pair's registers, descriptor FIFOs,
        ties and hold cells at a halo that routes.
      - medium
      - Descriptor FIFOs in the strips, channels 120 to 135 um, halos 30 to
        40 um on pin faces.
-     - Runs r02 and r03: six pairs with 130 um channels, no cell in a halo,
-       on both outlines. Not yet covered: global route and overflow at the
-       channel mouths.
+     - Runs r02 to r05: six pairs with 130 um channels and no cell in a halo on
+       both outlines. Run r07: global route of both outlines with no overflow.
+       Not yet covered: cell area per channel, which no run records.
    * - R13
      - 784.0 um column zones are narrower than the 784.48 um SRAMs, and with
        40 um halos the centre cannot hold the template SRAM.
      - medium
      - Zone edges from LEF widths and per-edge halos, watchdog SRAM in the
        west column.
-     - Run r03: the floorplan check and ``signoff run --early`` on both
-       placed outlines, and the macro script's zone and stack assertions.
+     - Runs r03 and r05: the floorplan check on both placed outlines, with
+       the macro script's zone and stack assertions, and in r03 also the early
+       sign-off checks (``signoff run --early``) on both.
    * - D1
      - Three broadcasts of 379 words enter on three ports. Each holds one
        egress queue while waiting for another, and all ports hang.
      - high
      - One flood token for frames with more than one destination, granted
        round robin, held to the last word. Unicast never waits.
-     - test=forward: three longest broadcasts in one cycle with every egress
-       held.
+     - test=forward: three broadcasts of 375 words in one cycle on the three
+       ingresses, twice, with every egress held for 2,000 cycles, then every
+       frame delivered.
    * - D2
      - One egress stops accepting. Its queue fills, and every ingress with a
        frame for it stops, the other ring port included.
      - high
      - After ``STALL_CYCLES`` the egress is stalled: its queue drops, the
        producer skips it, and a cut frame ends with the abort word.
-     - Not yet covered: no stall run exists.
+     - test=stall: a host egress that accepts nothing, ring port 0 waiting
+       ``STALL_CYCLES`` and no longer, transit and beacons going on with
+       ``rx_ready`` high, and the cut frame ended with the abort word. Not yet
+       covered: a stalled ring egress, where the producer must skip the port
+       and abandon a copy.
    * - D3
      - A connection table entry is rewritten while a frame of the old
        connection is in flight. Its commit and swap land in the new
@@ -164,22 +212,28 @@ says so where none does yet.
      - high
      - The write waits for frames between admission and decision, cancels
        their records and tells the output buffer with ``cancel_valid``.
-     - test=filter: entry rewritten while its frame is in flight.
+     - test=filter: an entry rewritten while its frame's payload is still
+       arriving, then the new connection's first frame accepted with a low
+       number. Protocol model ``filter_pipeline``. Not yet covered: a table
+       write that reaches the core between a frame's admission and its decision
+       (the model's counterexample).
    * - D4
      - An asynchronously asserted reset reaches output pins and SRAM enables
        at an untimed moment and can glitch a handshake or start an access.
      - high
      - ``reset_sync`` asserts on the clock edge, outputs and SRAM controls
        clear through D, minimum lengths count the cycles.
-     - Not yet covered: the reset run, the four-state reset simulation and
-       sign-off timing of the reset paths have not run.
+     - test=resets and test=mailbox: no core port handshakes from the fourth
+       cycle of a core reset. The four-state reset simulation
+       (``make reset-xcheck``, with its failing case) passes. Not yet covered:
+       sign-off timing of the reset paths.
    * - D5
      - A connection whose first frame never comes is never checked by the
        watchdog, because the scanner skipped fresh entries.
      - medium
      - A table write stores the first deadline before the entry is valid,
        and the scanner checks fresh entries.
-     - test=filter: a fresh connection that never receives a frame.
+     - test=filter: a fresh connection that never receives a frame expires.
    * - S1
      - The CAM with its timeouts is about 141,000 um2 at 32 entries (211,000
        at 48). A 130 um watchdog channel holds about 47,000 um2, and a channel
@@ -188,8 +242,8 @@ says so where none does yet.
      - high
      - The CAM sits in the south of the centre at the watchdog channel's
        mouth, and the channel keeps 130 um.
-     - Runs r02 and r03: placement of both outlines with the macro script's
-       stack check.
+     - Runs r02 to r05: placement of both outlines with the macro script's
+       stack check. Run r07: global route of both with no overflow.
    * - S2
      - The west strip, 140 x 1,498 um in the narrow outline, would need about
        225,000 um2 for both ring ports with delay lines, against 209,700 um2.
@@ -197,7 +251,9 @@ says so where none does yet.
      - The strip keeps the pin registers, egress stages and descriptor FIFOs
        (about 52% full). Delay lines and parse move to the centre, with a
        register stage on each 0.8 mm run.
-     - Runs r02 and r03. test=forward for the 24-cycle cut-through bound.
+     - Runs r02 to r05 (the strip's cells placed, r05 within the slack aim).
+       Run r07: global route of both outlines. test=forward for the 24-cycle
+       cut-through bound.
    * - S3
      - A delay line of about ten words is too short. A tagged transit frame's
        decision comes in cycle 13, so ``rx_ready`` would fall on every frame,
@@ -206,8 +262,8 @@ says so where none does yet.
      - A 16-entry delay line that covers the decision (cycle 11 with a tag)
        and the flood token. A frame leaves after its decision, and a frame
        shorter than 15 words may be dropped or forwarded.
-     - test=workload at one word per cycle, test=forward with tagged and
-       short frames.
+     - test=workload: 1.0 word per cycle on all three ingresses. test=forward:
+       tagged and short frames, each checked against the 24-cycle bound.
    * - S4
      - The register node cannot set bit 6 of the command byte for an unknown
        register. The command byte leaves one ``reg_clk`` cycle after it
@@ -215,22 +271,25 @@ says so where none does yet.
      - low
      - Bit 6 marks an unknown command. An unknown register reads zero and
        ignores writes.
-     - Not yet covered: no register ring run exists.
+     - test=mailbox: an unknown command answered with bit 6, unknown registers
+       reading zero, and packets for another node or already answered passed on
+       unchanged.
    * - S5
      - The output buffer's read stream had no length, but the response header
        that carries it goes first, so the application port could not build
        it.
      - medium
      - The output buffer starts its read stream with the response header.
-     - test=filter: application reads against the reference model.
+     - test=filter and test=app: every response's header, length, data and
+       trailer against the reference model.
    * - S6
      - The age walk rewrites a whole 64-bit row (the SRAM has no bit mask in
        use). A learn between the walk's read and its write-back is undone, and
        an old entry can replace a new one.
      - low
      - The write-back is dropped when a learn wrote the row in between.
-     - Not yet covered: test=forward learns and moves stations but does not
-       aim a learn between an age read and its write-back.
+     - Not yet covered: no run aims a learn between an age read and its
+       write-back.
    * - F1
      - The netlist is about twice the plan: about 56,600 logic cells and
        12,509 flops after synthesis, about 69,000 placed cells and 1.26 mm2 of
@@ -246,5 +305,7 @@ says so where none does yet.
        narrow 2,876.16 x 1,742.58 um (55%), a 40 um south band for the clock
        trunk, spare height spread over the gaps between pairs. The tree must
        reach about 0.46 ns per mm. The cell count is left to the RTL.
-     - Placement of both outlines, runs r01 to r03. Not yet covered: the
-       clock tree.
+     - Runs r01 to r05 place both derived outlines. Run r07 builds the tree and
+       its repair: 50.8% and 56.0% after the tree, insertion 3.53 and 4.00 ns
+       and skew 0.77 and 1.17 ns. Not yet covered: a tree within 3.0 ns of
+       insertion and 0.6 ns of skew at either outline.

@@ -5,7 +5,7 @@ module reset_xcheck;
 
   localparam real CORE_HALF_NS = 3.75;
   localparam real REG_HALF_NS = 25.0;
-  localparam real CORE_RESET_NS = 160.0;      // minimum lengths from the specification
+  localparam real CORE_RESET_NS = 165.0;      // minimum lengths from the specification
   localparam real REG_RESET_NS = 150.0;
   localparam int  SETTLE_EDGES = 4;           // ports may leave reset after edge 3 following the pin's rise
   localparam real PHASE_NS = 3000.0;
