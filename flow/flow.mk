@@ -4,13 +4,15 @@ FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_RESULTS = results/ihp-sg13g2/ovar_dlr
 
 # ORFS for one variant: $(1) is the variant, the rest are targets and settings.
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(1) \
 	WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES)
 
 BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
-.PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow
+.PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
+	cts-base cts-narrow grt-base grt-narrow route-base route-narrow route-repair-base route-repair-narrow \
+	final-base final-narrow
 
 synth:
 	$(call orfs,base) synth
@@ -29,6 +31,29 @@ place-narrow: synth
 	$(call orfs,narrow) SYNTH_NETLIST_FILES=$(BASE_NETLIST) place
 
 place: place-base place-narrow
+
+# Each stage after placement starts from the variant's database of the stage
+# before and writes its own, so a change to one stage reruns only that stage
+# and those after it, never synthesis or placement.
+cts-base cts-narrow: cts-%:
+	$(call orfs,$*) do-cts
+
+grt-base grt-narrow: grt-%:
+	$(call orfs,$*) do-grt
+
+route-base route-narrow: route-%:
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair on extracted parasitics after routing, and route the touched nets
+# again. The result replaces the routed database that the finish stage reads.
+# Hold is repaired at the typical corner too, since the SRAM inputs can miss
+# there while both outer corners pass.
+route-repair-base route-repair-narrow: route-repair-%:
+	$(call orfs,$*) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/5_4_route_repair.odb $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/5_route.odb
+
+final-base final-narrow: final-%:
+	$(call orfs,$*) do-finish do-gds
 
 # A name in the constraints that matches nothing only warns in the flow, so its
 # logs are searched for those warnings.
@@ -62,8 +87,10 @@ check-floorplan-fails:
 clean-flow:
 	rm -rf $(FLOW_BUILD)/base $(FLOW_BUILD)/narrow
 
-# Layout picture of a variant's placed database, for runs/
+# Layout picture of a variant's database, for runs/: the placed one, or the
+# routed one with PICTURE_STAGE=6_final.
+PICTURE_STAGE ?= 3_place
 picture-%:
-	PICTURE_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/3_place.odb PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.boxes \
+	PICTURE_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.boxes \
 	openroad -exit -no_splash flow/picture.tcl
-	PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.boxes PICTURE_PNG=$(FLOW_BUILD)/$*/placed.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.boxes PICTURE_PNG=$(FLOW_BUILD)/$*/$(PICTURE_STAGE).png $(PYTHON_EXE) flow/picture.py

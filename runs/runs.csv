@@ -7,3 +7,12 @@ r04,base,detailed placement,-0.53,-12.09,-0.63,,,2615485,,47.5
 r04,narrow,detailed placement,-0.59,-12.06,-0.64,,,2616873,,52.2
 r05,base,detailed placement,-0.07,-0.07,-0.63,,,2615485,72253,47.5
 r05,narrow,detailed placement,-0.02,-0.02,-0.64,,,2616873,72383,52.2
+r06,base,clock tree (tree at 100 um),0.10,0.00,0.05,,,,,
+r06,base,global route (stopped; tree at 100 um),-0.09,,-0.46,0,,,,
+r06,narrow,clock tree (tree at 100 um),0.00,0.00,0.05,,,,,
+r07,base,clock tree,0.02,0.00,0.04,,,2800568,78820,50.8
+r07,narrow,clock tree,0.03,0.00,0.05,,,2806601,79212,56.0
+r07,base,global route,-0.09,-0.09,-0.42,0,,,,
+r07,narrow,global route,-0.05,-0.05,0.05,0,,,,
+r07,base,routed (sign-off extraction),-3.03,,-0.21,0,0,2823420,80368,51.2
+r07,narrow,routed (sign-off extraction),-1.90,,-0.17,0,0,2823130,80415,56.3

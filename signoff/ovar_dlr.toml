@@ -4,12 +4,13 @@ design = "design.json"
 
 [vars]
 variant = "base"
+flow = "build/flow"                # -D flow=FOLDER judges a layout built in another folder
 
 # Both outlines are built from the base variant's netlist.
 [files]
 synth = "build/flow/base/results/ihp-sg13g2/ovar_dlr/base/1_2_yosys.v"
-odb = "build/flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.odb"
-gds = "build/flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.gds"
+odb = "$flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.odb"
+gds = "$flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -10,7 +10,7 @@ data back at each connection's RPI. The block is one flat level, `ovar_dlr`,
 with 15 SRAMs, and is built at two outlines from one netlist: `base` (50%
 utilization) and `narrow` (a north band given up, 55%).
 
-![base outline after placement](runs/r05_base_placed.png)
+![base outline, routed](runs/r07_base_routed.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan and clocking in `doc/floorplan.rst`, the
@@ -20,24 +20,31 @@ protocol models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-The design is not signed off. The trial netlist is placed at both outlines
-within the placed-slack aim; the clock tree, routing, GDS and the full
-`signoff run` are the next work.
+The design is not signed off. Both outlines are routed to GDS from one
+netlist (run r07) with no router marker and no antenna violation, but the
+stock clock tree misses the insertion-delay and skew limits, and setup and
+hold miss at sign-off extraction. Figures below name their run; runs r01 to
+r05 are at commit ddfcb40, r06 and r07 at the commit that records them.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner after placement | -0.375 ns or better (5% of 7.5 ns) | base -0.07 ns, narrow -0.02 ns | r05, ddfcb40 |
-| setup and hold at sign-off, every mode and corner | met | not yet run | |
-| stream throughput (`bench_stream_words_per_cycle`) | 1.0 | 1.0000 | `test=workload`, ddfcb40 |
-| utilization after placement (cells and SRAMs over the core) | 50% base, 55% narrow after tree and hold repair | 47.5% base, 52.2% narrow, before the tree | r05, ddfcb40 |
-| placed cells | about 32,000 | 72,253 base, 72,383 narrow | r05, ddfcb40 |
-| synthesized cells | at most 96,000 logic cells | 59,437 without ABC buffers (127,980 with) | r05 synthesis, ddfcb40 |
+| setup at the slow corner after placement | -0.375 ns or better (5% of 7.5 ns) | base -0.07 ns, narrow -0.02 ns | r05 |
+| setup, slow corner, sign-off extraction | 0 | base -3.03 ns (285 endpoints), narrow -1.90 ns (264) | r07 |
+| hold, fast corner, sign-off extraction | 0 | base -0.21 ns (60), narrow -0.17 ns (57) | r07 |
+| stream throughput (`bench_stream_words_per_cycle`) | 1.0 | 1.0000 | `test=workload` |
+| insertion delay at the slow corner (own script) | 3.0 ns | base 3.53 ns, narrow 4.00 ns | r07 tree |
+| skew at the slow corner (own script) | 0.6 ns | base 0.77 ns, narrow 1.17 ns | r07 tree |
+| utilization (cells and SRAMs over the core) | 50% base, 55% narrow | 51.2% base, 56.3% narrow, routed | r07 |
+| placed cells (no fill) | about 32,000 | 80,368 base, 80,415 narrow, routed | r07 |
+| synthesized cells | at most 96,000 logic cells | 59,437 without ABC buffers (127,980 with) | r05 synthesis |
 | `CONN_COUNT` | 24 to 48, nearest 32,000 placed cells | 24 | r01 |
 | core, base | about 1.5:1, long side east-west | 2,876.16 x 1,916.46 um | r05 |
 | core, narrow | same width, north band removed | 2,876.16 x 1,742.58 um | r05 |
-| insertion delay, skew | 3.0 ns, 0.6 ns | not yet built | |
-| static IR drop | 3% per rail | not yet run | |
-| DRC, LVS | clean | not yet run | |
+| router markers, antenna violations | 0 | 0 and 0 at both outlines | r07 |
+| narrow pins against base (own script) | equal west, east, south; north moved | 394 equal, 20 moved by 173.88 um | r05 |
+| scan shift through every chain (own script) | every chain | 8 chains pass at both outlines | r05 |
+| no unknown control output after reset (own script) | none | none | `make reset-xcheck` |
+| static IR drop, DRC, LVS, power | 3% per rail, clean | full `signoff run` started on r07, not complete this session | |
 
 Closed:
 
@@ -45,16 +52,25 @@ Closed:
   five configurations pass, seven seeded faults caught).
 - RTL of every unit, hand-written, with `CONN_COUNT` = 24.
 - Constraints by mode (`constraints/func.sdc`, `constraints/shift.sdc`), the
-  flow through placement at both outlines, and the floorplan check.
+  flow through placement at both outlines within the placed-slack aim, and
+  the floorplan check.
+- The testbench's nine runs; eight pass.
 
 Open:
 
-- The block is about 2.2 times the planned 32,000 placed cells (finding F1 of
-  the review); the outline follows the measured cell area.
-- Testbench runs other than `test=workload` are still being brought up; the
-  bench's known misses are in `tb/pending`.
-- Clock tree, hold repair, routing, GDS and sign-off at both outlines;
-  coverage and mutants; RTL freeze.
+- `test=app` fails and is listed in `tb/pending`: the interface's rule that a
+  further read is held at `app_in` cannot be met by a port that registers its
+  input before decoding, without also holding writes.
+- Mutants: the first baseline run on the RTL as Yosys reads it failed in
+  `test=stall` (`ring0_rx_ready` low while a word is offered), which passes
+  under the bench's own build; not yet in CI.
+- The block is about 2.5 times the planned 32,000 placed cells (finding F1 of
+  the review); the outline follows the measured cell area, and utilization
+  ends 1.2 and 1.3 points over target after the tree and repair.
+- The designed clock tree (trunk, spine, ribs) is not built yet; the stock
+  tree misses both limits. Setup and hold at sign-off extraction, slew and
+  capacitance on the centre nets that detour around the template SRAM row.
+- Full sign-off at both outlines, coverage, RTL freeze, hand-off views.
 
 Tools
 -----
@@ -72,10 +88,14 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs `signoff run signoff/ovar_dlr.toml --only lock,design,bench` beside
-the flow through placement of the base outline, then `signoff run --early` on
-the placed database and the floorplan check (and the check's own test on
-planted faults).
+It runs `signoff run signoff/ovar_dlr.toml --only lock,design,bench` and the
+four-state reset check beside the flow through placement of the base outline,
+then `signoff run --early` on the placed database and the floorplan check.
+Each own check also runs once on a planted fault and must fail there. It takes
+about 17 minutes on this machine.
 
 Other targets: `make place-base`, `make place-narrow`, `make timing-base`,
-`make check-floorplan`, `make picture-base`, `make model`.
+`make cts-base`, `make grt-base`, `make route-base`, `make final-base` (and
+the same for narrow), `make check-floorplan`, `make reset-xcheck`,
+`make compare-pins`, `make scan-flush`, `make clock-tree`, `make picture-base`,
+`make model`.
