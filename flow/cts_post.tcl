@@ -112,8 +112,7 @@ estimate_parasitics -placement
 report_corner_slack
 
 # TIMING REPAIR
-# Setup first, at the slow corner, then hold at both corners. The SRAM address
-# and data inputs take most of the hold cells.
+# Setup first, at the slow corner, then hold at both corners.
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

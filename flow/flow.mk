@@ -11,7 +11,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
 .PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
-	cts-base cts-narrow grt-base grt-narrow route-base route-narrow route-repair-base route-repair-narrow \
+	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
 	final-base final-narrow
 
 synth:
@@ -43,14 +43,6 @@ grt-base grt-narrow: grt-%:
 
 route-base route-narrow: route-%:
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# Repair on extracted parasitics after routing, and route the touched nets
-# again. The result replaces the routed database that the finish stage reads.
-# Hold is repaired at the typical corner too, since the SRAM inputs can miss
-# there while both outer corners pass.
-route-repair-base route-repair-narrow: route-repair-%:
-	$(call orfs,$*) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
-	cp $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/5_4_route_repair.odb $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/5_route.odb
 
 final-base final-narrow: final-%:
 	$(call orfs,$*) do-finish do-gds

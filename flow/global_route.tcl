@@ -1,2 +1,2 @@
-# The layer adjustments of the floorplan are not kept in the database.
+# The flow's layer adjustments, read again for global routing
 source $::env(FLOW_DIR)/fastroute.tcl

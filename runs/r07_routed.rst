@@ -48,18 +48,17 @@ far around the macros: ``net29505``, from ``place29506`` at (1714, 657) to
 351 fF, where the direct distance is 352 um. The header-template SRAM in the
 centre and the producer state SRAM in the east column lie end to end in one
 row, which leaves no vertical route between them over about 820 um, and
-global routing sends those nets around. The repair at global route saw them
-with the platform's wire estimate (Metal5 at 0.086 fF/um), so they were
-neither buffered nor sized. The global route's own end-of-stage report
-already showed WNS -0.48 ns with 10 slew and 5 capacitance misses after the
-antenna reroute.
+global routing sends those nets around. The repair at global route saw much
+smaller loads on them and left them unbuffered. Its end-of-stage report,
+after the antenna reroute, already showed WNS -0.48 ns with 10 slew and 5
+capacitance misses.
 
 Fixes that follow:
 
 - Repair slew, capacitance, setup and hold on extracted parasitics after
   detailed routing, with hold at the typical corner as well, and route the
-  touched nets again (``make route-repair-*``, ``flow/route_repair.tcl``,
-  run r08).
+  touched nets again. This was tried in run r08 and failed in detailed
+  routing.
 - For the floorplan: leave a routing gap between the header-template SRAM and
   the producer state SRAM, or move the template SRAM off that row, so that
   the producer's vertical nets need no detour. This is outside the back half
@@ -68,7 +67,67 @@ Fixes that follow:
   uncertainty (``reg_in_data[0]`` to ``u_regs.u_ring.reg_out_data[0]``), which
   the flow's repair had closed with estimated parasitics.
 
-Sign-off verdict and its other failing groups are listed in the r08 record,
-which compares both databases. Pictures of the routed outlines:
+Sign-off
+--------
+
+Both runs end with ``SIGNOFF FAIL`` (20 groups passed at each outline). The
+sign-off figures:
+
+==========================  ==================  ==================
+figure                      base                narrow
+==========================  ==================  ==================
+setup slack                 -3.035 ns           -1.904 ns
+hold slack                  -0.209 ns           -0.170 ns
+clock latency               2.544 ns            2.471 ns
+clock skew (registers)      1.035 ns            0.810 ns
+port skew                   0.763 ns            0.541 ns
+clock-pin slew, typical     562 ps              261 ps
+power                       161.2 mW            160.7 mW
+static IR drop              0.25%               0.21%
+placed cells                80,353              80,400
+utilization                 51.2%               56.3%
+sign-off run time           60 min              57 min
+==========================  ==================  ==================
+
+Groups that failed or stopped at both outlines:
+
+==============  ==========================================================================
+group           items
+==============  ==========================================================================
+slack           setup, slow, func: -3.03 ns base (285 endpoints, ``u_producer.step[0]`` to
+                ``u_producer.state_wdata[49]``), -1.90 ns narrow (264 endpoints)
+                hold, fast, func: -0.21 ns base (60 endpoints, ``reg_in_data[0]`` to
+                ``u_regs.u_ring.reg_out_data[0]``), -0.17 ns narrow (57)
+                hold, typical: -0.004 ns base (1), -0.037 ns narrow (9, SRAM ``A_DIN``)
+                hold, slow: narrow only, -0.036 ns (4, ``scan_in[3]`` to a CAM ``SCD``)
+                hold, shift mode, fast: -0.10 ns base (35), -0.06 ns narrow (34)
+electrical      slew at slow: 250 pins base, 121 narrow (worst 5.6 ns against 2.51 ns)
+                capacitance at slow: 105 pins base, 64 narrow (worst 501 fF against 300 fF)
+                port buffers: 7 scan ports (``scan_in[3]``, ``scan_out[0]`` and others)
+                meet logic with no buffer
+                SRAM address slew at fast: ``u_producer.u_state.u_macro/A_ADDR[5]``
+                0.54 ns base, 0.43 ns narrow (limit 0.38 ns)
+clocks          clock-pin slew at typical: 562 ps base (3 pins), 261 ps narrow (2 pins),
+                limit 150 ps
+gatesim         0 of 18 runs pass, on the synthesized netlist as well as the final one
+                (``ring0 egress: unexpected abort after 0 words at cycle 25``)
+rtl             about 1,180 registers and 110 SRAM inputs differ from the current RTL,
+                narrow also 4 outputs (``ring1_tx_keep``). The RTL changed after this
+                netlist was synthesized, so these are not layout faults.
+crossings       235 crossings with no ``[[crossing]]`` entry (register node toggles,
+                mailbox data)
+bench           ``test=app`` fails on the RTL (application read ordering)
+coverage,       stopped by the failing bench runs
+mutants
+record          ``runs/signoff.csv`` has no row for either variant (``--record`` not run)
+==============  ==========================================================================
+
+Passed at both outlines: lock, design, size, structure, placement, antenna,
+equiv, grid, parasitics, corners, macros, constrained, exceptions, sdc, power,
+routing (no router marker, no open or short), ir (static drop with the
+supplies on the TopMetal1 pins), drc (main and extra rules, density not
+checked) and lvs.
+
+Pictures of the routed outlines:
 ``r07_base_routed.png`` and ``r07_narrow_routed.png`` (``make picture-base
 PICTURE_STAGE=6_final``).

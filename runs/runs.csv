@@ -16,3 +16,5 @@ r07,base,global route,-0.09,-0.09,-0.42,0,,,,
 r07,narrow,global route,-0.05,-0.05,0.05,0,,,,
 r07,base,routed (sign-off extraction),-3.03,,-0.21,0,0,2823420,80368,51.2
 r07,narrow,routed (sign-off extraction),-1.90,,-0.17,0,0,2823130,80415,56.3
+r08,base,route repair (failed in detailed route; repair estimate),-1.21,-2.6,0.05,,,,,
+r08,narrow,route repair (stopped with r08 base; repair estimate),-0.64,-2.5,0.05,,,,,

@@ -4,13 +4,12 @@ design = "design.json"
 
 [vars]
 variant = "base"
-flow = "build/flow"                # -D flow=FOLDER judges a layout built in another folder
 
 # Both outlines are built from the base variant's netlist.
 [files]
 synth = "build/flow/base/results/ihp-sg13g2/ovar_dlr/base/1_2_yosys.v"
-odb = "$flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.odb"
-gds = "$flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.gds"
+odb = "build/flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.odb"
+gds = "build/flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -53,3 +52,28 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the reset pins drive the clear pins directly while the tester holds them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.ack_toggle", "u_regs.u_core.core_alive", "u_regs.u_ring.cfg_toggle", "u_regs.u_ring.req_toggle"]
+reason = "mailbox request and acknowledge toggles, configuration toggle and the core's reset state, each into a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.u_ring.reg_alive"]
+reason = "the register side's reset state, which the core takes through a sync_2ff and treats as the other side being in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.rsp_rdata", "u_regs.u_core.rsp_error"]
+reason = "mailbox response, held by the core from before its acknowledge toggle until the next request, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring.mbx_write", "u_regs.u_ring.mbx_wdata", "u_regs.u_ring.mbx_addr", "u_regs.u_ring.mbx_target"]
+reason = "mailbox request, held by the register side while its request toggle is in flight, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring.held_timeout", "u_regs.u_ring.held_mac", "u_regs.u_ring.held_interval", "u_regs.u_ring.held_control", "u_regs.u_ring.held_age"]
+reason = "static configuration, held while the configuration toggle is in flight and taken on the synchronized toggle"
