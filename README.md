@@ -58,7 +58,7 @@ Closed:
 
 Open:
 
-- `test=app` fails and is listed in `tb/pending`: the interface's rule that a
+- `test=app` fails and is listed in `signoff/pending`: the interface's rule that a
   further read is held at `app_in` cannot be met by a port that registers its
   input before decoding, without also holding writes.
 - Mutants: the first baseline run on the RTL as Yosys reads it failed in
