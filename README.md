@@ -20,10 +20,12 @@ protocol models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-The design is not signed off. Both outlines are routed to GDS from one
-netlist (run r07) with no router marker and no antenna violation, but the
-stock clock tree misses the insertion-delay and skew limits, and setup and
-hold miss at sign-off extraction. Figures below name their run; runs r01 to
+The design is not signed off: `signoff run` on both routed outlines (r07)
+gives SIGNOFF FAIL. DRC, LVS, IR drop, routing, antennas and placement pass;
+slack, clock-pin slew, slew and capacitance, gate simulation, the RTL
+comparison (the layout predates the last RTL commits), crossings, coverage and
+mutants do not. Every miss stands in `signoff/pending` with its figure. The
+stock clock tree misses the insertion-delay and skew limits. Figures below name their run; runs r01 to
 r05 are at commit ddfcb40, r06 and r07 at the commit that records them.
 
 | target | limit | measured | run |
@@ -44,7 +46,9 @@ r05 are at commit ddfcb40, r06 and r07 at the commit that records them.
 | narrow pins against base (own script) | equal west, east, south; north moved | 394 equal, 20 moved by 173.88 um | r05 |
 | scan shift through every chain (own script) | every chain | 8 chains pass at both outlines | r05 |
 | no unknown control output after reset (own script) | none | none | `make reset-xcheck` |
-| static IR drop, DRC, LVS, power | 3% per rail, clean | full `signoff run` started on r07, not complete this session | |
+| static IR drop (sign-off) | 3% per rail | base 0.25%, narrow 0.21% | r07 sign-off |
+| DRC, LVS, routing, antennas (sign-off) | clean | pass at both outlines | r07 sign-off |
+| power, workload activity, typical corner | none | 161 mW at both outlines | r07 sign-off |
 
 Closed:
 
@@ -70,7 +74,9 @@ Open:
 - The designed clock tree (trunk, spine, ribs) is not built yet; the stock
   tree misses both limits. Setup and hold at sign-off extraction, slew and
   capacitance on the centre nets that detour around the template SRAM row.
-- Full sign-off at both outlines, coverage, RTL freeze, hand-off views.
+- A new synthesis and layout from the current RTL; gate simulation, which
+  fails from the first cycles after reset on the r07 netlists.
+- Coverage, RTL freeze, hand-off views.
 
 Tools
 -----
