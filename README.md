@@ -23,8 +23,9 @@ Status
 The design is not signed off: `signoff run` on both routed outlines (r07)
 gives SIGNOFF FAIL. DRC, LVS, IR drop, routing, antennas and placement pass;
 slack, clock-pin slew, slew and capacitance, gate simulation, the RTL
-comparison (the layout predates the last RTL commits), crossings, coverage and
-mutants do not. Every miss stands in `signoff/pending` with its figure. The
+comparison (the layout predates the last RTL commits), coverage and mutants
+do not. Crossings failed on that run for want of entries, which were then
+added and pass (`--only crossings`, base). Every miss stands in `signoff/pending` with its figure. The
 stock clock tree misses the insertion-delay and skew limits. Figures below name their run; runs r01 to
 r05 are at commit ddfcb40, r06 and r07 at the commit that records them.
 
