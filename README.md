@@ -26,8 +26,12 @@ slack, clock-pin slew, slew and capacitance, gate simulation, the RTL
 comparison (the layout predates the last RTL commits), coverage and mutants
 do not. Crossings failed on that run for want of entries, which were then
 added and pass (`--only crossings`, base). Every miss stands in `signoff/pending` with its figure. The
-stock clock tree misses the insertion-delay and skew limits. Figures below name their run; runs r01 to
-r05 are at commit ddfcb40, r06 and r07 at the commit that records them.
+stock clock tree misses the insertion-delay and skew limits.
+
+Figures below name their run. Runs r05 to r07 use the netlist synthesized
+from commit ddfcb40; the later RTL commits (mailbox response gating, two
+restylings for Icarus) are not in these layouts. Bench figures are from the
+latest commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
