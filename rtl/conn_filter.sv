@@ -381,7 +381,7 @@ module conn_filter #(
                              tbl_pending, 4'h0, entry_timeout[lookup_index], entry_id[tbl_index]};
         else
           tbl_resp_rdata <= '0;
-      end else if (tbl_go) begin
+      end else begin
         tbl_resp_error <= 1'b0;
         tbl_resp_rdata <= '0;
       end

@@ -75,6 +75,7 @@ module fwd_engine (
   // Requests and their row addresses are registered here, because the ports
   // sit at both edges of the die. Addresses stay valid until the port's next
   // request, at least 12 cycles later.
+  logic [2:0] req_raw;
   logic [2:0] req_valid_q;
   logic [7:0] dst_addr0 [3];
   logic [7:0] dst_addr1 [3];
@@ -87,10 +88,11 @@ module fwd_engine (
     if (!rst_n) begin
       req_valid_q <= 3'b000;
     end else begin
-      req_valid_q <= {req2_valid, req1_valid, req0_valid};
+      req_valid_q <= req_raw;
     end
   end
 
+  assign req_raw = {req2_valid, req1_valid, req0_valid};
   assign req_valid[0] = req_valid_q[0];
   assign req_valid[1] = req_valid_q[1];
   assign req_valid[2] = req_valid_q[2];
@@ -103,7 +105,7 @@ module fwd_engine (
 
   for (genvar p = 0; p < 3; p++) begin : g_addr
     always_ff @(posedge clk) begin
-      if ((p == 0 && req0_valid) || (p == 1 && req1_valid) || (p == 2 && req2_valid)) begin
+      if (req_raw[p]) begin
         dst_addr0[p] <= hash_way0(req_dst[p]);
         dst_addr1[p] <= hash_way1(req_dst[p]);
         src_addr0[p] <= hash_way0(req_src[p]);

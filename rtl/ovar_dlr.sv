@@ -124,9 +124,8 @@ module ovar_dlr #(
 
   assign tbl_req_ready = (tbl_req_target == 2'd0) ? filter_tbl_ready : producer_tbl_ready;
   assign tbl_resp_valid = filter_tbl_resp_valid | producer_tbl_resp_valid;
-  // Each unit's answer counts only in its own response cycle.
-  assign tbl_resp_rdata = (filter_tbl_resp_valid ? filter_tbl_resp_rdata : 64'd0) | (producer_tbl_resp_valid ? producer_tbl_resp_rdata : 64'd0);
-  assign tbl_resp_error = (filter_tbl_resp_valid && filter_tbl_resp_error) || (producer_tbl_resp_valid && producer_tbl_resp_error);
+  assign tbl_resp_rdata = filter_tbl_resp_rdata | producer_tbl_resp_rdata;
+  assign tbl_resp_error = filter_tbl_resp_error | producer_tbl_resp_error;
 
   // INGRESS STREAMS
   logic [31:0] r0_ing_data;

@@ -288,4 +288,14 @@ module queue_lane (
     end
   end
 
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && write) begin
+      assert (used < 9'd256 && (!in_last || end_count < 5'(ENDS)))
+        else $error("queue_lane: word taken with the lane full");
+    end
+  end
+`endif
+
 endmodule
