@@ -3,7 +3,7 @@ SIGNOFF_CONFIG = signoff/ovar_dlr.toml
 include flow/flow.mk
 include scripts/scripts.mk
 
-.PHONY: ci function early model model-faults signoff signoff-base signoff-narrow clean
+.PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
 
 # CI: the function checks beside the flow through global placement
 ci:
@@ -30,23 +30,30 @@ clean:
 	rm -rf build/signoff build/flow
 
 # SIGN-OFF (outside CI)
-# Both outlines from a clean flow folder to GDS. A first sign-off run gives the
-# extraction that the ECO repairs on, and the second judges the repaired layout.
-# The views and own scripts run whatever the verdict, and the target then fails
-# with the sign-off run that failed.
+# Both outlines from a clean flow folder to GDS, then ECO rounds on sign-off's
+# extraction until its figures stop improving. The full sign-off runs once both
+# layouts are final, because the narrow revision is compared with the base's
+# final layout. Views and own scripts run whatever the verdict, and the target
+# then fails with the sign-off run that failed.
 FINAL_STAGE = TREE_STAGE=6_final SCAN_STAGE=6_final UTIL_STAGE=6_final
+SIGNOFF_base = signoff/ovar_dlr.toml
+SIGNOFF_narrow = signoff/ovar_dlr_narrow.toml
+
 signoff:
 	$(MAKE) clean-flow
-	rm -rf build/signoff/base build/signoff/narrow
+	rm -rf build/signoff/base* build/signoff/narrow*
 	$(MAKE) synth
+	$(MAKE) -k -j2 layout-base layout-narrow
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; exit $$status
 
-signoff-base signoff-narrow: signoff-%:
+layout-base layout-narrow: layout-%:
 	$(MAKE) place-$*
-	$(MAKE) cts-$* grt-$* route-$* final-$*
-	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only parasitics,slack,electrical --out build/signoff/$* || true
-	$(MAKE) eco-$* final-$*
-	signoff run $(SIGNOFF_CONFIG) -D variant=$* --record --out build/signoff/$*; echo $$? > build/signoff/$*.status
+	$(MAKE) cts-$* grt-$* route-$* finish-$*
+	$(MAKE) eco-rounds-$*
+	$(MAKE) gds-$*
+
+signoff-base signoff-narrow: signoff-%:
+	signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*; echo $$? > build/signoff/$*.status
 	$(MAKE) views-$*
 	test "$$(cat build/signoff/$*.status)" -eq 0

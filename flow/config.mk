@@ -42,7 +42,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # The core holds the SRAMs and the placed cells, with tree and hold repair, at
 # 50% and about 1.5:1. The narrow outline keeps the width and loses a north band
 # that brings the same cells to 55%. Both share the origin and the die margin.
-export CELL_AREA = 1650000
+export CELL_AREA = 1530844
 export MACRO_AREA = 1287150
 export CORE_LLX = 10.08
 export CORE_LLY = 11.34
@@ -64,6 +64,10 @@ CORE_URX := $(shell echo "$(CORE_LLX) + $(CORE_WIDTH)" | bc)
 CORE_URY := $(shell echo "$(CORE_LLY) + $(CORE_HEIGHT)" | bc)
 export CORE_AREA = $(CORE_LLX) $(CORE_LLY) $(CORE_URX) $(CORE_URY)
 export DIE_AREA = 0 0 $(shell echo "$(CORE_URX) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_URY) + $(CORE_MARGIN)" | bc)
+
+# PARASITICS
+# Layer and via values fitted to sign-off's extraction, per corner (run r11).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
 
 # FLOORPLAN
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl

@@ -17,6 +17,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack
 
+# LONG WIRES
+# Nets are buffered at about the optimum repeater spacing on the layer values
+# fitted to sign-off's extraction, before timing repair sees them. In r10 the
+# worst paths ran through single nets of up to 900 um on small drivers.
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+report_corner_slack
+
 # TIMING REPAIR
 # Setup first, at the slow corner, then hold at both corners.
 repair_timing_helper -setup

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -22,11 +22,45 @@ proc report_corner_slack {label} {
 report_corner_slack "before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# SNAPSHOT
+# Cells and the pins of every net before the repair, so that only new and
+# resized cells are legalized and only nets whose pins changed are routed again.
+proc cell_state {inst} {
+  set box [$inst getBBox]
+  list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+  }
+  lsort $pins
+}
+
+proc routed_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+set pins_before [dict create]
+foreach net [routed_signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
+
+global_route -start_incremental
+
 # LONG NETS
 # On a routed block repair_design reads no parasitics (EST-0027) and misses the
 # nets that extraction puts over the slew or capacitance limit, so each such
-# net gets a buffer at its driver, which then drives the long wire in place
-# of the driver.
+# net gets a buffer at its driver pin, which then drives the long wire in
+# place of the driver.
 proc violating_nets {} {
   set block [ord::get_db_block]
   set report [file join $::env(REPORTS_DIR) 5_4_eco_violators.rpt]
@@ -53,8 +87,9 @@ proc driver_buffer {net index} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-  set feed [odb::dbNet_create $block "eco_long_$index"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_long_buffer_$index"]
+  set feed [odb::dbNet_create $block "eco_long_${::env(ECO_ROUND)}_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_LONG_BUFFER)] \
+    "eco_long_buffer_${::env(ECO_ROUND)}_$index"]
   $driver disconnect
   $driver connect $feed
   [$buffer findITerm A] connect $feed
@@ -65,37 +100,72 @@ proc driver_buffer {net index} {
   return 1
 }
 
-remove_fillers
-global_route -start_incremental
-set cells_before [llength [$block getInsts]]
 set long_nets 0
 foreach net [violating_nets] { incr long_nets [driver_buffer $net $long_nets] }
 utl::info FLW 986 "$long_nets long nets buffered at their drivers"
 
 # REPAIR
-# Every signal net is routed again below, so legalization may move cells freely.
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
-detailed_placement
-check_placement -verbose
-utl::info FLW 982 "[expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
-report_corner_slack "after repair, sign-off parasitics and estimates"
 
-# ROUTE AGAIN
-# Read back at the SRAMs' off-grid pins, the router's own wires stop it with
-# DRT-1010 (run r08), so every signal net is routed again along its updated
-# guides.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# LEGALIZATION
+# Cells that kept their master and place are locked, so that legalization
+# moves only new and resized cells and the extraction stays true elsewhere.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-utl::info FLW 983 "$destroyed signal wires removed"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+utl::info FLW 982 "$added cells added by the repair, [expr {[dict size $cells_before] - [llength $locked]}] new, resized or moved cells legalized"
+report_corner_slack "after repair, sign-off parasitics and estimates"
+
+# NETS TO ROUTE AGAIN
+# Only nets whose pins changed, moved or were resized lose their wires.
+set rerouted 0
+foreach net [routed_signal_nets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+
+# Read back at the SRAMs' off-grid pins, a wire with a diagonal step stops
+# the router with DRT-1010 (run r08), so such nets are routed again too.
+proc diagonal_step {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} { return 1 }
+      set last $point
+    }
+  }
+  return 0
+}
+
+set diagonal 0
+foreach net [routed_signal_nets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![diagonal_step $wire]} continue
+  odb::dbWire_destroy $wire
+  incr diagonal
+}
+utl::info FLW 983 "$rerouted nets routed again, $diagonal more for a diagonal step"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }

@@ -12,7 +12,7 @@ BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
 .PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
 	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
-	eco-base eco-narrow final-base final-narrow
+	eco-base eco-narrow final-base final-narrow finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
 
 synth:
 	$(call orfs,base) synth
@@ -46,12 +46,24 @@ route-base route-narrow: route-%:
 
 # Repair on sign-off's extraction of the routed layout (its parasitics folder),
 # then route again. This replaces 5_route.odb, and route-% starts it afresh.
+ECO_ROUND ?= 1
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$*-eco0/parasitics
 eco-base eco-narrow: eco-%:
-	$(call orfs,$*) ECO_SPEF_DIR=$(CURDIR)/build/signoff/$*/parasitics \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call orfs,$*) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_route.odb \
+	  ECO_ROUND=$(ECO_ROUND) ECO_LONG_BUFFER=sg13g2_buf_4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUND) run
 
 final-base final-narrow: final-%:
 	$(call orfs,$*) do-finish do-gds
+
+finish-base finish-narrow: finish-%:
+	$(call orfs,$*) do-finish
+
+gds-base gds-narrow: gds-%:
+	$(call orfs,$*) do-gds
+
+eco-rounds-base eco-rounds-narrow: eco-rounds-%:
+	flow/eco_rounds.sh $*
 
 # A name in the constraints that matches nothing only warns in the flow, so its
 # logs are searched for those warnings.

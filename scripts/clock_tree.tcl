@@ -38,13 +38,20 @@ foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
 }
 
 # DATABASE AND CONSTRAINTS
-# Before routing the wires are estimated from placement with the platform's
-# layer values. The constraints bring the 5% derates.
+# A routed layout is timed with sign-off's extraction of it. Before routing
+# the wires are estimated from placement with the platform's layer values.
+# The constraints bring the 5% derates.
 read_db $::env(TREE_ODB)
 set block [ord::get_db_block]
 if {[info exists ::env(TREE_DAMAGE)]} { source $::env(TREE_DAMAGE) }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TREE_SPEF_DIR)]} {
+  set spef [file join $::env(TREE_SPEF_DIR) [dict get {slow slow_1p08V_125C.spef typ typ_1p20V_25C.spef fast fast_1p32V_m40C.spef} $corner]]
+  if {![file exists $spef]} { fail "no extraction at $spef"; stop_on_failures }
+  read_spef $spef
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -117,9 +117,12 @@ clock_tree = mkdir -p $(SCRIPTS_BUILD) && \
 
 clock-tree: clock-tree-base clock-tree-narrow
 
+# The final layouts are timed with sign-off's extraction.
+tree_spef = $(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF_DIR=$(CURDIR)/build/signoff/$(1)/parasitics)
+
 clock-tree-base clock-tree-narrow: clock-tree-%:
 	@for corner in $(TREE_CORNERS); do \
-	  $(call clock_tree,clock_tree_$*_$$corner,$(call placed_odb,$*,$(TREE_STAGE)),CORNER=$$corner); \
+	  $(call clock_tree,clock_tree_$*_$$corner,$(call placed_odb,$*,$(TREE_STAGE)),CORNER=$$corner $(call tree_spef,$*)); \
 	  test $$status -eq 0 || exit 1; \
 	done
 

@@ -1,7 +1,8 @@
 set failures 0
 
-# Standard cells, taps and SRAMs over the core; fill cells count as free space.
-proc utilization {path variant limit} {
+# Standard cells, taps and SRAMs over the core, within half a point of the
+# target. Fill cells count as free space.
+proc utilization {path variant target} {
   if {![file exists $path]} {
     puts "FAIL $variant: no database at $path"
     incr ::failures
@@ -29,9 +30,9 @@ proc utilization {path variant limit} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  set line [format "%s: %.2f%% (%d cells %.0f um2, SRAMs %.0f um2, core %.0f um2), limit %d%%" \
-    $variant $percent $cells $cell_area $macro_area $core_area $limit]
-  if {$percent <= $limit} {
+  set line [format "%s: %.2f%% (%d cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %d%% within 0.5" \
+    $variant $percent $cells $cell_area $macro_area $core_area $target]
+  if {abs($percent - $target) <= 0.5} {
     puts "ok   $line"
   } else {
     puts "FAIL $line"

@@ -1,0 +1,70 @@
+#!/bin/bash
+# ECO rounds on one outline's routed layout, each repairing on sign-off's
+# extraction of the round before. A round that leaves sign-off's figures worse
+# is undone and ends the loop.
+set -u
+variant=$1
+rounds=${ECO_ROUNDS:-3}
+results=build/flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant
+log=build/signoff/$variant-eco.log
+
+sign_off() {
+  signoff run signoff/ovar_dlr.toml -D variant=$variant --only parasitics,slack,electrical \
+    --out build/signoff/$variant-eco$1 > build/signoff/$variant-eco$1.log 2>&1
+  test -f build/signoff/$variant-eco$1/report.json
+}
+
+# Setup and hold slack and the number of failing electrical items, or nothing
+figures() {
+  python3 - build/signoff/$variant-eco$1/report.json <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+figures = report["figures"]
+electrical = report["checks"]["electrical"]["items"]
+failing = sum(item["status"] != "pass" for item in electrical)
+print(f'{figures["setup_slack_ns"]:.4f} {figures["hold_slack_ns"]:.4f} {failing}')
+EOF
+}
+
+# Better: closer to passing on setup, no new hold miss, no more electrical misses
+better() {
+  python3 -c "
+import sys
+new = [float(x) for x in '$1'.split()]
+old = [float(x) for x in '$2'.split()]
+hold_ok = new[1] >= 0 or new[1] >= old[1]
+gain = new[0] > old[0] + 0.005 or (new[0] >= 0 and new[2] < old[2])
+sys.exit(0 if hold_ok and gain and new[2] <= old[2] else 1)"
+}
+
+mkdir -p build/signoff
+sign_off 0 || { echo "$variant: sign-off extraction failed before the ECO" | tee -a $log; exit 1; }
+previous=$(figures 0)
+echo "$variant round 0: setup hold electrical = $previous" | tee -a $log
+
+for round in $(seq 1 $rounds); do
+  read setup hold electrical <<< "$previous"
+  if python3 -c "import sys; sys.exit(0 if $setup >= 0 and $hold >= 0 and $electrical == 0 else 1)"; then
+    echo "$variant: nothing left to repair after round $((round - 1))" | tee -a $log
+    break
+  fi
+
+  cp $results/5_route.odb $results/5_route.before_eco$round.odb
+  make eco-$variant ECO_ROUND=$round ECO_SPEF_DIR=$PWD/build/signoff/$variant-eco$((round - 1))/parasitics \
+    && make finish-$variant && sign_off $round || {
+    echo "$variant round $round: ECO, finish or sign-off failed, round undone" | tee -a $log
+    cp $results/5_route.before_eco$round.odb $results/5_route.odb
+    make finish-$variant
+    exit 1
+  }
+
+  current=$(figures $round)
+  echo "$variant round $round: setup hold electrical = $current" | tee -a $log
+  if ! better "$current" "$previous"; then
+    echo "$variant round $round: worse than round $((round - 1)), undone" | tee -a $log
+    cp $results/5_route.before_eco$round.odb $results/5_route.odb
+    make finish-$variant
+    break
+  fi
+  previous=$current
+done
