@@ -2,6 +2,7 @@ SIGNOFF_CONFIG = signoff/ovar_dlr.toml
 
 include flow/flow.mk
 include scripts/scripts.mk
+include scripts/views.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
 
@@ -47,9 +48,13 @@ signoff:
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; exit $$status
 
+# One stage a line, so that a failed stage stops the outline, whatever -j and -k.
 layout-base layout-narrow: layout-%:
 	$(MAKE) place-$*
-	$(MAKE) cts-$* grt-$* route-$* finish-$*
+	$(MAKE) cts-$*
+	$(MAKE) grt-$*
+	$(MAKE) route-$*
+	$(MAKE) finish-$*
 	$(MAKE) eco-rounds-$*
 	$(MAKE) gds-$*
 

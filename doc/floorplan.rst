@@ -13,7 +13,7 @@ reaches 55% with the same netlist.
 The floorplan and macro scripts compute every position from the core size,
 the halos and strip widths of the flow configuration and the LEF, and find
 the SRAMs by query under their units. The figures below are the
-ones that the scripts produce, read back from the placed databases of run r09.
+ones that the scripts produce, read back from the placed databases of run r11.
 
 Macros
 ------
@@ -40,31 +40,37 @@ Outline
 
 The plan counted about 0.65 mm2 of standard cells after synthesis and 0.75 mm2
 placed. The netlist came out about twice that size: about 59,400 logic cells
-and 12,509 flops after synthesis, and about 80,400 cells with 1.536 mm2 of
-cell area once routed (run r07). We therefore derive the outline from one
-figure, the routed cell area with clock tree and hold repair, ``CELL_AREA`` =
-1.65 mm2. That is the r07 area plus 7% for the repair after routing and the
-scan port buffers. Runs r01 to r08 used 1.47 mm2, which ended 1.2 and 1.3
-points over the targets.
+and 12,509 flops after synthesis, and about 80,600 cells once routed. We
+therefore derive the outline from one measured figure, the routed cell area
+with scan, clock tree, repair and antenna cells and without fill, of the
+final base layout of run r10: ``CELL_AREA`` = 1,530,844 um2 (own utilization
+script). Earlier runs used estimates with a margin (1.47 mm2 up to r08, 1.65
+mm2 in r09 and r10), which ended 1.2 points over and 2.1 points under the
+targets.
 
 =================  =====================================================  ==================
 quantity           derivation                                             value
 =================  =====================================================  ==================
-base core area     (1.65 + 1.287) mm2 / 0.50                              5.874 mm2
-base core          width = sqrt(1.5 x area) on the 0.48 um site grid,     2,968.32 x 1,980.72
+base core area     (1.531 + 1.287) mm2 / 0.50                             5.636 mm2
+base core          width = sqrt(1.5 x area) on the 0.48 um site grid,     2,907.36 x 1,939.14
                    height = area / width on the 3.78 um row grid          um
-narrow core        same width, height x 50 / 55 on the row grid           2,968.32 x 1,799.28
+narrow core        same width, height x 50 / 55 on the row grid           2,907.36 x 1,761.48
                                                                           um
-north band         base height minus narrow height                        181.44 um
-die                core plus a 10.08 um margin, core origin at            2,988.48 x 2,002.14
-                   (10.08, 11.34)                                         um (base)
+north band         base height minus narrow height                        177.66 um
+die                core plus a 10.08 um margin, core origin at            2,927.52 x 1,960.56
+                   (10.08, 11.34)                                         um (base, 5.740 mm2),
+                                                                          2,927.52 x 1,782.90
+                                                                          um (narrow)
 =================  =====================================================  ==================
 
-The base core comes to 50.0% and the narrow core to 55.0% at ``CELL_AREA``.
+The base core comes to 50.0% and the narrow core to 55.0% at ``CELL_AREA``,
+and the base die stays under the 5.8 mm2 goal of the limits. Closure adds or
+removes cells, so the utilization script allows half a point either way on
+the final layouts.
 
 West, east and south pins lie below the narrow outline's north edge, so that
 both revisions keep them exactly. North pins keep order and spacing and move
-down with the edge by 181.44 um.
+down with the edge by 177.66 um.
 
 Zones
 -----
@@ -81,14 +87,14 @@ west strip   0 to 140                    ring port pin registers and egress stag
                                          descriptor FIFOs of both ring queues, ring pins
 west column  150.24 to 934.72 (SRAMs),   from north: ring port 1 queue pair, forwarding
              halos to 944.72             pair, ring port 0 queue pair, watchdog SRAM
-centre       944.72 to 2,013.84          ring port delay lines and parse, DLR engine,
+centre       944.72 to 1,952.88          ring port delay lines and parse, DLR engine,
                                          filter pipeline and CAM, producer logic,
                                          register ring node at the north edge, clock
                                          spine
-east column  2,023.84 to 2,808.32        from north: output bank pair, input bank pair,
-             (SRAMs), halos to 2,818.32  header-template and producer state pair, host
+east column  1,962.88 to 2,747.36        from north: output bank pair, input bank pair,
+             (SRAMs), halos to 2,757.36  header-template and producer state pair, host
                                          queue pair
-east strip   2,818.32 to 2,968.32        host and application port pipelines, host
+east strip   2,757.36 to 2,907.36        host and application port pipelines, host
                                          descriptor FIFOs, pins
 ===========  ==========================  ====================================================
 
@@ -96,7 +102,7 @@ The 702.83 um queue SRAMs sit against the column's outer edge, so the 81.65 um
 left at their inner end opens a corridor on the side of the centre. The
 header-template SRAM (R0) faces the producer state SRAM (MX) across their
 channel, flush with the east edge of the column, which leaves 368 um of
-placement beside it on the centre side. The centre, about 1,070 um wide, holds
+placement beside it on the centre side. The centre, about 1,008 um wide, holds
 the spine and the shared logic with no SRAM in it.
 
 Until run r08 the template SRAM stood in the centre, beside the state SRAM and
@@ -144,8 +150,8 @@ halos (20 um), which the macro script checks for both outlines.
 stack           items from north (um)                                     height    base      narrow
                                                                           (um)      gap       gap
 ==============  ========================================================  ========  ========  ========
-west            403.94 + 367.56 + 403.94 + 194.36, south band 40          1,409.8   142.7     97.4
-east            367.56 + 367.56 + 313.14 + 403.94, south band 40          1,492.2   122.1     76.8
+west            403.94 + 367.56 + 403.94 + 194.36, south band 40          1,409.8   132.3     87.9
+east            367.56 + 367.56 + 313.14 + 403.94, south band 40          1,492.2   111.7     67.3
 ==============  ========================================================  ========  ========  ========
 
 Both stacks fit both outlines. The narrow floorplan shortens only the gaps and
@@ -173,7 +179,7 @@ south       ``core_clk`` and ``core_rst_n`` at       20      Metal4, clock 20 um
 ==========  =======================================  ======  =============================
 
 The halves of the west and east edges are those of the narrow core's height
-(871.29 um each). Every port is registered within about 150 um of its pin. A
+(880.74 um each). Every port is registered within about 150 um of its pin. A
 path between the west and east zones starts and ends at a register, and a run
 over about 1.2 mm gets a register stage on the way.
 

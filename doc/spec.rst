@@ -71,10 +71,11 @@ output goes straight into a register clocked like the SRAM. Clock gates are
 ``clock_gate``, synchronizers ``sync_2ff`` and reset synchronizers
 ``reset_sync``.
 
-The placed netlist is about twice the planned 32,000 cells (about 69,000
-placed cells and 12,509 flops in the first placements). ``CONN_COUNT`` is set
-to 24, the legal value nearest the plan, and the outline follows the measured
-cell area (Ovar-DLR floorplan and clocking).
+The block is about 80,000 placed cells, 2.5 times the planned 32,000. The
+routed base layout of run r10 holds 80,657 cells (1.531 mm2 of cell area,
+fill excluded), among them 13,034 scan flops and the clock tree, repair and
+antenna cells. ``CONN_COUNT`` is 24, the lowest legal value, and the
+outline follows the measured cell area (Ovar-DLR floorplan and clocking).
 
 Frame classes
 -------------
@@ -922,9 +923,9 @@ shift    1                1                  both 40 ns (25 MHz)
 =======  ===============  =================  =====================================
 
 - Every flop is a scan flop. There are eight chains, stitched by location
-  after global placement: seven ``core_clk`` chains of 1,745 or 1,746 flops
-  and one ``reg_clk`` chain of 292 flops (12,509 flops in all). No chain ends
-  on a synchronizer's first stage.
+  after global placement: seven ``core_clk`` chains of 1,820 or 1,821 flops
+  and one ``reg_clk`` chain of 292 flops (13,034 flops in all, run r11). No
+  chain ends on a synchronizer's first stage.
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.
 - Clock gates (``clock_gate``) sit on each CAM entry (ID, timeout and valid)

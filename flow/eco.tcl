@@ -125,7 +125,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-utl::info FLW 982 "$added cells added by the repair, [expr {[dict size $cells_before] - [llength $locked]}] new, resized or moved cells legalized"
+utl::info FLW 982 "$added cells added by the repair, [llength $locked] cells locked during legalization"
 report_corner_slack "after repair, sign-off parasitics and estimates"
 
 # NETS TO ROUTE AGAIN
@@ -163,7 +163,18 @@ foreach net [routed_signal_nets] {
   odb::dbWire_destroy $wire
   incr diagonal
 }
-utl::info FLW 983 "$rerouted nets routed again, $diagonal more for a diagonal step"
+
+# Read back, the clock tree's wires of double width and spacing were left
+# open on 20 rib nets that sign-off could not extract (trial on r10), so every
+# net with a non-default rule is routed again.
+set wide 0
+foreach net [routed_signal_nets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr wide
+}
+utl::info FLW 983 "$rerouted nets routed again, $diagonal more for a diagonal step and $wide with a non-default rule"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

@@ -12,7 +12,7 @@ BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
 .PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
 	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
-	eco-base eco-narrow final-base final-narrow finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
+	eco-base eco-narrow final-base final-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
 
 synth:
 	$(call orfs,base) synth
@@ -100,16 +100,24 @@ clean-flow:
 # HAND-OFF VIEWS
 # Each timing view is written in an openroad session of its own, because with
 # several corners loaded the fast view takes the slow corner's delays. The
-# SPEF files are sign-off's extraction of the same layout, one for each corner.
+# views and the SPEF files come from sign-off's extraction of the same layout,
+# one for each corner.
 VIEWS = $(CURDIR)/build/views
 VIEW_CORNERS = slow typ fast
 views-base views-narrow: views-%:
-	for corner in $(VIEW_CORNERS); do $(call orfs,$*) CORNERS=$$corner do-generate_abstract || exit 1; done
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only parasitics --out build/signoff/$*-views
 	rm -rf $(VIEWS)/$* && mkdir -p $(VIEWS)/$*
-	cd $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$* && cp 6_final.gds 6_final.v 6_final.sdc ovar_dlr.lef \
-	  $(foreach corner,$(VIEW_CORNERS),ovar_dlr_$(corner).lib) $(VIEWS)/$*/
-	cp build/signoff/$*/parasitics/*.spef $(VIEWS)/$*/
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/6_final.odb VIEW_SDC=constraints/func.sdc \
+	  VIEW_SPEF_DIR=build/signoff/$*-views/parasitics VIEW_OUT=$(VIEWS)/$* \
+	  openroad -exit -no_splash -threads 2 flow/views.tcl > $(VIEWS)/$*/views_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$*/views_$$corner.log; exit 1; }; \
+	done
+	cd $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$* && cp 6_final.gds 6_final.v $(VIEWS)/$*/
+	cp build/signoff/$*-views/parasitics/*.spef $(VIEWS)/$*/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/$*/
+
+views: views-base views-narrow
 
 # Layout picture of a variant's database, for runs/: the placed one, or the
 # routed one with PICTURE_STAGE=6_final.

@@ -1,0 +1,378 @@
+Ovar-DLR integration notes
+==========================
+
+Ovar-DLR goes into the chip top as one hard block, ``ovar_dlr``, in two
+revisions built from the same netlist. The ``base`` revision fills its core to
+50%, and the ``narrow`` revision gives up a full-width band along the north
+edge and reaches 55%. For each revision ``make views-base`` and ``make
+views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
+
+- ``6_final.gds``, the layout with the SRAMs merged in,
+- ``ovar_dlr.lef``, the abstract,
+- ``ovar_dlr_slow.lib``, ``ovar_dlr_typ.lib`` and ``ovar_dlr_fast.lib``, the
+  timing views, each written in an OpenROAD session of its own,
+- ``6_final.v``, the final netlist,
+- sign-off's SPEF of each corner (``slow_1p08V_125C.spef``,
+  ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``),
+- ``func.sdc`` and ``shift.sdc``, the constraints of the two modes.
+
+Both layouts are being rebuilt in run r11 with a smaller outline. The outline
+below is the one that the flow configuration gives for r11. Every measured
+figure comes from run r10, which is the last run with routed layouts, and
+each table says so. The checks named here run again on the r11 views with
+the same make targets.
+
+Outline
+-------
+
+The flow configuration derives the outline from the r10 standard-cell area
+(1.531 mm2) and the SRAM area (1.287 mm2). The base core holds both at 50% in
+about 1.5:1, with the width on the 0.48 um site grid and the height on the
+3.78 um row grid. The narrow core keeps the width and takes the base height
+x 50 / 55 on the row grid.
+
+=========================================  ======================  ======================
+r11 (flow configuration)                   base                    narrow
+=========================================  ======================  ======================
+core                                       2,907.36 x 1,939.14 um  2,907.36 x 1,761.48 um
+die                                        2,927.52 x 1,960.56 um  2,927.52 x 1,782.90 um
+north band given up                                                177.66 um
+utilization at the r10 cell area           50.0%                   55.0%
+=========================================  ======================  ======================
+
+The core's lower left corner is at (10.08, 11.34) um in both revisions, and
+the die ends 10.08 um beyond the core on the east and north sides. Run r10
+had cores of 2,968.32 x 1,980.72 um and 2,968.32 x 1,799.28 um (dies of
+2,988.48 x 2,002.14 um and 2,988.48 x 1,820.70 um).
+
+Pins
+----
+
+=====  ==========================================  =====  ======  ====================================
+edge   pins                                        count  layer   placement
+=====  ==========================================  =====  ======  ====================================
+west   ring port 0 (lower half), ring port 1       160    Metal3  spread evenly over each half
+       (upper half)
+east   host port (lower half), application port    214    Metal3  spread evenly over each half
+       (upper half)
+north  register ring, ``reg_clk``, ``reg_rst_n``   20     Metal4  9.6 um pitch about the centre
+south  ``core_clk``, ``core_rst_n``, scan          20     Metal4  clock and reset at the southwest
+                                                                  corner, each core chain's ends under
+                                                                  its seventh of the width, chain 7
+                                                                  and the scan controls at the centre
+=====  ==========================================  =====  ======  ====================================
+
+The halves of the west and east edges are those of the narrow core's height,
+so the west, east and south pins sit at exactly the same positions in both
+revisions. The 20 north pins keep their order and their x positions and move
+down with the north edge by the north band, which is 177.66 um in r11 and was
+181.44 um in r10. In r10 ``make compare-pins`` found 394 pins equal and the 20
+north pins moved by 181.44 um.
+
+The position of every pin is in generated tables,
+`Ovar-DLR pins, base outline <pins_base.rst>`_ and
+`Ovar-DLR pins, narrow outline <pins_narrow.rst>`_, which ``make
+pin-table-base`` and ``make pin-table-narrow`` write from the LEF of the
+views. The tables now in the repository come from the r10 LEFs and are stale
+for r11. The side pins are spread over the narrow core's height and the scan
+pins over the core's width, and both shrink in r11, so only ``core_clk`` and
+``core_rst_n`` keep their r10 positions. We regenerate both tables from the
+r11 views.
+
+Clock
+-----
+
+``core_clk`` enters on the south edge at the southwest corner (Metal4, pin
+centre 30.24 um from the die's west edge in r10 and r11), next to the root of
+the block's tree. A buffered trunk runs east along the south band to a spine
+that runs north, and ribs feed taps in the channels and strips (Ovar-DLR
+floorplan and clocking, Clock). ``reg_clk`` enters at the centre of the north
+edge and has its own small tree.
+
+==============================================  =======  ========================  ========================
+figure (r10, final layouts)                     limit    base                      narrow
+==============================================  =======  ========================  ========================
+insertion delay, latest sink, slow              3.0 ns   2.786 ns                  2.716 ns
+skew, every register and SRAM, slow             0.6 ns   0.284 ns                  0.254 ns
+mean arrival at the registers, ``core_clk``,             2.112 / 1.365 / 0.949 ns  2.066 / 1.332 / 0.926 ns
+slow / typical / fast
+mean arrival at the registers, ``reg_clk``,              1.160 / 0.761 / 0.529 ns  1.147 / 0.747 / 0.518 ns
+slow / typical / fast
+skew at the port registers, slow                0.5 ns   0.234 ns                  0.218 ns
+clock-pin slew, typical                         150 ps   118 ps                    130 ps
+==============================================  =======  ========================  ========================
+
+The first two rows are from our own script (``make clock-tree``) with the 5%
+derates, and the others from sign-off. The port budgets below count from the
+mean arrival at the block's registers, so the top must clock its own
+registers that exchange data with the block that much later than the
+block's clock pin. In other words, the top's tree treats the ``core_clk`` pin
+as a sink that already has 2.11 ns (base) or 2.07 ns (narrow) of insertion
+delay at the slow corner and balances it against the top's port registers,
+and the same holds for ``reg_clk`` with 1.16 ns. The Liberty views carry the
+block's tree as minimum and maximum clock tree paths on both clock pins, so a
+tree builder that reads them can do this balancing. The requirements hold the
+block's insertion delay within 3.0 ns so that it matches the neighbouring
+blocks.
+
+Port timing
+-----------
+
+Every port but the clocks, the resets and the scan controls is registered in
+the block within about 150 um of its pin, and no path runs combinationally
+from an input to an output. The budgets are the external delays of the
+constraints, the same in both revisions:
+
+================================================  ========  =========  ==========  =====  =====
+ports                                             clock     input max  output max  min    mode
+================================================  ========  =========  ==========  =====  =====
+``ring0_*``, ``ring1_*``                          core_clk  3.0 ns     3.0 ns      0      func
+``host_*``, ``app_*``                             core_clk  3.4 ns     3.4 ns      0      func
+``reg_in_*``, ``reg_out_*``                       reg_clk   20.0 ns    20.0 ns     0      func
+``scan_en``, ``scan_mode``, ``scan_in[6:0]``,     core_clk  10.0 ns    10.0 ns     0      func
+``scan_out[6:0]``
+``scan_in[7]``, ``scan_out[7]``                   reg_clk   10.0 ns    10.0 ns     0      func
+every data port, on its own clock                 both      10.0 ns    10.0 ns     0      shift
+================================================  ========  =========  ==========  =====  =====
+
+Each budget counts from the mean clock arrival at the block's registers. The
+constraints take it from sign-off's SDC helper (``at_mean_arrival``), which
+names the register nearest the mean at every corner as the reference pin of
+the input and output delays, so the block's insertion delay does not eat the
+top's share. An input may reach the block's pin as late as its budget after
+the edge's mean arrival at the block's registers, and must not change before
+that arrival. An output is valid at the block's pin the output budget (plus
+the uncertainty) before the next edge's mean arrival, and does not change
+before the launching edge's mean arrival. In ``func`` the core chains' ends
+get two core cycles for their 10 ns, because they carry data only in shift.
+
+Clock uncertainty is 0.2 ns for setup and 0.05 ns for hold on ``core_clk``,
+1.0 ns for both on ``reg_clk`` and 0.2 / 0.05 ns on both clocks in
+``shift``. Derates are 5% early and late on cells and nets. The constraints
+assume an ``sg13g2_buf_2`` driving every data input, an ``sg13g2_buf_8``
+driving each clock port and 20 fF on every output.
+
+The two SDC files source sign-off's SDC helper (``sdc.tcl`` of the sign-off
+installation) for ``at_mean_arrival``, so a top that reads them needs that
+file. The netlist leaves out the antenna diodes (328 at base and 319 at
+narrow in r10), whose pins the SPEF still names. A flat STA therefore warns
+about them and misses their small pin capacitance.
+
+=====  =============================  =========================================================
+mode   held by case analysis          views
+=====  =============================  =========================================================
+func   ``scan_mode`` 0, ``scan_en``   Liberty views with the LEF (setup with the slow view at
+       0                              the slow corner, hold with the fast view at the fast
+                                      corner), or the netlist with the SPEF and ``func.sdc``
+shift  ``scan_mode`` 1, ``scan_en``   the netlist with the SPEF and ``shift.sdc``. The Liberty
+       1, both clocks at 40 ns        views are written with ``scan_mode`` held at 0 and do not
+                                      describe shift.
+=====  =============================  =========================================================
+
+Check of the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-top-base`` and ``make views-top-narrow`` put the block into a
+small generated top (``build/views_top/VARIANT/views_top.v``) with a flop on
+each side of six inputs and six outputs. The clock that the block times a
+port against drives both the flop and the block's clock pin. The top reads
+the LEF and one Liberty view, and carries the block's drivers, load and
+derates. Setup is timed at the slow corner with the slow view and hold at the
+fast corner with the fast view, each in an OpenROAD session of its own. The
+block's part of each path (an input's setup or hold requirement at its pin,
+an output's clock-to-output) is compared with an STA of the final netlist
+with sign-off's SPEF and ``func.sdc`` at the same corner. A figure that
+differs by more than 50 ps fails, and so does an output whose clock-to-output
+in the fast view is not below the one in the slow view. ``make
+views-top-fails`` runs the check on base views with the fast view replaced by
+the slow one and one output's arcs made 0.2 ns later, and on a GDS with one
+TopMetal2 line, and it must fail on each.
+
+On the r10 views the check fails at both revisions, with 18 figures out of
+tolerance at base and 16 at narrow. The fast view's clock-to-output is below
+the slow view's at every output. All figures are in ns, view first and
+sign-off second:
+
+=====================  ==================  ======  ==================  ==================
+port                   figure              corner  base (r10)          narrow (r10)
+=====================  ==================  ======  ==================  ==================
+``ring0_rx_valid``     setup               slow    0.512 / 0.812       0.480 / 0.805
+``ring0_rx_valid``     hold                fast    0.273 / 0.377       0.350 / 0.445
+``ring1_rx_data[31]``  setup               slow    -0.729 / -0.518     -0.460 / -0.234
+``ring1_rx_data[31]``  hold                fast    0.525 / 0.600       0.368 / 0.452
+``host_rx_valid``      setup               slow    0.741 / 1.150       0.440 / 0.753
+``host_rx_valid``      hold                fast    0.446 / 0.533       0.316 / 0.413
+``host_tx_ready``      setup               slow    0.445 / 0.664       0.567 / 0.815
+``host_tx_ready``      hold                fast    0.585 / 0.632       0.549 / 0.595
+``reg_in_valid``       setup               slow    7.412 / 8.278       6.655 / 7.451
+``reg_in_valid``       hold                fast    -0.867 / -0.722     -0.924 / -0.796
+``reg_in_data[0]``     setup               slow    3.757 / 4.142       3.738 / 4.111
+``reg_in_data[0]``     hold                fast    -1.153 / -1.012     -0.927 / -0.797
+``ring0_rx_ready``     clock-to-output     slow    4.226 / 4.406       3.974 / 4.136
+``ring0_rx_ready``     clock-to-output     fast    1.593 / 1.532       1.486 / 1.430
+``ring1_tx_data[31]``  clock-to-output     slow    2.847 / 2.926       2.726 / 2.800
+``ring1_tx_data[31]``  clock-to-output     fast    1.208 / 1.171       1.135 / 1.105
+``host_tx_valid``      clock-to-output     slow    2.733 / 2.815       2.880 / 2.965
+``host_tx_valid``      clock-to-output     fast    1.102 / 1.069       1.157 / 1.124
+``host_rx_ready``      clock-to-output     slow    3.941 / 4.101       3.349 / 3.424
+``host_rx_ready``      clock-to-output     fast    1.477 / 1.423       1.333 / 1.301
+``reg_out_valid``      clock-to-output     slow    5.060 / 5.118       4.886 / 4.930
+``reg_out_valid``      clock-to-output     fast    1.932 / 1.907       1.852 / 1.835
+``reg_out_data[7]``    clock-to-output     slow    4.947 / 4.993       4.839 / 4.878
+``reg_out_data[7]``    clock-to-output     fast    1.890 / 1.872       1.836 / 1.821
+=====================  ==================  ======  ==================  ==================
+
+The slow rows give the latest clock-to-output and the fast rows the earliest.
+Every difference makes the views optimistic. The views ask for less setup and
+hold than sign-off, their outputs arrive earlier at the slow corner and later
+at the fast corner. We found two causes.
+
+- The flow writes every Liberty view from its own extraction of the final
+  layout at typical RC, while sign-off extracts each corner (capacitance
+  x 1.12 at slow and x 0.88 at fast).
+- The views hold no OCV derate. The top's 5% derates scale the views' delay
+  arcs, but not their setup and hold values, which are the bare data path
+  less the bare clock path.
+
+A diagnostic run of the sign-off STA at the slow corner, without derates and
+with the flow's extraction, reproduced the slow view within 15 ps at every
+input and, once the top's derates were applied, within 5 ps at every output
+(base, r10). Until the views are rebuilt from sign-off's extraction, we ask
+the top to time the block's ports from the netlist and SPEF, or to add the
+differences above as margin. The largest are 0.87 ns of setup on ``reg_in_valid``, whose path
+runs through hold delay cells, and 0.2 to 0.4 ns on the other inputs.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized by two flops in its own domain. The constraints bound
+each pin to the first synchronizer stage by one period of its clock (7.5 ns
+and 50 ns) with no hold check. Counting rising edges from the first edge that
+samples a pin low, that domain's ports are cleared at edge 3, and counting
+from the first edge that samples it high, they may leave reset at edge 3.
+Both resets may come in any order and overlap. The minimum lengths are set by
+the synchronizers (Ovar-DLR specification, Resets):
+
+==============  ========  =================================================================
+reset           minimum   at the ports, when it is asserted alone
+==============  ========  =================================================================
+``core_rst_n``  165 ns    Every ``rx_ready``, ``tx_valid``, ``app_in_ready`` and
+                          ``app_out_valid`` is low. The register ring keeps passing bytes,
+                          MBX_STATUS shows the core not ready and a transfer in progress
+                          ends with an error.
+``reg_rst_n``   150 ns    ``reg_out_valid`` is low and ring bytes are lost. The frame,
+                          host and application ports keep running.
+==============  ========  =================================================================
+
+After a core reset every frame egress first sends the abort word, every
+ingress discards words up to and including the first word with
+``rx_last``, the first ``app_out`` transfer is the abort response
+0xF000_0000_0000_0000 with ``app_out_last``, and ``app_in`` discards words up
+to its first ``app_in_last``. The connection table, the forwarding table and
+the counters are empty, and the ring is in fault with no port blocked. The
+register side sends the configuration again at most 290 ns after
+``core_rst_n`` rises. After a register ring reset the node passes bytes
+unchanged until it has seen one idle cycle, and the core takes the reset
+configuration, so the supervisor, the filter and the producer stay disabled
+until software writes them again (Ovar-DLR interface, Reset at the ports).
+
+In ``shift`` (``scan_mode`` = 1) the reset pins reach the flops' clear pins
+directly, so the tester holds both resets high while it shifts.
+
+Power
+-----
+
+The block has VDD and VSS only. Its supply pins are TopMetal1 straps, 2.2 um
+wide, that run north-south across the whole core at a 75.6 um pitch for each
+net, with VDD and VSS alternating 37.8 um apart (39 VDD and 40 VSS straps in
+r10). The block leaves TopMetal2 to the top, which reaches the straps from
+its own TopMetal2 grid through TopVia2. The LEF blocks Metal1 to TopMetal1
+over the whole die, so nothing of the top may cross the block below
+TopMetal2.
+
+=====================================  ================  ================
+figure (r10, sign-off)                 base              narrow
+=====================================  ================  ================
+power, workload, typical corner, func  152.5 mW          151.8 mW
+static IR drop, VDD                    0.156% (1.87 mV)  0.114% (1.37 mV)
+static IR drop, VSS                    0.120% (1.44 mV)  0.116% (1.39 mV)
+=====================================  ================  ================
+
+The requirements set a static IR drop of 3% per rail and share that limit
+between the levels of a hierarchy, because their drops add. The block takes
+at most 0.16% (base) or 0.12% (narrow) of the 1.2 V supply from its TopMetal1
+pins to its cells, which is about a twentieth of the limit. The top's grid
+and supply pads may therefore drop up to 2.84% (base) or 2.88% (narrow) at
+the block's pins at the workload's power.
+
+Scan
+----
+
+Every flop is a scan flop, and the chains never mix clocks. In ``shift``
+``scan_mode`` and ``scan_en`` are high and the tester shifts both domains at
+25 MHz (40 ns) through their own clock ports. The chains are stitched by
+location after placement, so their lengths follow the layout:
+
+======  ============  ================================  ===========================================
+chain   clock         flops (r10, base and narrow)      ports
+======  ============  ================================  ===========================================
+0 to 6  ``core_clk``  1,821 (chains 0 and 3), 1,820     ``scan_in[N]`` and ``scan_out[N]``, under
+                      (chains 1, 2, 4, 5 and 6)         the chain's seventh of the south edge
+7       ``reg_clk``   292                               ``scan_in[7]`` and ``scan_out[7]``, at the
+                                                        centre of the south edge
+======  ============  ================================  ===========================================
+
+That is 13,034 scan flops, and one load takes 1,821 shift cycles (72.8 us).
+``scan_en`` and ``scan_mode`` sit at the centre of the south edge. The scan
+ports have a 10 ns budget against the mean clock arrival in ``shift``. ``make
+scan-flush`` shifts a pattern through every chain of the final netlist, and
+it passed at both revisions in r10. Capture (``scan_mode`` = 1,
+``scan_en`` = 0) is not a timed mode of sign-off.
+
+Clock-path slew and TopMetal2 spacing
+-------------------------------------
+
+The requirements ask for two rules that depend on the design.
+
+- If our constraints limit the slew on clock paths (``set_max_transition
+  -clock_path``), the clock tree's slew must be measured by our own script
+  at every corner and mode. Neither ``constraints/func.sdc`` nor
+  ``constraints/shift.sdc`` sets any ``set_max_transition``, so the rule does
+  not apply. ``make clock-tree`` says the same in its log ("the constraints
+  set no set_max_transition -clock_path, not checked", r10). Sign-off still
+  checks the slew at every clock pin at the typical corner against 150 ps
+  (118 ps and 130 ps in r10).
+- TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
+  by side for over 50 um (the kit's TM2.bR), power straps and rings
+  included. The block draws no TopMetal2, so the rule does not apply to it.
+  ``make views-top-base`` and ``make views-top-narrow`` count the shapes on
+  TopVia2 (GDS layer 133) and TopMetal2 (GDS layer 134) in each revision's
+  ``6_final.gds`` and fail on any, and they found none in r10. Sign-off's
+  routing figures also give 0 um of TopMetal2 wire at both revisions. The
+  rule does apply to the top's own TopMetal2 straps over the block.
+
+Committed views
+---------------
+
+We commit the LEF and the three Liberty views of each revision under
+``views/VARIANT/`` with ``make views-commit``, which copies them from
+``build/views``. The LEF stays exactly as built, because sign-off's
+``rebuilt`` check compares it word for word with the next build's, and each
+Liberty view gets a first comment line that names it as generated. No view is
+committed yet. The first ones will be those of r11.
+
+Open
+----
+
+- Setup at the slow corner misses at both revisions in r10, by 1.018 ns at
+  395 endpoints (base) and 0.605 ns at 5 endpoints (narrow). Hold passes at
+  every corner.
+- A few SRAM pins are over their electrical limits in r10, one over the
+  capacitance limit at base (64.61 fF against 64 fF) and five over the slew
+  limit and two over the capacitance limit at narrow.
+- Setup and the electrical pins are being closed in run r11, after which the
+  views check, the pin tables and the figures of these notes are run again
+  on the r11 views.
+- The Liberty views disagree with sign-off at the ports, as shown above. That
+  needs a change in the way the flow writes them.

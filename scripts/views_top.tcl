@@ -1,0 +1,451 @@
+set failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+proc stop_on_failures {} {
+  if {$::failures} {
+    puts "views_top: $::failures failed"
+    exit 1
+  }
+}
+proc env_or {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
+
+# PORTS
+# Each port with the clock that the block times it against.
+set input_ports {
+  ring0_rx_valid     core_clk
+  ring1_rx_data[31]  core_clk
+  host_rx_valid      core_clk
+  host_tx_ready      core_clk
+  reg_in_valid       reg_clk
+  reg_in_data[0]     reg_clk
+}
+set output_ports {
+  ring0_rx_ready     core_clk
+  ring1_tx_data[31]  core_clk
+  host_tx_valid      core_clk
+  host_rx_ready      core_clk
+  reg_out_valid      reg_clk
+  reg_out_data[7]    reg_clk
+}
+set tolerance 0.050                       ;# ns, view against sign-off
+
+foreach name {VIEWS_DIR VIEWS_OUT VIEWS_STEP} {
+  if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+stop_on_failures
+set views $::env(VIEWS_DIR)
+set out $::env(VIEWS_OUT)
+set step $::env(VIEWS_STEP)
+set corner [env_or VIEWS_CORNER slow]
+file mkdir $out
+
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C.spef}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C.spef}
+}
+if {![dict exists $corner_files $corner]} { fail "unknown corner $corner"; stop_on_failures }
+lassign [dict get $corner_files $corner] cell_lib sram_suffix spef_name
+
+# The flow's and sign-off's libraries and LEFs are the platform's copies.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc need_files {paths} {
+  foreach path $paths {
+    if {![file exists $path]} { fail "$path is missing" }
+  }
+  stop_on_failures
+}
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_table {path rows} {
+  set handle [open $path.part w]
+  foreach row $rows { puts $handle [join $row \t] }
+  close $handle
+  file rename -force $path.part $path
+}
+
+proc point_arrival {path_end pin_name} {
+  foreach point [get_property $path_end points] {
+    if {[get_full_name [get_property $point pin]] eq $pin_name} { return [get_property $point arrival] }
+  }
+  return ""
+}
+
+proc ns {seconds} { sta::time_sta_ui $seconds }
+
+proc thousands {value} {
+  regsub -all {\d(?=(\d{3})+\.)} [format %.2f $value] {&,}
+}
+
+# Data paths start at the block's output pin, so the clock's own arrival at the
+# block's clock pin is read from the pin's vertex.
+proc clock_arrival {pin_name min_max} {
+  set found ""
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set arrival [ns [[$paths next] arrival]]
+    if {$found eq "" || ($min_max eq "max" ? $arrival > $found : $arrival < $found)} { set found $arrival }
+  }
+  $paths finish
+  return $found
+}
+
+# The clock ports' and data ports' drivers, the output load, the derates and
+# the periods, as the block's constraints set them.
+proc constraint_settings {sdc} {
+  set text [read_text $sdc]
+  set found [dict create]
+  foreach {key pattern} {
+    clock_driver {set_driving_cell -lib_cell (\S+) -pin \S+ \$clock_ports}
+    input_driver {set_driving_cell -lib_cell (\S+) -pin \S+ \$data_inputs}
+    output_load  {set_load (\S+) \[all_outputs\]}
+  } {
+    if {![regexp -line $pattern $text -> value]} { fail "$sdc: no match for '$pattern'"; continue }
+    dict set found $key $value
+  }
+  dict set found derates [regexp -all -inline -line {^set_timing_derate .*$} $text]
+  foreach {-> clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} $text] {
+    dict set found period $clock $period
+  }
+  if {![llength [dict get $found derates]]} { fail "$sdc sets no derates" }
+  if {![dict exists $found period core_clk] || ![dict exists $found period reg_clk]} { fail "$sdc does not create core_clk and reg_clk" }
+  stop_on_failures
+  return $found
+}
+
+# SIGN-OFF FIGURES
+# The block's final netlist with sign-off's extraction and the functional
+# constraints, at one corner. An input's setup and hold requirements count at
+# its pin against the clock edge at the clock pin, as the timing model's
+# checks do, and an output's clock-to-output runs from that edge to its pin.
+if {$step eq "reference"} {
+  set project [file dirname [file dirname [file normalize [info script]]]]
+  set macros {}
+  regexp {"macros":\s*\[([^\]]*)\]} [read_text $project/design.json] -> macro_list
+  foreach macro [split $macro_list ,] { lappend macros [string trim $macro " \"\n"] }
+  set netlist $views/6_final.v
+  set spef $views/$spef_name
+  set sdc $views/func.sdc
+  need_files [list $netlist $spef $sdc]
+
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_liberty $platform/lib/$cell_lib.lib
+  foreach macro $macros {
+    read_lef $sram_dir/lef/$macro.lef
+    read_liberty $sram_dir/lib/${macro}_$sram_suffix.lib
+  }
+  read_verilog $netlist
+  link_design ovar_dlr
+  read_spef $spef
+
+  set ::clock_tree_built 1
+  read_sdc $sdc
+
+  set rows {}
+  foreach {port clock} $input_ports {
+    foreach {min_max figure} {max setup min hold} {
+      set worst ""
+      foreach end [find_timing_paths -from [get_ports $port] -path_delay $min_max -group_path_count 100000 -endpoint_path_count 2] {
+        if {![$end is_check] || [sta::get_name [$end target_clk]] ne $clock} continue
+        set points [get_property $end points]
+        set data [expr {[get_property [lindex $points end] arrival] - [point_arrival $end $port]}]
+        set latency [ns [$end target_clk_delay]]
+        set margin [ns [$end margin]]
+        set need [expr {$figure eq "setup" ? $data + $margin - $latency : $latency - $data + $margin}]
+        if {$worst eq "" || $need > $worst} { set worst $need }
+      }
+      if {$worst eq ""} { fail "$port reaches no $clock register at the $corner corner"; continue }
+      lappend rows [list $port $figure [format %.4f $worst]]
+    }
+  }
+  foreach {port clock} $output_ports {
+    foreach {min_max figure} {max latest min earliest} {
+      set end [lindex [find_timing_paths -to [get_ports $port] -path_delay $min_max] 0]
+      if {$end eq "" || [sta::get_name [get_property $end startpoint_clock]] ne $clock} {
+        fail "no $clock path ends at $port at the $corner corner"
+        continue
+      }
+      set delay [point_arrival $end $port]
+      if {$delay eq "" || $delay <= 0 || $delay >= [ns [[$end target_clk] period]]} {
+        fail "$port: clock-to-output '$delay' is not within one period"
+        continue
+      }
+      lappend rows [list $port $figure [format %.4f $delay]]
+    }
+  }
+  stop_on_failures
+  write_table $out/reference_$corner.tsv $rows
+  puts "views_top: sign-off figures at the $corner corner written"
+  exit 0
+}
+
+# TOP WITH THE TIMING VIEW
+# A flop on each side of every listed port, the same clock at both flops and
+# the block's clock pin. Inputs pass the driver and outputs see the load that
+# the block's constraints assume.
+if {$step eq "view"} {
+  set lef $views/ovar_dlr.lef
+  set liberty $views/ovar_dlr_$corner.lib
+  set sdc $views/func.sdc
+  need_files [list $lef $liberty $sdc]
+  set settings [constraint_settings $sdc]
+
+  set widths [dict create]
+  foreach {-> name index} [regexp -all -inline -line {^\s*PIN (\w+)\[(\d+)\]} [read_text $lef]] {
+    if {![dict exists $widths $name] || $index >= [dict get $widths $name]} { dict set widths $name [expr {$index + 1}] }
+  }
+
+  set wires {}
+  set cells {}
+  set connections [list ".core_clk(core_clk)" ".reg_clk(reg_clk)" ".scan_mode(1'b0)" ".scan_en(1'b0)"]
+  set buses [dict create]
+  set index 0
+  foreach {port clock} [concat $input_ports $output_ports] {
+    set net [string map {[ _ ] {}} $port]
+    if {[regexp {^(\w+)\[(\d+)\]$} $port -> name bit]} {
+      if {![dict exists $widths $name]} { fail "$lef has no bus $name"; continue }
+      dict set buses $name 1
+      set pin "${name}_bus\[$bit\]"
+    } else {
+      set pin $net
+      lappend wires $net
+      lappend connections ".$port\($net\)"
+    }
+    if {$port in $input_ports} {
+      lappend wires ${net}_launch
+      lappend cells "sg13g2_dfrbp_1 launch_$net (.CLK($clock), .D(data_in\[$index\]), .RESET_B(1'b1), .Q(${net}_launch));"
+      lappend cells "[dict get $settings input_driver] drive_$net (.A(${net}_launch), .X($pin));"
+    } else {
+      lappend cells "sg13g2_dfrbp_1 capture_$net (.CLK($clock), .D($pin), .RESET_B(1'b1), .Q(data_out\[$index\]));"
+    }
+    incr index
+  }
+  stop_on_failures
+  set handle [open $out/views_top.v w]
+  puts $handle "// Generated by scripts/views_top.tcl (make views-top-VARIANT) from $lef; do not edit."
+  puts $handle "module views_top (core_clk, reg_clk, data_in, data_out);"
+  puts $handle "  input core_clk;\n  input reg_clk;\n  input \[[expr {$index - 1}]:0\] data_in;\n  output \[[expr {$index - 1}]:0\] data_out;"
+  foreach wire $wires { puts $handle "  wire $wire;" }
+  foreach name [dict keys $buses] {
+    puts $handle "  wire \[[expr {[dict get $widths $name] - 1}]:0\] ${name}_bus;"
+    lappend connections ".$name\(${name}_bus\)"
+  }
+  foreach cell $cells { puts $handle "  $cell" }
+  puts $handle "  ovar_dlr u_block ([join $connections {, }]);"
+  puts $handle "endmodule"
+  close $handle
+
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $lef
+  read_liberty $platform/lib/$cell_lib.lib
+  read_liberty $liberty
+  read_verilog $out/views_top.v
+  link_design views_top
+
+  # The top carries the block's own 5% derates, which also scale the view's
+  # delay arcs, though not its setup and hold values.
+  dict for {clock period} [dict get $settings period] {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set_driving_cell -lib_cell [dict get $settings clock_driver] -pin X [get_ports {core_clk reg_clk}]
+  foreach line [dict get $settings derates] { eval $line }
+  set pin_load [get_property [lindex [get_lib_pins */sg13g2_dfrbp_1/D] 0] capacitance]
+  set wire_load [expr {[dict get $settings output_load] - $pin_load}]
+  foreach {port clock} $output_ports {
+    set_load $wire_load [get_nets -of_objects [get_pins u_block/$port]]
+  }
+
+  set rows {}
+  foreach {port clock} $input_ports {
+    foreach {min_max figure} {max setup min hold} {
+      set worst ""
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -${edge}_to [get_pins u_block/$port] -path_delay $min_max] 0]
+        if {$end eq "" || ![$end is_check]} continue
+        set margin [ns [$end margin]]
+        if {$worst eq "" || $margin > $worst} { set worst $margin }
+      }
+      if {$worst eq ""} { fail "the view has no $figure check at $port"; continue }
+      lappend rows [list $port $figure [format %.4f $worst]]
+    }
+  }
+  foreach {port clock} $output_ports {
+    foreach {min_max figure} {max latest min earliest} {
+      set end [lindex [find_timing_paths -through [get_pins u_block/$port] -path_delay $min_max] 0]
+      set at_pin [expr {$end eq "" ? "" : [point_arrival $end u_block/$port]}]
+      set at_clock [clock_arrival u_block/$clock $min_max]
+      if {$at_pin eq "" || $at_clock eq ""} { fail "the view has no path from $clock to $port"; continue }
+      lappend rows [list $port $figure [format %.4f [expr {$at_pin - $at_clock}]]]
+    }
+  }
+  stop_on_failures
+  write_table $out/view_$corner.tsv $rows
+  puts "views_top: [file tail $liberty] timed at the $corner corner"
+  exit 0
+}
+
+# COMPARISON
+# Setup with the slow view at the slow corner, hold with the fast view at the
+# fast corner. The fast view must also carry the shorter clock-to-output.
+proc read_figures {path} {
+  set figures [dict create]
+  if {![file exists $path]} { fail "$path is missing"; return $figures }
+  foreach line [split [string trim [read_text $path]] \n] {
+    lassign [split $line \t] port figure value
+    dict set figures $port $figure $value
+  }
+  return $figures
+}
+
+proc figure {figures port name} {
+  expr {[dict exists $figures $port $name] ? [dict get $figures $port $name] : ""}
+}
+
+if {$step eq "compare"} {
+  set reference_dir [env_or VIEWS_REFERENCE $out]
+  foreach corner {slow fast} {
+    set signoff($corner) [read_figures $reference_dir/reference_$corner.tsv]
+    set view($corner) [read_figures $out/view_$corner.tsv]
+  }
+  stop_on_failures
+
+  set checks {}
+  foreach {port clock} $input_ports { lappend checks [list $port setup slow] [list $port hold fast] }
+  foreach {port clock} $output_ports { lappend checks [list $port latest slow] [list $port earliest fast] }
+  set labels {setup "input setup" hold "input hold" latest "clock-to-output, latest" earliest "clock-to-output, earliest"}
+
+  puts [format "%-18s %-26s %-6s %9s %9s %10s" port figure corner view sign-off difference]
+  foreach check $checks {
+    lassign $check port name corner
+    set label [dict get $labels $name]
+    set from_view [figure $view($corner) $port $name]
+    set from_signoff [figure $signoff($corner) $port $name]
+    if {$from_view eq "" || $from_signoff eq ""} {
+      puts [format "%-18s %-26s %-6s %9s %9s %10s" $port $label $corner - - -]
+      fail "$port: no $label figure at the $corner corner"
+      continue
+    }
+    set difference [expr {$from_view - $from_signoff}]
+    puts [format "%-18s %-26s %-6s %9.3f %9.3f %+10.3f" $port $label $corner $from_view $from_signoff $difference]
+    if {abs($difference) > $tolerance} {
+      lappend misses "$port $label at the $corner corner: view [format %.3f $from_view] ns, sign-off [format %.3f $from_signoff] ns, [format %+.3f $difference] ns apart"
+    }
+  }
+
+  puts ""
+  puts [format "%-18s %14s %14s" port "slow view" "fast view"]
+  foreach {port clock} $output_ports {
+    set slow [figure $view(slow) $port latest]
+    set fast [figure $view(fast) $port latest]
+    if {$slow eq "" || $fast eq ""} { fail "$port: no latest clock-to-output in both views"; continue }
+    puts [format "%-18s %14.3f %14.3f" $port $slow $fast]
+    if {$fast >= $slow} {
+      lappend misses "$port: the fast view's clock-to-output [format %.3f $fast] ns is not below the slow view's [format %.3f $slow] ns"
+    }
+  }
+
+  puts ""
+  if {[info exists misses]} {
+    foreach message $misses { fail $message }
+  }
+  stop_on_failures
+  puts "views_top: passed"
+  exit 0
+}
+
+# PIN TABLE
+# Signal pins of the LEF by edge, each at the centre of its shape along the
+# edge, in um from the die's lower left corner.
+if {$step eq "pins"} {
+  set lef $views/ovar_dlr.lef
+  need_files [list $lef]
+  foreach name {VIEWS_PINS VIEWS_TARGET VIEWS_VARIANT} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+  }
+  stop_on_failures
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $lef
+  set master ""
+  foreach library [[ord::get_db] getLibs] {
+    set found [$library findMaster ovar_dlr]
+    if {$found ne "NULL"} { set master $found }
+  }
+  if {$master eq ""} { fail "$lef holds no macro ovar_dlr"; stop_on_failures }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set height [$master getHeight]
+
+  set rows {}
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies "[$mterm getName] ([llength $boxes] straps on [[[lindex $boxes 0] getTechLayer] getName])"
+      continue
+    }
+    if {[llength $boxes] != 1} { fail "[$mterm getName] has [llength $boxes] shapes"; continue }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] <= 0} {
+      set edge west; set order 0; set along $y
+    } elseif {[$box yMax] >= $height} {
+      set edge north; set order 1; set along $x
+    } elseif {[$box xMax] >= $width} {
+      set edge east; set order 2; set along $y
+    } elseif {[$box yMin] <= 0} {
+      set edge south; set order 3; set along $x
+    } else {
+      fail "[$mterm getName] lies inside the die"
+      continue
+    }
+    lappend rows [list $order $along [$mterm getName] $edge [[$box getTechLayer] getName]]
+  }
+  stop_on_failures
+
+  set rows [lsort -real -index 1 $rows]
+  set rows [lsort -integer -index 0 $rows]
+  set name_width [tcl::mathfunc::max {*}[lmap row $rows { expr {[string length [lindex $row 2]] + 4} }]]
+  set rule "[string repeat = $name_width]  [string repeat = 6]  [string repeat = 9]  [string repeat = 12]"
+  set title "Ovar-DLR pins, $::env(VIEWS_VARIANT) outline"
+  set handle [open $::env(VIEWS_PINS).part w]
+  puts $handle $title
+  puts $handle [string repeat = [string length $title]]
+  puts $handle ""
+  set die "[thousands [expr {$width / double($dbu)}]] x [thousands [expr {$height / double($dbu)}]] um"
+  puts $handle "This file is generated by ``make $::env(VIEWS_TARGET)`` from the LEF of the hand-off"
+  puts $handle "views, whose die is $die. A position is the centre of the pin shape"
+  puts $handle "along its edge, in um from the die's lower left corner. North pins lie on"
+  puts $handle "the die's top edge and south pins on its bottom edge. The supply pins are"
+  puts $handle "[join $supplies { and }]."
+  puts $handle ""
+  puts $handle $rule
+  puts $handle [format "%-${name_width}s  %-6s  %-9s  %12s" pin edge layer position]
+  puts $handle $rule
+  foreach row $rows {
+    lassign $row order along name edge layer
+    puts $handle [format "%-${name_width}s  %-6s  %-9s  %12.3f" "``$name``" $edge $layer $along]
+  }
+  puts $handle $rule
+  close $handle
+  file rename -force $::env(VIEWS_PINS).part $::env(VIEWS_PINS)
+  puts "views_top: [llength $rows] pins written to $::env(VIEWS_PINS)"
+  exit 0
+}
+
+fail "unknown step $step"
+stop_on_failures
