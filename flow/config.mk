@@ -23,9 +23,12 @@ SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist \
 
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+# The flow reads copies of the SRAM views with their bus limits repeated on
+# the pins (flow/sram_libs.py), because OpenSTA drops limits given on a bus.
+SRAM_LIB_COPIES = $(PROJECT_DIR)/build/flow/sram_libs
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_COPIES)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_COPIES)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_COPIES)/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Repair and placement see both corners, synthesis maps against the slow one.

@@ -104,6 +104,70 @@ set long_nets 0
 foreach net [violating_nets] { incr long_nets [driver_buffer $net $long_nets] }
 utl::info FLW 986 "$long_nets long nets buffered at their drivers"
 
+# SRAM PINS
+# The violator report leaves out misses within OpenSTA's rounding (64.61 fF
+# against 64 fF at an SRAM output in r10), so SRAM outputs above 95% of their
+# capacitance limit get a buffer at the output, and SRAM inputs above 95% of
+# their slew limit one at the input that drives that pin alone.
+set sram_cap_limit [expr {0.95 * 0.064}]
+set sram_slew_limit [expr {0.95 * 0.5952}]
+
+proc sram_pin {inst iterm} {
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {![llength $pin]} { utl::error FLW 987 "no timing pin for $name" }
+  return $pin
+}
+
+proc net_capacitance {pin} {
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name [get_nets -of_objects $pin]]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: *([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+    utl::error FLW 989 "no capacitance for the net of [get_full_name $pin]"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+proc load_buffer {iterm index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set feed [odb::dbNet_create $block "eco_sram_${::env(ECO_ROUND)}_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_LONG_BUFFER)] \
+    "eco_sram_buffer_${::env(ECO_ROUND)}_$index"]
+  $iterm disconnect
+  $iterm connect $feed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $feed
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+set sram_outputs 0
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[net_capacitance [sram_pin $inst $iterm]] > $sram_cap_limit} {
+        incr long_nets [driver_buffer $net $long_nets]
+        incr sram_outputs
+      }
+    } elseif {[$iterm isInputSignal] && [llength [$net getITerms]] > 1} {
+      if {[get_property [sram_pin $inst $iterm] slew_max] > $sram_slew_limit} {
+        load_buffer $iterm $sram_inputs
+        incr sram_inputs
+      }
+    }
+  }
+}
+utl::info FLW 988 "$sram_outputs SRAM outputs and $sram_inputs SRAM inputs buffered at the SRAM"
+
 # REPAIR
 repair_design_helper
 repair_timing_helper -setup

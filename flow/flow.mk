@@ -14,7 +14,16 @@ BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
 	eco-base eco-narrow final-base final-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
 
-synth:
+# SRAM VIEWS
+SRAM_LIB_DIR = $(FLOW_BUILD)/sram_libs
+SRAM_LIBS = $(SRAM_LIB_DIR)/views.list
+$(SRAM_LIBS): flow/sram_libs.py
+	mkdir -p $(SRAM_LIB_DIR)
+	python3 flow/sram_libs.py $(SRAM_LIB_DIR) $(foreach macro,$(call design_list,macros),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(corner).lib)) > $@.part
+	mv $@.part $@
+
+synth: $(SRAM_LIBS)
 	$(call orfs,base) synth
 
 # The narrow outline starts from the base netlist, so both share one synthesis.
@@ -35,31 +44,31 @@ place: place-base place-narrow
 # Each stage after placement starts from the variant's database of the stage
 # before and writes its own, so a change to one stage reruns only that stage
 # and those after it, never synthesis or placement.
-cts-base cts-narrow: cts-%:
+cts-base cts-narrow: cts-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-cts
 
-grt-base grt-narrow: grt-%:
+grt-base grt-narrow: grt-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-grt
 
-route-base route-narrow: route-%:
+route-base route-narrow: route-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on sign-off's extraction of the routed layout (its parasitics folder),
 # then route again. This replaces 5_route.odb, and route-% starts it afresh.
 ECO_ROUND ?= 1
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$*-eco0/parasitics
-eco-base eco-narrow: eco-%:
+eco-base eco-narrow: eco-%: $(SRAM_LIBS)
 	$(call orfs,$*) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_route.odb \
 	  ECO_ROUND=$(ECO_ROUND) ECO_LONG_BUFFER=sg13g2_buf_4 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUND) run
 
-final-base final-narrow: final-%:
+final-base final-narrow: final-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-finish do-gds
 
-finish-base finish-narrow: finish-%:
+finish-base finish-narrow: finish-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-finish
 
-gds-base gds-narrow: gds-%:
+gds-base gds-narrow: gds-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-gds
 
 eco-rounds-base eco-rounds-narrow: eco-rounds-%:
