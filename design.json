@@ -81,7 +81,8 @@
       "+test=mailbox",
       "+test=stall",
       "+test=producer",
-      "+test=app"
+      "+test=app",
+      "+test=banks"
     ]
   },
   "spec": "doc/spec.rst",

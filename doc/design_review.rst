@@ -8,10 +8,10 @@ rules of the specification (D1 to D5). Writing the specification turned up
 further faults (S1 to S6), the first placements and layouts two more (F1,
 F2) and the testbench one (T1). No requirement was eased.
 
-The testbench has nine runs (``test=workload``, ``forward``, ``filter``,
-``dlr``, ``resets``, ``mailbox``, ``stall``, ``producer`` and ``app``), and all
-of them pass on the RTL and, in gate simulation, on the synthesized and the
-routed netlist from random starts. The last column names the run or protocol
+The testbench has ten runs (``test=workload``, ``forward``, ``filter``,
+``dlr``, ``resets``, ``mailbox``, ``stall``, ``producer``, ``app`` and
+``banks``), and all of them pass on the RTL and, in gate simulation, on the
+synthesized and the routed netlist from random starts. The last column names the run or protocol
 model that covers each row, and says plainly what is not yet covered.
 
 .. list-table::

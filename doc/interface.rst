@@ -179,7 +179,7 @@ address  name             type  reset        content
                                              100 to 400
 0x05     BEACON_TIMEOUT   RW    1960         [15:0] beacon timeout in us
 0x06     AGE_LIMIT        RW    20           [7:0] forwarding age limit in
-                                             seconds, 0 disables ageing
+                                             seconds, 255 disables ageing
 0x10     MBX_CMD          RW    0            [0] write (1) or read (0),
                                              [5:4] target. A write starts the
                                              transfer.

@@ -78,3 +78,12 @@ against = "mean"
 [[goal]]
 figure = "bench_stream_words_per_cycle"
 min = 1.0                          # one word per cycle on every ingress stream
+
+# OUTLINE
+# 50% utilization at about 1.5:1 from the routed standard-cell area of
+# 1.531 mm2 and 1.287 mm2 of SRAMs gives a die of about 5.74 mm2; the bound
+# leaves room for about 1.5% more cell area from closure. The narrow outline
+# lies inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 5800000

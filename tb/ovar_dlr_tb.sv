@@ -1751,7 +1751,10 @@ module ovar_dlr_tb;
 
   task automatic test_mailbox();
     logic [63:0] entry;
+    logic [63:0] held;
     logic [31:0] status;
+    logic [31:0] high;
+    logic [31:0] low;
     model.own_mac = own_mac;
     release_resets();
     wait_app_abort();
@@ -1762,6 +1765,7 @@ module ovar_dlr_tb;
     mailbox_reg_reset_parity();
 
     // a request while the core is in reset
+    regs.table_read(TARGET_TEMPLATES, 8'd136, held);
     core_rst_n = 1'b0;
     model.core_reset();
     app_abort_due = 1'b1;
@@ -1769,6 +1773,12 @@ module ovar_dlr_tb;
     regs.read(REG_MBX_STATUS, status);
     if (status[2] != 1'b1)
       report_error($sformatf("MBX_STATUS %0h while the core is in reset", status));
+
+    // The register side keeps the last read entry, since no transfer has ended
+    regs.read(REG_MBX_RDATA_HI, high);
+    regs.read(REG_MBX_RDATA_LO, low);
+    if ({high, low} != held)
+      report_error($sformatf("MBX_RDATA reads %08h_%08h in a core reset, the last read gave %016h", high, low, held));
     mailbox_status(1'b0, TARGET_STATUS, 0, 64'h0, entry, status);
     if (status[2:0] != 3'b110)
       report_error($sformatf("read while the core is in reset ends with MBX_STATUS %0h", status));
@@ -1984,6 +1994,95 @@ module ovar_dlr_tb;
   endtask
 
 
+  // OUTPUT BANKS
+  int bank_sequence[CONN_COUNT];
+
+  task automatic send_next(int port, int index, int payload_words);
+    bank_sequence[index]++;
+    send_cip(port, index, 32'(bank_sequence[index]), payload_words, 1'b0);
+  endtask
+
+  // Three reads whose starts lie an odd and an even number of cycles apart, so that a front bit that flips by
+  // itself is seen
+  task automatic read_both_parities(int index);
+    app_read(index);
+    app_read(index);
+    wait_core(1);
+    app_read(index);
+  endtask
+
+  task automatic test_banks();
+    logic [31:0] drops_start;
+    logic [31:0] drops_end;
+    int long_index;
+    int short_index;
+    longint limit;
+
+    bring_up(32'h2, 400, 1960);
+    ring0_source.insist_ready = 1'b1;
+    ring1_source.insist_ready = 1'b1;
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      bank_sequence[i] = 0;
+      set_connection(i, connection(i), 100000, 1'b1);
+    end
+
+    // one good frame swaps the front of every connection, from either ring port
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < CONN_COUNT; i++) begin
+        send_next(port, i, 2 + (i + port) % 7);
+        wait_streams(300);
+        read_both_parities(i);
+      end
+
+    // The padded last word of an odd payload queues behind the other port's write to the same bank, in the
+    // second entry of its write queue. Both connections first get a frame, so that their back bank is bank 0.
+    for (int long_port = 0; long_port < 2; long_port++)
+      for (int round = 0; round < 8; round++) begin
+        long_index = long_port == PORT_RING0 ? 4 : 5;
+        short_index = long_port == PORT_RING0 ? 5 : 4;
+        send_next(PORT_RING0, 4, 4);
+        send_next(PORT_RING1, 5, 4);
+        wait_streams(300);
+        send_next(long_port, long_index, 2 * SLOT_WORDS);
+        wait_core(round % 4);
+        send_next(1 - long_port, short_index, round < 4 ? 5 : 7);
+        wait_streams(300);
+        app_read(4);
+        app_read(5);
+      end
+
+    // A swap behind a held read of its connection waits, and the next frame of that connection is dropped and
+    // counted. Below 100% the response gap check is off.
+    read_status(4, drops_start);
+    for (int port = 0; port < 2; port++) begin
+      send_next(port, 6, 2 * SLOT_WORDS);
+      wait_streams(300);
+      app.out_ready_percent = 50;
+      app.out_stall = 1'b1;
+      app.push_read(6);
+      wait_core(20);
+      send_next(port, 6, 2);
+      send_next(port, 6, 2 * SLOT_WORDS);
+      wait_streams(300);
+      app.out_stall = 1'b0;
+      limit = core_cycle + 3000;
+      while ((!app.idle() || reads_outstanding.size() != 0) && core_cycle < limit)
+        @(posedge core_clk);
+      if (core_cycle >= limit)
+        report_error("app read 6 held behind a swap got no response");
+      app.out_ready_percent = 100;
+      app_read(6);
+    end
+    read_status(4, drops_end);
+    if (drops_end - drops_start != 2)
+      report_error($sformatf("output bank drops rose by %0d for two frames behind held swaps",
+                             drops_end - drops_start));
+
+    drain(2000);
+    finish_test();
+  endtask
+
+
   // TEST SELECTION
   // Each test starts from its own process, so that its body is not merged with the others
   bit test_chosen = 1'b0;
@@ -1992,7 +2091,8 @@ module ovar_dlr_tb;
     void'($value$plusargs("test=%s", test_name));
     model.core_reset();
     $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns", test_name, seed, core_period, reg_period);
-    if (!(test_name inside {"workload", "forward", "filter", "dlr", "resets", "mailbox", "stall", "producer", "app"})) begin
+    if (!(test_name inside {"workload", "forward", "filter", "dlr", "resets", "mailbox", "stall", "producer", "app",
+                              "banks"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -2051,6 +2151,12 @@ module ovar_dlr_tb;
     wait (test_chosen);
     if (test_name == "app")
       test_app();
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "banks")
+      test_banks();
   end
 
 endmodule
