@@ -172,75 +172,115 @@ shift  ``scan_mode`` 1, ``scan_en``   the netlist with the SPEF and ``shift.sdc`
 Check of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Each Liberty view is written by ``flow/views.tcl`` from the final layout,
+sign-off's SPEF of its corner and ``func.sdc`` with propagated clocks.
+``write_timing_model`` sets the SDC's port delays, output loads, derates and
+clock source latency aside while it writes the model, but it keeps the
+driving cells. The script therefore replaces every input's driving cell
+(data and clock ports alike) by the transition that the cell makes, so the
+view's arcs start at the block's pins and the top's own drivers are not
+counted twice. It also reads the SPEF again after the output loads are
+cleared, because the parasitics reduced while ``func.sdc`` measured its
+reference pins still hold the 20 fF load, which the view's load table would
+otherwise add a second time (about 0.1 ns at the slow corner).
+
 ``make views-top-base`` and ``make views-top-narrow`` put the block into a
 small generated top (``build/views_top/VARIANT/views_top.v``) with a flop on
 each side of six inputs and six outputs. The clock that the block times a
-port against drives both the flop and the block's clock pin. The top reads
-the LEF and one Liberty view, and carries the block's drivers, load and
-derates. Setup is timed at the slow corner with the slow view and hold at the
-fast corner with the fast view, each in an OpenROAD session of its own. The
-block's part of each path (an input's setup or hold requirement at its pin,
-an output's clock-to-output) is compared with an STA of the final netlist
-with sign-off's SPEF and ``func.sdc`` at the same corner. A figure that
-differs by more than 50 ps fails, and so does an output whose clock-to-output
-in the fast view is not below the one in the slow view. ``make
-views-top-fails`` runs the check on base views with the fast view replaced by
-the slow one and one output's arcs made 0.2 ns later, and on a GDS with one
-TopMetal2 line, and it must fail on each.
+port against drives both the flop and the block's clock pin through the
+constraints' ``sg13g2_buf_8``. The top reads the LEF and one Liberty view,
+and carries the block's drivers, load and derates. Setup is timed at the
+slow corner with the slow view and hold at the fast corner with the fast
+view, each in an OpenROAD session of its own. The block's part of each path
+(an input's setup or hold requirement at its pin, an output's
+clock-to-output) is compared with an STA of the final netlist with
+sign-off's SPEF and ``func.sdc`` at the same corner. In that STA every figure
+counts from the clock edge at the block's clock pin and from the data edge at
+the input pin. OpenSTA puts a port's driving-cell delay on the wire from the
+port to its loads, so the reference STA measures each driving cell's delay
+by replacing it with its transition, takes it off and sets the cell again.
 
-On the r10 views the check fails at both revisions, with 18 figures out of
-tolerance at base and 16 at narrow. The fast view's clock-to-output is below
-the slow view's at every output. All figures are in ns, view first and
-sign-off second:
+The views carry no OCV derate on their setup and hold values. The top's 5%
+derates scale the views' delay arcs, which matches sign-off, but a check
+value is a constant that no cell or net derate reaches. The block's own
+derates on an input's data path and on the capture clock are therefore
+missing from the view, and the chip top must add them. The reference STA
+measures this OCV term for each input as the sign-off figure less the same
+figure without derates, and the check compares the view with the sign-off
+figure less that term. A figure that differs by more than 50 ps fails, and
+so does an output whose clock-to-output in the fast view is not below the
+one in the slow view. ``make views-top-fails`` runs the check on base views
+with the fast view replaced by the slow one and one output's arcs made
+0.2 ns later, and on a GDS with one TopMetal2 line, and it must fail on each.
 
-=====================  ==================  ======  ==================  ==================
-port                   figure              corner  base (r10)          narrow (r10)
-=====================  ==================  ======  ==================  ==================
-``ring0_rx_valid``     setup               slow    0.512 / 0.812       0.480 / 0.805
-``ring0_rx_valid``     hold                fast    0.273 / 0.377       0.350 / 0.445
-``ring1_rx_data[31]``  setup               slow    -0.729 / -0.518     -0.460 / -0.234
-``ring1_rx_data[31]``  hold                fast    0.525 / 0.600       0.368 / 0.452
-``host_rx_valid``      setup               slow    0.741 / 1.150       0.440 / 0.753
-``host_rx_valid``      hold                fast    0.446 / 0.533       0.316 / 0.413
-``host_tx_ready``      setup               slow    0.445 / 0.664       0.567 / 0.815
-``host_tx_ready``      hold                fast    0.585 / 0.632       0.549 / 0.595
-``reg_in_valid``       setup               slow    7.412 / 8.278       6.655 / 7.451
-``reg_in_valid``       hold                fast    -0.867 / -0.722     -0.924 / -0.796
-``reg_in_data[0]``     setup               slow    3.757 / 4.142       3.738 / 4.111
-``reg_in_data[0]``     hold                fast    -1.153 / -1.012     -0.927 / -0.797
-``ring0_rx_ready``     clock-to-output     slow    4.226 / 4.406       3.974 / 4.136
-``ring0_rx_ready``     clock-to-output     fast    1.593 / 1.532       1.486 / 1.430
-``ring1_tx_data[31]``  clock-to-output     slow    2.847 / 2.926       2.726 / 2.800
-``ring1_tx_data[31]``  clock-to-output     fast    1.208 / 1.171       1.135 / 1.105
-``host_tx_valid``      clock-to-output     slow    2.733 / 2.815       2.880 / 2.965
-``host_tx_valid``      clock-to-output     fast    1.102 / 1.069       1.157 / 1.124
-``host_rx_ready``      clock-to-output     slow    3.941 / 4.101       3.349 / 3.424
-``host_rx_ready``      clock-to-output     fast    1.477 / 1.423       1.333 / 1.301
-``reg_out_valid``      clock-to-output     slow    5.060 / 5.118       4.886 / 4.930
-``reg_out_valid``      clock-to-output     fast    1.932 / 1.907       1.852 / 1.835
-``reg_out_data[7]``    clock-to-output     slow    4.947 / 4.993       4.839 / 4.878
-``reg_out_data[7]``    clock-to-output     fast    1.890 / 1.872       1.836 / 1.821
-=====================  ==================  ======  ==================  ==================
+On the r10 views both revisions pass. The largest difference is 30 ps, on
+the ``reg_clk`` outputs at the slow corner, where the clock port's net has two
+loads and the reference takes the driving cell's delay to the later one. The
+slow rows give setup and the latest clock-to-output, the fast rows hold and
+the earliest clock-to-output. All figures are in ns.
 
-The slow rows give the latest clock-to-output and the fast rows the earliest.
-Every difference makes the views optimistic. The views ask for less setup and
-hold than sign-off, their outputs arrive earlier at the slow corner and later
-at the fast corner. We found two causes.
+=====================  ===============  ======  ======  ========  ========  ==========
+port                   figure           corner  view    sign-off  OCV term  difference
+=====================  ===============  ======  ======  ========  ========  ==========
+**base (r10)**
+``ring0_rx_valid``     setup            slow    0.615   0.812     0.225     +0.028
+``ring0_rx_valid``     hold             fast    0.301   0.375     0.075     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.686  -0.515    0.169     -0.002
+``ring1_rx_data[31]``  hold             fast    0.532   0.598     0.067     +0.001
+``host_rx_valid``      setup            slow    0.565   0.770     0.225     +0.020
+``host_rx_valid``      hold             fast    0.540   0.614     0.066     -0.008
+``host_tx_ready``      setup            slow    0.469   0.663     0.194     -0.001
+``host_tx_ready``      hold             fast    0.574   0.631     0.058     +0.001
+``reg_in_valid``       setup            slow    7.722   8.198     0.470     -0.006
+``reg_in_valid``       hold             fast    -0.788  -0.714    0.082     +0.008
+``reg_in_data[0]``     setup            slow    3.870   4.151     0.277     -0.004
+``reg_in_data[0]``     hold             fast    -1.113  -1.024    0.097     +0.009
+``ring0_rx_ready``     clock-to-output  slow    4.394   4.393               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.528   1.527               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.918   2.914               +0.004
+``ring1_tx_data[31]``  clock-to-output  fast    1.168   1.166               +0.002
+``host_tx_valid``      clock-to-output  slow    2.803   2.803               +0.001
+``host_tx_valid``      clock-to-output  fast    1.065   1.064               +0.001
+``host_rx_ready``      clock-to-output  slow    4.089   4.088               +0.001
+``host_rx_ready``      clock-to-output  fast    1.419   1.418               +0.001
+``reg_out_valid``      clock-to-output  slow    5.048   5.018               +0.030
+``reg_out_valid``      clock-to-output  fast    1.889   1.888               +0.002
+``reg_out_data[7]``    clock-to-output  slow    4.922   4.893               +0.029
+``reg_out_data[7]``    clock-to-output  fast    1.854   1.852               +0.002
+**narrow (r10)**
+``ring0_rx_valid``     setup            slow    0.545   0.770     0.226     +0.000
+``ring0_rx_valid``     hold             fast    0.382   0.454     0.072     +0.000
+``ring1_rx_data[31]``  setup            slow    -0.406  -0.237    0.168     -0.001
+``ring1_rx_data[31]``  hold             fast    0.385   0.451     0.067     +0.001
+``host_rx_valid``      setup            slow    0.525   0.753     0.227     -0.001
+``host_rx_valid``      hold             fast    0.338   0.411     0.074     +0.001
+``host_tx_ready``      setup            slow    0.607   0.815     0.208     -0.001
+``host_tx_ready``      hold             fast    0.538   0.593     0.056     +0.001
+``reg_in_valid``       setup            slow    6.936   7.367     0.428     -0.003
+``reg_in_valid``       hold             fast    -0.864  -0.786    0.084     +0.006
+``reg_in_data[0]``     setup            slow    3.767   4.039     0.272     +0.000
+``reg_in_data[0]``     hold             fast    -0.866  -0.786    0.084     +0.004
+``ring0_rx_ready``     clock-to-output  slow    4.127   4.123               +0.003
+``ring0_rx_ready``     clock-to-output  fast    1.427   1.425               +0.002
+``ring1_tx_data[31]``  clock-to-output  slow    2.786   2.787               -0.001
+``ring1_tx_data[31]``  clock-to-output  fast    1.100   1.100               -0.000
+``host_tx_valid``      clock-to-output  slow    2.953   2.953               +0.001
+``host_tx_valid``      clock-to-output  fast    1.120   1.119               +0.001
+``host_rx_ready``      clock-to-output  slow    3.412   3.411               +0.001
+``host_rx_ready``      clock-to-output  fast    1.296   1.296               +0.001
+``reg_out_valid``      clock-to-output  slow    4.865   4.836               +0.029
+``reg_out_valid``      clock-to-output  fast    1.818   1.817               +0.002
+``reg_out_data[7]``    clock-to-output  slow    4.813   4.784               +0.029
+``reg_out_data[7]``    clock-to-output  fast    1.804   1.802               +0.002
+=====================  ===============  ======  ======  ========  ========  ==========
 
-- The flow writes every Liberty view from its own extraction of the final
-  layout at typical RC, while sign-off extracts each corner (capacitance
-  x 1.12 at slow and x 0.88 at fast).
-- The views hold no OCV derate. The top's 5% derates scale the views' delay
-  arcs, but not their setup and hold values, which are the bare data path
-  less the bare clock path.
-
-A diagnostic run of the sign-off STA at the slow corner, without derates and
-with the flow's extraction, reproduced the slow view within 15 ps at every
-input and, once the top's derates were applied, within 5 ps at every output
-(base, r10). Until the views are rebuilt from sign-off's extraction, we ask
-the top to time the block's ports from the netlist and SPEF, or to add the
-differences above as margin. The largest are 0.87 ns of setup on ``reg_in_valid``, whose path
-runs through hold delay cells, and 0.2 to 0.4 ns on the other inputs.
+The chip top must add each input's OCV term to the view's setup and hold
+values, as extra margin on the paths that end at the block's inputs. On the
+ports compared here the term is 0.17 to 0.23 ns of setup and 0.06 to 0.08 ns
+of hold on ``core_clk`` inputs, and 0.27 to 0.47 ns of setup and 0.08 to
+0.10 ns of hold on ``reg_clk`` inputs (r10). The term grows with the input's
+data path and the capture clock's latency, so the other inputs were not
+measured and can differ. The outputs need no such term.
 
 Resets
 ------

@@ -86,11 +86,12 @@ proc thousands {value} {
   regsub -all {\d(?=(\d{3})+\.)} [format %.2f $value] {&,}
 }
 
-# Data paths start at the block's output pin, so the clock's own arrival at the
-# block's clock pin is read from the pin's vertex.
-proc clock_arrival {pin_name min_max} {
+# The clock's own arrival at a pin, read from the pin's vertex, because data
+# paths start further on.
+proc clock_arrival {pin min_max} {
+  sta::find_timing
   set found ""
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise $min_max]
   while {[$paths has_next]} {
     set arrival [ns [[$paths next] arrival]]
@@ -126,8 +127,128 @@ proc constraint_settings {sdc} {
 # SIGN-OFF FIGURES
 # The block's final netlist with sign-off's extraction and the functional
 # constraints, at one corner. An input's setup and hold requirements count at
-# its pin against the clock edge at the clock pin, as the timing model's
-# checks do, and an output's clock-to-output runs from that edge to its pin.
+# its pin against the clock edge at the block's clock pin, as the timing
+# model's checks do, and an output's clock-to-output runs from that edge to
+# its pin. The ports' driving cells lie outside the block, but OpenSTA puts
+# a driving cell's delay on the wire from the port to its loads, together
+# with the wire's own delay, which belongs to the block. Each driving cell's
+# delay is therefore the wire's delay less the same delay with the driving
+# cell replaced by the transition it makes, as flow/views.tcl does. The
+# driving cells are then set again and the wire delays checked.
+proc extreme {min_max values} {
+  if {![llength $values]} { return "" }
+  tcl::mathfunc::$min_max {*}$values
+}
+
+proc arrivals {pin edge min_max} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $min_max]
+  while {[$paths has_next]} { lappend found [ns [[$paths next] arrival]] }
+  $paths finish
+  return $found
+}
+
+# A clock port with two loads counts from the earlier load for min and from
+# the later one for max.
+proc wire_delay {port edge min_max} {
+  sta::find_timing
+  set pin [sta::get_port_pin $port]
+  set at_loads {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set load [$connected next]
+    if {$load ne $pin && [$load is_load]} { lappend at_loads {*}[arrivals $load $edge $min_max] }
+  }
+  $connected finish
+  set at_port [extreme $min_max [arrivals $pin $edge $min_max]]
+  if {$at_port eq "" || ![llength $at_loads]} { fail "[get_full_name $port] has no $edge arrival"; stop_on_failures }
+  expr {[extreme $min_max $at_loads] - $at_port}
+}
+
+proc measure_drivers {drivers} {
+  set ::drive_delays [dict create]
+  set keys {min rise max rise min fall max fall}
+  dict for {driver ports} $drivers {
+    foreach port $ports {
+      foreach {min_max edge} $keys { set driven($port,$edge,$min_max) [wire_delay $port $edge $min_max] }
+    }
+  }
+  dict for {driver ports} $drivers {
+    foreach port $ports {
+      set slews [lmap {min_max edge} $keys { get_property $port slew_${min_max}_$edge }]
+      sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+      foreach {min_max edge} $keys slew $slews { set_input_transition -$edge -$min_max $slew $port }
+    }
+  }
+  dict for {driver ports} $drivers {
+    foreach port $ports {
+      foreach {min_max edge} $keys {
+        dict set ::drive_delays [get_full_name $port] $edge $min_max [expr {$driven($port,$edge,$min_max) - [wire_delay $port $edge $min_max]}]
+      }
+    }
+  }
+  dict for {driver ports} $drivers {
+    set_driving_cell -lib_cell $driver -pin X $ports
+    foreach port $ports {
+      foreach {min_max edge} $keys {
+        if {abs([wire_delay $port $edge $min_max] - $driven($port,$edge,$min_max)) > 1e-4} { fail "[get_full_name $port]: the driving cell was not set again" }
+      }
+    }
+  }
+  stop_on_failures
+}
+
+proc drive_delay {port edge min_max} { dict get $::drive_delays $port $edge $min_max }
+
+# The data path's first point is the port, whose tag names the edge.
+proc start_edge {path_end port} {
+  foreach point [get_property $path_end points] {
+    if {[get_full_name [get_property $point pin]] eq $port && [regexp {^\S+ \S+ ([v^])(min|max)} [$point tag] -> mark]} {
+      return [expr {$mark eq "^" ? "rise" : "fall"}]
+    }
+  }
+  return ""
+}
+
+proc block_figures {input_ports output_ports corner} {
+  set figures [dict create]
+  foreach {port clock} $input_ports {
+    foreach {min_max figure capture} {max setup min min hold max} {
+      set at_pin [drive_delay $clock rise $capture]
+      set worst ""
+      foreach end [find_timing_paths -from [get_ports $port] -path_delay $min_max -group_path_count 100000 -endpoint_path_count 2] {
+        if {![$end is_check] || [sta::get_name [$end target_clk]] ne $clock} continue
+        set points [get_property $end points]
+        set edge [start_edge $end $port]
+        if {$edge eq ""} { fail "$port: no start edge on its path"; continue }
+        set data [expr {[get_property [lindex $points end] arrival] - [point_arrival $end $port] - [drive_delay $port $edge $min_max]}]
+        set latency [expr {[ns [$end target_clk_delay]] - $at_pin}]
+        set margin [ns [$end margin]]
+        set need [expr {$figure eq "setup" ? $data + $margin - $latency : $latency - $data + $margin}]
+        if {$worst eq "" || $need > $worst} { set worst $need }
+      }
+      if {$worst eq ""} { fail "$port reaches no $clock register at the $corner corner"; continue }
+      dict set figures $port $figure $worst
+    }
+  }
+  foreach {port clock} $output_ports {
+    foreach {min_max figure} {max latest min earliest} {
+      set end [lindex [find_timing_paths -to [get_ports $port] -path_delay $min_max] 0]
+      if {$end eq "" || [sta::get_name [get_property $end startpoint_clock]] ne $clock} {
+        fail "no $clock path ends at $port at the $corner corner"
+        continue
+      }
+      set delay [point_arrival $end $port]
+      if {$delay eq "" || $delay <= 0 || $delay >= [ns [[$end target_clk] period]]} {
+        fail "$port: clock-to-output '$delay' is not within one period"
+        continue
+      }
+      dict set figures $port $figure [expr {$delay - [drive_delay $clock rise $min_max]}]
+    }
+  }
+  return $figures
+}
+
 if {$step eq "reference"} {
   set project [file dirname [file dirname [file normalize [info script]]]]
   set macros {}
@@ -151,40 +272,37 @@ if {$step eq "reference"} {
 
   set ::clock_tree_built 1
   read_sdc $sdc
+  set settings [constraint_settings $sdc]
+  set drivers [dict create [dict get $settings clock_driver] [get_ports {core_clk reg_clk}]]
+  dict lappend drivers [dict get $settings input_driver] {*}[get_ports [dict keys $input_ports]]
+  measure_drivers $drivers
+  set signoff [block_figures $input_ports $output_ports $corner]
+  stop_on_failures
+
+  # OCV TERM OF THE INPUT CHECKS
+  # write_timing_model sets every derate aside while it writes the model, so
+  # the view's setup and hold values are nominal. The top derates the view's
+  # delay arcs, but a check value is a constant that no cell or net derate
+  # touches. The block's derates on its own input data paths and on the
+  # capture clock are therefore missing from the view, and the chip top must
+  # add them. Each input's term is the sign-off figure less the same figure
+  # without derates.
+  unset_timing_derate
+  measure_drivers $drivers
+  set nominal [block_figures $input_ports {} $corner]
+  stop_on_failures
 
   set rows {}
   foreach {port clock} $input_ports {
-    foreach {min_max figure} {max setup min hold} {
-      set worst ""
-      foreach end [find_timing_paths -from [get_ports $port] -path_delay $min_max -group_path_count 100000 -endpoint_path_count 2] {
-        if {![$end is_check] || [sta::get_name [$end target_clk]] ne $clock} continue
-        set points [get_property $end points]
-        set data [expr {[get_property [lindex $points end] arrival] - [point_arrival $end $port]}]
-        set latency [ns [$end target_clk_delay]]
-        set margin [ns [$end margin]]
-        set need [expr {$figure eq "setup" ? $data + $margin - $latency : $latency - $data + $margin}]
-        if {$worst eq "" || $need > $worst} { set worst $need }
-      }
-      if {$worst eq ""} { fail "$port reaches no $clock register at the $corner corner"; continue }
-      lappend rows [list $port $figure [format %.4f $worst]]
+    foreach figure {setup hold} {
+      set value [dict get $signoff $port $figure]
+      set ocv [expr {$value - [dict get $nominal $port $figure]}]
+      lappend rows [list $port $figure [format %.4f $value]] [list $port ${figure}_ocv [format %.4f $ocv]]
     }
   }
   foreach {port clock} $output_ports {
-    foreach {min_max figure} {max latest min earliest} {
-      set end [lindex [find_timing_paths -to [get_ports $port] -path_delay $min_max] 0]
-      if {$end eq "" || [sta::get_name [get_property $end startpoint_clock]] ne $clock} {
-        fail "no $clock path ends at $port at the $corner corner"
-        continue
-      }
-      set delay [point_arrival $end $port]
-      if {$delay eq "" || $delay <= 0 || $delay >= [ns [[$end target_clk] period]]} {
-        fail "$port: clock-to-output '$delay' is not within one period"
-        continue
-      }
-      lappend rows [list $port $figure [format %.4f $delay]]
-    }
+    foreach figure {latest earliest} { lappend rows [list $port $figure [format %.4f [dict get $signoff $port $figure]]] }
   }
-  stop_on_failures
   write_table $out/reference_$corner.tsv $rows
   puts "views_top: sign-off figures at the $corner corner written"
   exit 0
@@ -286,7 +404,7 @@ if {$step eq "view"} {
     foreach {min_max figure} {max latest min earliest} {
       set end [lindex [find_timing_paths -through [get_pins u_block/$port] -path_delay $min_max] 0]
       set at_pin [expr {$end eq "" ? "" : [point_arrival $end u_block/$port]}]
-      set at_clock [clock_arrival u_block/$clock $min_max]
+      set at_clock [clock_arrival [get_pins u_block/$clock] $min_max]
       if {$at_pin eq "" || $at_clock eq ""} { fail "the view has no path from $clock to $port"; continue }
       lappend rows [list $port $figure [format %.4f [expr {$at_pin - $at_clock}]]]
     }
@@ -299,7 +417,9 @@ if {$step eq "view"} {
 
 # COMPARISON
 # Setup with the slow view at the slow corner, hold with the fast view at the
-# fast corner. The fast view must also carry the shorter clock-to-output.
+# fast corner. The fast view must also carry the shorter clock-to-output. An
+# input's view figure is compared with its sign-off figure less the OCV term
+# of the sign-off step, which the view cannot carry and the chip top must add.
 proc read_figures {path} {
   set figures [dict create]
   if {![file exists $path]} { fail "$path is missing"; return $figures }
@@ -327,23 +447,30 @@ if {$step eq "compare"} {
   foreach {port clock} $output_ports { lappend checks [list $port latest slow] [list $port earliest fast] }
   set labels {setup "input setup" hold "input hold" latest "clock-to-output, latest" earliest "clock-to-output, earliest"}
 
-  puts [format "%-18s %-26s %-6s %9s %9s %10s" port figure corner view sign-off difference]
+  set row "%-18s %-26s %-6s %9s %9s %9s %10s"
+  puts [format $row port figure corner view sign-off "OCV term" difference]
+  set largest [dict create setup 0.0 hold 0.0]
   foreach check $checks {
     lassign $check port name corner
     set label [dict get $labels $name]
     set from_view [figure $view($corner) $port $name]
     set from_signoff [figure $signoff($corner) $port $name]
-    if {$from_view eq "" || $from_signoff eq ""} {
-      puts [format "%-18s %-26s %-6s %9s %9s %10s" $port $label $corner - - -]
+    set ocv [expr {$name in {setup hold} ? [figure $signoff($corner) $port ${name}_ocv] : 0.0}]
+    if {$from_view eq "" || $from_signoff eq "" || $ocv eq ""} {
+      puts [format $row $port $label $corner - - - -]
       fail "$port: no $label figure at the $corner corner"
       continue
     }
-    set difference [expr {$from_view - $from_signoff}]
-    puts [format "%-18s %-26s %-6s %9.3f %9.3f %+10.3f" $port $label $corner $from_view $from_signoff $difference]
+    if {$ocv < 0} { fail "$port: the OCV term of its $label at the $corner corner is negative ($ocv ns)" }
+    if {$name in {setup hold} && $ocv > [dict get $largest $name]} { dict set largest $name $ocv }
+    set difference [expr {$from_view - ($from_signoff - $ocv)}]
+    puts [format "%-18s %-26s %-6s %9.3f %9.3f %9.3f %+10.3f" $port $label $corner $from_view $from_signoff $ocv $difference]
     if {abs($difference) > $tolerance} {
-      lappend misses "$port $label at the $corner corner: view [format %.3f $from_view] ns, sign-off [format %.3f $from_signoff] ns, [format %+.3f $difference] ns apart"
+      lappend misses "$port $label at the $corner corner: view [format %.3f $from_view] ns, sign-off [format %.3f $from_signoff] ns, OCV term [format %.3f $ocv] ns, [format %+.3f $difference] ns apart"
     }
   }
+  puts ""
+  puts [format "largest OCV term for the chip top to add: setup %.3f ns (slow), hold %.3f ns (fast)" [dict get $largest setup] [dict get $largest hold]]
 
   puts ""
   puts [format "%-18s %14s %14s" port "slow view" "fast view"]
