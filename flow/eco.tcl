@@ -168,6 +168,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 988 "$sram_outputs SRAM outputs and $sram_inputs SRAM inputs buffered at the SRAM"
 
+# WEAK DRIVERS
+# One- and two-drive gates on long nets pass the slew limit but are slow on
+# them (a buf_1 on 229 fF took 1.2 ns in r11). The driver of every net above
+# 120 fF in sign-off's extraction takes its drive 4 variant, or drive 2, in
+# place, so the net keeps its extraction while the repair below sees the gain.
+# Clock tree cells are fixed or firm and keep their size.
+set scene [sta::find_scene slow]
+set sized 0
+foreach net [routed_signal_nets] {
+  set timing_net [sta::find_net [$net getName]]
+  if {$timing_net eq "NULL" || $timing_net eq ""} continue
+  if {[$timing_net capacitance $scene max] < 120e-15} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![regexp {^(sg13g2_.+)_([12])$} [[$inst getMaster] getName] -> family drive]} continue
+  foreach stronger {4 2} {
+    set candidate [[ord::get_db] findMaster ${family}_$stronger]
+    if {$stronger > $drive && $candidate ne "NULL"} {
+      $inst swapMaster $candidate
+      incr sized
+      break
+    }
+  }
+}
+utl::info FLW 991 "$sized drivers of nets above 120 fF sized up"
+
 # REPAIR
 repair_design_helper
 repair_timing_helper -setup
