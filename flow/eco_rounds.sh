@@ -47,7 +47,9 @@ else
   # A resumed loop first judges the round whose ECO ran last.
   judged=$((first - 1))
   previous=$(figures $((judged - 1)))
-  make finish-$variant && sign_off $judged || { echo "$variant round $judged: finish or sign-off failed" | tee -a $log; exit 1; }
+  if [ ! build/signoff/$variant-eco$judged/report.json -nt $results/6_final.odb ]; then
+    make finish-$variant && sign_off $judged || { echo "$variant round $judged: finish or sign-off failed" | tee -a $log; exit 1; }
+  fi
   current=$(figures $judged)
   echo "$variant round $judged: setup hold electrical = $current" | tee -a $log
   if ! better "$current" "$previous"; then
