@@ -86,9 +86,10 @@ foreach name [dict keys $narrow_pins] {
   if {![dict exists $base_pins $name]} { fail "$name exists only in the narrow outline" }
 }
 
-# WEST, EAST AND SOUTH
-# These pins must be the same shapes on the same layers, to the database unit.
-set kept 0
+# EDGES
+# Sign-off compares the west, east and south pins of the narrow revision with
+# the base's final layout ([frozen] in its configuration). Here every pin must
+# keep its edge, and the north pins are collected.
 set north {}
 dict for {name pin} $base_pins {
   lassign $pin edge shapes
@@ -96,18 +97,12 @@ dict for {name pin} $base_pins {
   lassign [dict get $narrow_pins $name] narrow_edge narrow_shapes
   if {$edge ni {west east south north}} { fail "$name lies on no edge of the base outline ($edge)"; continue }
   if {$narrow_edge ne $edge} { fail "$name is on the $edge edge of the base and the $narrow_edge edge of the narrow outline"; continue }
-  if {$edge eq "north"} { lappend north $name; continue }
-  if {$shapes ne $narrow_shapes} {
-    fail "$edge pin $name moved: base [microns $shapes], narrow [microns $narrow_shapes]"
-    continue
-  }
-  incr kept
+  if {$edge eq "north"} { lappend north $name }
 }
-puts "$kept west, east and south pins compared"
 
 # NORTH
-# The pins follow the edge down. Order and spacing are kept when every pin
-# moves by one common x offset, which is reported when it is not zero.
+# The pins move straight down with the edge, by exactly the north band, and
+# keep their layer, size, order and spacing.
 if {![llength $north]} {
   fail "the base outline has no north pins"
 } else {
@@ -128,7 +123,7 @@ if {![llength $north]} {
     }
     set previous $name
   }
-  if {$offset != 0} { puts "north pins are offset by [format %.3f [expr {$offset / $dbu}]] um along the edge" }
+  if {$offset != 0} { fail "north pins are offset by [format %.3f [expr {$offset / $dbu}]] um along the edge" }
   puts "[llength $north] north pins compared"
 }
 

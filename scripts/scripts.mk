@@ -53,7 +53,7 @@ compare-pins-fails:
 	PINS_DAMAGE=tests/cases/compare_pins_damage.tcl \
 	openroad -exit -no_splash -threads 1 scripts/compare_pins.tcl > $(SCRIPTS_BUILD)/compare_pins_fails.log 2>&1; \
 	status=$$?; cat $(SCRIPTS_BUILD)/compare_pins_fails.log; test $$status -ne 0
-	for rule in "east pin host_tx_valid moved" "south pin scan_in\[0\] moved" "north pins .* are out of order"; do \
+	for rule in "reg_clk is on the north edge of the base and the inside edge" "north pin reg_rst_n does not follow the edge" "north pins .* are out of order"; do \
 	  grep -q "FAIL $$rule" $(SCRIPTS_BUILD)/compare_pins_fails.log || { echo "missed: $$rule"; exit 1; }; \
 	done
 

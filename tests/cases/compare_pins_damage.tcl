@@ -1,4 +1,4 @@
-# Moves pins of the narrow outline in three ways that the pin comparison must report.
+# Moves north pins of the narrow outline in three ways that the pin comparison must report.
 set dbu [$block getDbUnitsPerMicron]
 
 proc move_pin {block name dx dy {layer_name ""}} {
@@ -12,11 +12,11 @@ proc move_pin {block name dx dy {layer_name ""}} {
   odb::dbBox_create $bpin $layer {*}$corners
 }
 
-# An east pin half a micron up.
-move_pin $block host_tx_valid 0 [expr {$dbu / 2}]
+# A north pin half a micron lower than the edge.
+move_pin $block reg_clk 0 [expr {-$dbu / 2}]
 
-# A south pin on another layer.
-move_pin $block {scan_in[0]} 0 0 Metal2
+# A north pin on another layer.
+move_pin $block reg_rst_n 0 0 Metal2
 
 # Two north pins swapped.
 set first [lindex [[lindex [[$block findBTerm reg_in_valid] getBPins] 0] getBoxes] 0]
