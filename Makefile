@@ -34,8 +34,8 @@ clean:
 # Both outlines from a clean flow folder to GDS, then ECO rounds on sign-off's
 # extraction until its figures stop improving. The full sign-off runs once both
 # layouts are final, because the narrow revision is compared with the base's
-# final layout. Views and own scripts run whatever the verdict, and the target
-# then fails with the sign-off run that failed.
+# final layout. The own scripts run whatever the verdict, and the target then
+# fails with the sign-off run that failed.
 FINAL_STAGE = TREE_STAGE=6_final SCAN_STAGE=6_final UTIL_STAGE=6_final
 SIGNOFF_base = signoff/ovar_dlr.toml
 SIGNOFF_narrow = signoff/ovar_dlr_narrow.toml
@@ -58,7 +58,8 @@ layout-base layout-narrow: layout-%:
 	$(MAKE) eco-rounds-$*
 	$(MAKE) gds-$*
 
+# The views are built first, so that sign-off compares them with the
+# committed ones (make views-commit after a change of layout).
 signoff-base signoff-narrow: signoff-%:
-	signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*; echo $$? > build/signoff/$*.status
 	$(MAKE) views-$*
-	test "$$(cat build/signoff/$*.status)" -eq 0
+	signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*

@@ -77,3 +77,14 @@ reason = "mailbox request, held by the register side while its request toggle is
 scheme = "qualified"
 from = ["u_regs.u_ring.held_timeout", "u_regs.u_ring.held_mac", "u_regs.u_ring.held_interval", "u_regs.u_ring.held_control", "u_regs.u_ring.held_age"]
 reason = "static configuration, held while the configuration toggle is in flight and taken on the synchronized toggle"
+
+# HAND-OFF VIEWS
+# The committed LEF and Liberty views against those that make views-VARIANT
+# has just built from the same layout.
+[[rebuilt]]
+committed = "views/$variant/ovar_dlr.lef"
+built = "build/views/$variant/ovar_dlr.lef"
+
+[[rebuilt]]
+committed = "views/$variant/ovar_dlr_*.lib"
+built = "build/views/$variant/ovar_dlr_*.lib"
