@@ -6,7 +6,9 @@ and every fault they could show with a concrete failing case was fixed in the
 plan (R1 to R13). A second reading found five hazards that became the design
 rules of the specification (D1 to D5). Writing the specification turned up
 further faults (S1 to S6), the first placements and layouts two more (F1,
-F2) and the testbench one (T1). No requirement was eased.
+F2) and the testbench one (T1). Closure of the routed layouts found five
+classes of sign-off miss, each traced to a cause in the flow (C1 to C5). No
+requirement was eased.
 
 The testbench has ten runs (``test=workload``, ``forward``, ``filter``,
 ``dlr``, ``resets``, ``mailbox``, ``stall``, ``producer``, ``app`` and
@@ -304,8 +306,12 @@ model that covers each row, and says plainly what is not yet covered.
      - Runs r01 to r05 place both derived outlines. Run r07 routes them at
        51.2% and 56.3%, so ``CELL_AREA`` rose to 1.65 mm2 in run r09 (cores
        2,968.32 x 1,980.72 and 2,968.32 x 1,799.28 um). Run r10 meets the
-       tree limits at both outlines (R11). Not covered: the cell count, which
-       stays at about 2.5 times the plan.
+       tree limits at both outlines (R11). Run r11 derives the outline from
+       r10's routed cell area (1.531 mm2, cores 2,907.36 x 1,939.14 and
+       2,907.36 x 1,761.48 um). Closure added 2.3% of cell area (1.566 mm2),
+       so r11 ends at 50.61% and 55.75%, 0.11 and 0.25 points outside the
+       half-point band. Not covered: the cell count, which stays at about 2.5
+       times the plan.
    * - F2
      - The header-template SRAM beside the producer state SRAM, level with it,
        makes an east-west wall of about 1,200 um across the centre. Global
@@ -331,3 +337,77 @@ model that covers each row, and says plainly what is not yet covered.
      - test=app checks the header of every waiting read against the earlier
        trailer to the cycle, and that no word after a held read is taken
        early. The check was seen to fail on altered copies of the port.
+   * - C1
+     - The flow's global route read setup at the slow corner as +0.07 ns
+       (base) and -0.15 ns (narrow) in r10, while sign-off's extraction of
+       the same layouts read -0.66 and -1.83 ns, so the flow's repair left
+       misses that only sign-off saw.
+     - high
+     - The platform's layer values were fitted to other designs. Against a
+       least-squares fit to sign-off's extraction of r10 they give Metal2 and
+       Metal3 three to six times the resistance, vias a tenth of it and Metal5
+       less than half the capacitance. ``flow/setrc.tcl`` carries the fitted
+       values per corner (``scripts/rc_fit.py``) and the flow reads it at
+       every stage.
+     - Run record r11 (correlation): with the fitted values r10's global
+       route reads -0.81 and -1.16 ns against sign-off's -0.66 and -1.83 ns.
+       Not closed: in run r11 the global route read +0.05 ns at both outlines
+       and sign-off's extraction of the routed layouts -0.295 and -0.624 ns,
+       so the flow's last slack is still 0.35 and 0.67 ns from sign-off's,
+       against the aim of 0.1 ns. The ECO rounds made up the difference.
+   * - C2
+     - The worst paths of r10 ran through single nets of up to 900 um, one
+       and two drive gates on 150 to 243 fF, across the core or between the
+       channel and the west strip.
+     - high
+     - After the clock tree, ``repair_design -max_wire_length 600`` buffers
+       every net longer than about the optimum repeater spacing on the fitted
+       layer values, before timing repair sees the paths. No register stage
+       was added to the RTL.
+     - Run r11: 909 long nets (base) and 968 (narrow) buffered after the
+       tree, which took the placed setup TNS from -13,226 to -5,788 ns at base
+       before timing repair. The drivers that stayed weak on long nets after
+       routing (``buf_1`` on 229 fF) are sized up by the ECO from the
+       extracted load (C3), which closed setup at both outlines.
+   * - C3
+     - The r10 ECO made base setup worse (-0.659 to -1.018 ns). It let
+       legalization move every cell and routed every signal net again, so the
+       repair judged parasitics that did not survive.
+     - high
+     - The ECO locks every cell that kept its master and place, routes again
+       only the nets whose pins changed, moved or were resized, and reads
+       sign-off's SPEF at the slow and fast corners. ``flow/eco_rounds.sh``
+       repeats rounds while sign-off's figures improve and undoes a round
+       that makes them worse. Nets with a non-default rule are routed afresh,
+       because read back they were left open on 20 clock rib nets.
+     - Trials on the r10 base layout: setup -1.018 to +0.121 ns, hold +0.070
+       ns, 609 nets routed again, parasitics complete. Run r11, two rounds at
+       each outline: setup -0.295, -0.221, +0.156 ns (base) and -0.624,
+       -0.028, +0.004 ns (narrow), with weak drivers sized up in round 2.
+   * - C4
+     - SRAM outputs over their 64 fF limit and SRAM inputs over their
+       0.595 ns slew limit stayed at sign-off after every repair.
+     - medium
+     - The SRAM views give both limits on the bus groups, which OpenSTA
+       drops, so the flow never saw them. The flow reads run-time copies with
+       the limits repeated on every bus pin (``flow/sram_libs.py``). OpenSTA
+       also leaves misses within its rounding out of its violator report, so
+       the ECO buffers SRAM outputs above 95% of their limit at the output
+       and SRAM inputs above 95% at the input.
+     - Trial on the r10 base layout: 3 outputs and 2 inputs found and
+       buffered. Run r11: 1 (base) and 3 (narrow) SRAM outputs buffered in
+       round 1, after which sign-off's electrical group passes at both
+       outlines.
+   * - C5
+     - Hold must stay non-negative at every corner and mode after each ECO
+       round, SRAM inputs included. The first incremental ECO trial left
+       output hold at -0.031 ns (fast), through clock ribs without
+       parasitics.
+     - medium
+     - Hold is repaired in each round on sign-off's fast-corner extraction
+       with the flow's 0.1 ns margin, and a round that leaves hold negative
+       and worse than before is undone. Rerouting the ruled clock nets
+       removed the cause.
+     - Trial on the r10 base layout: hold +0.070 ns. Run r11: hold at every
+       corner and mode stays non-negative after each round, worst +0.097 ns
+       (base) and +0.093 ns (narrow) at the fast corner after round 2.

@@ -66,7 +66,10 @@ die                core plus a 10.08 um margin, core origin at            2,927.
 The base core comes to 50.0% and the narrow core to 55.0% at ``CELL_AREA``,
 and the base die stays under the 5.8 mm2 goal of the limits. Closure adds or
 removes cells, so the utilization script allows half a point either way on
-the final layouts.
+the final layouts. In run r11 the long-wire buffers, hold repair and the ECO's
+sized drivers added 2.3% of cell area (1,566,308 um2 at base), which ends at
+50.61% and 55.75%, just outside that band. The next outline takes its
+``CELL_AREA`` from r11's routed base layout.
 
 West, east and south pins lie below the narrow outline's north edge, so that
 both revisions keep them exactly. North pins keep order and spacing and move

@@ -72,7 +72,7 @@ output goes straight into a register clocked like the SRAM. Clock gates are
 ``reset_sync``.
 
 The block is about 80,000 placed cells, 2.5 times the planned 32,000. The
-routed base layout of run r10 holds 80,657 cells (1.531 mm2 of cell area,
+routed base layout of run r11 holds 81,788 cells (1.566 mm2 of cell area,
 fill excluded), among them 13,034 scan flops and the clock tree, repair and
 antenna cells. ``CONN_COUNT`` is 24, the lowest legal value, and the
 outline follows the measured cell area (Ovar-DLR floorplan and clocking).

@@ -36,3 +36,11 @@ r10,base,ECO on sign-off extraction (repair estimate),0.11,0,0.10,,0,,,
 r10,narrow,ECO on sign-off extraction (repair estimate),0.11,0,0.10,,0,,,
 r10,base,routed after the ECO (sign-off extraction),-1.02,-176.7,0.07,0,0,1530844,80657,47.9
 r10,narrow,routed after the ECO (sign-off extraction),-0.61,-1.59,0.08,0,0,1529791,80471,52.7
+r11,base,global route (flow estimate),0.05,0.00,,0,,,,
+r11,narrow,global route (flow estimate),0.05,0.00,,0,,,,
+r11,base,routed before the ECO (sign-off extraction),-0.30,-0.60,0.01,0,0,,,
+r11,narrow,routed before the ECO (sign-off extraction),-0.62,-6.61,0.08,0,0,,,
+r11,base,after ECO round 1 (sign-off extraction),-0.22,-1.37,0.09,0,0,,,
+r11,narrow,after ECO round 1 (sign-off extraction),-0.03,-0.04,0.09,0,0,,,
+r11,base,after ECO round 2 (sign-off extraction),0.16,0.00,0.10,0,0,1566308,81788,50.6
+r11,narrow,after ECO round 2 (sign-off extraction),0.00,0.00,0.09,0,0,1567879,81943,55.8
