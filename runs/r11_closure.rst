@@ -135,3 +135,62 @@ incremental, ruled clock nets routed again too      +0.121 ns       +0.070 ns
 In the first trial sign-off found 20 clock rib nets without complete
 parasitics. Their wires of double width and spacing had been read back and
 left open by the router, and the output hold misses came from those ribs.
+
+Full sign-off
+-------------
+
+``signoff run --record`` on the final layouts, base with
+``signoff/ovar_dlr.toml`` and narrow with ``signoff/ovar_dlr_narrow.toml``
+(the base's configuration and a ``[frozen]`` table that keeps the base's
+west, east and south pins), each about 70 minutes beside the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS ovar_dlr-base: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS ovar_dlr-narrow: 31 passed; not applicable: levels, faults, record
+
+===============================================  =========================  =========================
+figure (sign-off)                                base                       narrow
+===============================================  =========================  =========================
+setup, func, slow / typical / fast               +0.156 / +1.865 / +2.566   +0.004 / +1.821 / +2.545
+hold, func, slow / typical / fast                +0.265 / +0.172 / +0.097   +0.212 / +0.177 / +0.093
+DRC markers, LVS                                 0, pass                    0, pass
+static IR drop                                   0.13%                      0.13%
+power, workload, typical                         154.4 mW                   155.2 mW
+clock-pin slew, typical                          79 ps                      129 ps
+die area (goal 5,800,000 um2)                    5,739,579 um2              5,219,475 um2
+placed cells, cell area                          81,788, 1,566,308 um2      81,943, 1,567,879 um2
+coverage, mutants                                99.1% / 98.2%, 29 of 30    the same
+===============================================  =========================  =========================
+
+Own scripts on the final layouts (``make scripts-checks`` with the
+``6_final`` stages, clock tree timed with sign-off's extraction):
+
+=========================================  ==================  ==================
+figure                                     base                narrow
+=========================================  ==================  ==================
+insertion, latest sink, slow               2.508 ns            2.400 ns
+skew, all sinks, slow                      0.568 ns            0.429 ns
+scan flush                                 8 chains pass       8 chains pass
+north pins against the base                                    20 down by 177.66 um
+utilization (50% and 55%, within 0.5)      50.61%, open        55.75%, open
+=========================================  ==================  ==================
+
+The skew at base is 0.568 ns, read with sign-off's extraction, within the
+0.6 ns limit by 32 ps. The script used to time routed layouts with placement
+parasitics. On r10's routed base layout it read 0.284 ns that way and 0.427
+ns with sign-off's extraction, so it now reads the extraction. At r11's base
+the earliest ungated sinks arrive at 1.940 ns and the latest at 2.508 ns.
+
+What failed or went unchecked
+-----------------------------
+
+- Utilization misses the half-point band at both outlines, because closure
+  added 2.3% of cell area after the outline was derived from r10. The next
+  run takes ``CELL_AREA`` from r11's routed base layout.
+- ``make signoff`` did not run through as one command (faults above). Its
+  stages ran one by one with the scripts named in the README.
+- The flow's last estimate is still 0.35 and 0.67 ns from sign-off's first
+  extraction. Detailed routing against global routing was not compared net
+  by net.
+- The narrow outline's setup margin is 4 ps at the slow corner.
