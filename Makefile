@@ -36,7 +36,7 @@ clean:
 # layouts are final, because the narrow revision is compared with the base's
 # final layout. The own scripts run whatever the verdict, and the target then
 # fails with the sign-off run that failed.
-FINAL_STAGE = TREE_STAGE=6_final SCAN_STAGE=6_final UTIL_STAGE=6_final
+FINAL_STAGE = TREE_STAGE=6_final SCAN_STAGE=6_final UTIL_STAGE=6_final PINS_STAGE=6_final
 SIGNOFF_base = signoff/ovar_dlr.toml
 SIGNOFF_narrow = signoff/ovar_dlr_narrow.toml
 

@@ -16,11 +16,25 @@ views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
   ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``),
 - ``func.sdc`` and ``shift.sdc``, the constraints of the two modes.
 
-Both layouts are being rebuilt in run r11 with a smaller outline. The outline
-below is the one that the flow configuration gives for r11. Every measured
-figure comes from run r10, which is the last run with routed layouts, and
-each table says so. The checks named here run again on the r11 views with
-the same make targets.
+Every measured figure below comes from run r11, which built the final
+layouts of both revisions at the outline below, and each table names the
+run. The views of
+r11 are the ones committed under ``views/`` and checked with the make targets
+named here. Both revisions pass sign-off in full:
+
+====================================  =====  ===============================  ===============================
+figure (r11, full sign-off)           limit  base                             narrow
+====================================  =====  ===============================  ===============================
+verdict                                      PASS                             PASS
+setup, func, slow / typical / fast    0      +0.156 / +1.865 / +2.566 ns      +0.004 / +1.821 / +2.545 ns
+hold, func, slow / typical / fast     0      +0.265 / +0.172 / +0.097 ns      +0.212 / +0.177 / +0.093 ns
+setup, shift, slow / typical / fast   0      +19.981 / +23.916 / +26.064 ns   +19.164 / +23.535 / +25.904 ns
+hold, shift, slow / typical / fast    0      +0.265 / +0.172 / +0.097 ns      +0.212 / +0.168 / +0.093 ns
+DRC (kit deck), LVS                   clean  clean, clean                     clean, clean
+====================================  =====  ===============================  ===============================
+
+The SRAMs are black boxes in DRC and LVS, and sign-off's DRC leaves out the
+density rules, so the chip top's DRC must cover density.
 
 Outline
 -------
@@ -32,18 +46,21 @@ about 1.5:1, with the width on the 0.48 um site grid and the height on the
 x 50 / 55 on the row grid.
 
 =========================================  ======================  ======================
-r11 (flow configuration)                   base                    narrow
+r11 (final layouts)                        base                    narrow
 =========================================  ======================  ======================
 core                                       2,907.36 x 1,939.14 um  2,907.36 x 1,761.48 um
 die                                        2,927.52 x 1,960.56 um  2,927.52 x 1,782.90 um
 north band given up                                                177.66 um
-utilization at the r10 cell area           50.0%                   55.0%
+placed cells (no fill)                     81,788                  81,943
+standard-cell area                         1,566,308 um2           1,567,879 um2
+utilization, cells and SRAMs               50.61%                  55.75%
 =========================================  ======================  ======================
 
 The core's lower left corner is at (10.08, 11.34) um in both revisions, and
-the die ends 10.08 um beyond the core on the east and north sides. Run r10
-had cores of 2,968.32 x 1,980.72 um and 2,968.32 x 1,799.28 um (dies of
-2,988.48 x 2,002.14 um and 2,988.48 x 1,820.70 um).
+the die ends 10.08 um beyond the core on the east and north sides. Closure
+added 2.3% (base) and 2.4% (narrow) to the r10 cell area that the outline
+was sized for, so utilization ends 0.61 and 0.75 points above 50% and 55%,
+outside the half-point band of our own check (``make utilization``).
 
 Pins
 ----
@@ -65,53 +82,54 @@ south  ``core_clk``, ``core_rst_n``, scan          20     Metal4  clock and rese
 The halves of the west and east edges are those of the narrow core's height,
 so the west, east and south pins sit at exactly the same positions in both
 revisions. The 20 north pins keep their order and their x positions and move
-down with the north edge by the north band, which is 177.66 um in r11 and was
-181.44 um in r10. In r10 ``make compare-pins`` found 394 pins equal and the 20
-north pins moved by 181.44 um.
+down with the north edge by the north band, 177.66 um. In r11 ``make
+compare-pins`` found the 20 north pins of the placed databases moved
+straight down by 177.66 um with their order, layer and spacing kept, and
+sign-off's ``frozen`` check of the narrow revision found its west, east and
+south pins unchanged from the base's final layout.
 
 The position of every pin is in generated tables,
 `Ovar-DLR pins, base outline <pins_base.rst>`_ and
 `Ovar-DLR pins, narrow outline <pins_narrow.rst>`_, which ``make
 pin-table-base`` and ``make pin-table-narrow`` write from the LEF of the
-views. The tables now in the repository come from the r10 LEFs and are stale
-for r11. The side pins are spread over the narrow core's height and the scan
-pins over the core's width, and both shrink in r11, so only ``core_clk`` and
-``core_rst_n`` keep their r10 positions. We regenerate both tables from the
-r11 views.
+views. Both tables come from the r11 LEFs.
 
 Clock
 -----
 
 ``core_clk`` enters on the south edge at the southwest corner (Metal4, pin
-centre 30.24 um from the die's west edge in r10 and r11), next to the root of
-the block's tree. A buffered trunk runs east along the south band to a spine
+centre 30.24 um from the die's west edge in r11), next to the root of the
+block's tree. A buffered trunk runs east along the south band to a spine
 that runs north, and ribs feed taps in the channels and strips (Ovar-DLR
 floorplan and clocking, Clock). ``reg_clk`` enters at the centre of the north
 edge and has its own small tree.
 
 ==============================================  =======  ========================  ========================
-figure (r10, final layouts)                     limit    base                      narrow
+figure (r11, final layouts)                     limit    base                      narrow
 ==============================================  =======  ========================  ========================
-insertion delay, latest sink, slow              3.0 ns   2.786 ns                  2.716 ns
-skew, every register and SRAM, slow             0.6 ns   0.284 ns                  0.254 ns
-mean arrival at the registers, ``core_clk``,             2.112 / 1.365 / 0.949 ns  2.066 / 1.332 / 0.926 ns
+insertion delay, latest sink, slow              3.0 ns   2.508 ns                  2.400 ns
+skew, every register and SRAM, slow             0.6 ns   0.568 ns                  0.429 ns
+mean arrival at the registers, ``core_clk``,             2.146 / 1.375 / 0.949 ns  2.095 / 1.350 / 0.937 ns
 slow / typical / fast
-mean arrival at the registers, ``reg_clk``,              1.160 / 0.761 / 0.529 ns  1.147 / 0.747 / 0.518 ns
+mean arrival at the registers, ``reg_clk``,              1.122 / 0.736 / 0.513 ns  1.143 / 0.747 / 0.516 ns
 slow / typical / fast
-skew at the port registers, slow                0.5 ns   0.234 ns                  0.218 ns
-clock-pin slew, typical                         150 ps   118 ps                    130 ps
+skew at the port registers, slow                0.5 ns   0.318 ns                  0.231 ns
+clock-pin slew, typical                         150 ps   79 ps                     129 ps
 ==============================================  =======  ========================  ========================
 
-The first two rows are from our own script (``make clock-tree``) with the 5%
-derates, and the others from sign-off. The port budgets below count from the
+The first two rows are from our own script (``make clock-tree``) on
+sign-off's extraction with the 5% derates, and the others from sign-off. At
+base the skew is 32 ps inside its limit, set by the ungated registers, whose
+sinks lie between 1.940 and 2.508 ns. The port budgets below count from the
 mean arrival at the block's registers, so the top must clock its own
 registers that exchange data with the block that much later than the
 block's clock pin. In other words, the top's tree treats the ``core_clk`` pin
-as a sink that already has 2.11 ns (base) or 2.07 ns (narrow) of insertion
+as a sink that already has 2.15 ns (base) or 2.10 ns (narrow) of insertion
 delay at the slow corner and balances it against the top's port registers,
-and the same holds for ``reg_clk`` with 1.16 ns. The Liberty views carry the
-block's tree as minimum and maximum clock tree paths on both clock pins, so a
-tree builder that reads them can do this balancing. The requirements hold the
+and the same holds for ``reg_clk`` with 1.12 ns (base) or 1.14 ns (narrow).
+The Liberty views carry the block's tree as minimum and maximum clock tree
+paths on both clock pins, so a tree builder that reads them can do this
+balancing. The requirements hold the
 block's insertion delay within 3.0 ns so that it matches the neighbouring
 blocks.
 
@@ -154,8 +172,8 @@ driving each clock port and 20 fF on every output.
 
 The two SDC files source sign-off's SDC helper (``sdc.tcl`` of the sign-off
 installation) for ``at_mean_arrival``, so a top that reads them needs that
-file. The netlist leaves out the antenna diodes (328 at base and 319 at
-narrow in r10), whose pins the SPEF still names. A flat STA therefore warns
+file. The netlist leaves out the antenna diodes (250 at base and 200 at
+narrow in r11), whose pins the SPEF still names. A flat STA therefore warns
 about them and misses their small pin capacitance.
 
 =====  =============================  =========================================================
@@ -213,7 +231,7 @@ one in the slow view. ``make views-top-fails`` runs the check on base views
 with the fast view replaced by the slow one and one output's arcs made
 0.2 ns later, and on a GDS with one TopMetal2 line, and it must fail on each.
 
-On the r10 views both revisions pass. The largest difference is 30 ps, on
+On the r11 views both revisions pass. The largest difference is 29 ps, on
 the ``reg_clk`` outputs at the slow corner, where the clock port's net has two
 loads and the reference takes the driving cell's delay to the later one. The
 slow rows give setup and the latest clock-to-output, the fast rows hold and
@@ -222,63 +240,63 @@ the earliest clock-to-output. All figures are in ns.
 =====================  ===============  ======  ======  ========  ========  ==========
 port                   figure           corner  view    sign-off  OCV term  difference
 =====================  ===============  ======  ======  ========  ========  ==========
-**base (r10)**
-``ring0_rx_valid``     setup            slow    0.615   0.812     0.225     +0.028
-``ring0_rx_valid``     hold             fast    0.301   0.375     0.075     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.686  -0.515    0.169     -0.002
-``ring1_rx_data[31]``  hold             fast    0.532   0.598     0.067     +0.001
-``host_rx_valid``      setup            slow    0.565   0.770     0.225     +0.020
-``host_rx_valid``      hold             fast    0.540   0.614     0.066     -0.008
-``host_tx_ready``      setup            slow    0.469   0.663     0.194     -0.001
-``host_tx_ready``      hold             fast    0.574   0.631     0.058     +0.001
-``reg_in_valid``       setup            slow    7.722   8.198     0.470     -0.006
-``reg_in_valid``       hold             fast    -0.788  -0.714    0.082     +0.008
-``reg_in_data[0]``     setup            slow    3.870   4.151     0.277     -0.004
-``reg_in_data[0]``     hold             fast    -1.113  -1.024    0.097     +0.009
-``ring0_rx_ready``     clock-to-output  slow    4.394   4.393               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.528   1.527               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.918   2.914               +0.004
-``ring1_tx_data[31]``  clock-to-output  fast    1.168   1.166               +0.002
-``host_tx_valid``      clock-to-output  slow    2.803   2.803               +0.001
-``host_tx_valid``      clock-to-output  fast    1.065   1.064               +0.001
-``host_rx_ready``      clock-to-output  slow    4.089   4.088               +0.001
-``host_rx_ready``      clock-to-output  fast    1.419   1.418               +0.001
-``reg_out_valid``      clock-to-output  slow    5.048   5.018               +0.030
-``reg_out_valid``      clock-to-output  fast    1.889   1.888               +0.002
-``reg_out_data[7]``    clock-to-output  slow    4.922   4.893               +0.029
-``reg_out_data[7]``    clock-to-output  fast    1.854   1.852               +0.002
-**narrow (r10)**
-``ring0_rx_valid``     setup            slow    0.545   0.770     0.226     +0.000
-``ring0_rx_valid``     hold             fast    0.382   0.454     0.072     +0.000
-``ring1_rx_data[31]``  setup            slow    -0.406  -0.237    0.168     -0.001
-``ring1_rx_data[31]``  hold             fast    0.385   0.451     0.067     +0.001
-``host_rx_valid``      setup            slow    0.525   0.753     0.227     -0.001
-``host_rx_valid``      hold             fast    0.338   0.411     0.074     +0.001
-``host_tx_ready``      setup            slow    0.607   0.815     0.208     -0.001
-``host_tx_ready``      hold             fast    0.538   0.593     0.056     +0.001
-``reg_in_valid``       setup            slow    6.936   7.367     0.428     -0.003
-``reg_in_valid``       hold             fast    -0.864  -0.786    0.084     +0.006
-``reg_in_data[0]``     setup            slow    3.767   4.039     0.272     +0.000
-``reg_in_data[0]``     hold             fast    -0.866  -0.786    0.084     +0.004
-``ring0_rx_ready``     clock-to-output  slow    4.127   4.123               +0.003
-``ring0_rx_ready``     clock-to-output  fast    1.427   1.425               +0.002
-``ring1_tx_data[31]``  clock-to-output  slow    2.786   2.787               -0.001
-``ring1_tx_data[31]``  clock-to-output  fast    1.100   1.100               -0.000
-``host_tx_valid``      clock-to-output  slow    2.953   2.953               +0.001
-``host_tx_valid``      clock-to-output  fast    1.120   1.119               +0.001
-``host_rx_ready``      clock-to-output  slow    3.412   3.411               +0.001
-``host_rx_ready``      clock-to-output  fast    1.296   1.296               +0.001
-``reg_out_valid``      clock-to-output  slow    4.865   4.836               +0.029
-``reg_out_valid``      clock-to-output  fast    1.818   1.817               +0.002
-``reg_out_data[7]``    clock-to-output  slow    4.813   4.784               +0.029
-``reg_out_data[7]``    clock-to-output  fast    1.804   1.802               +0.002
+**base (r11)**
+``ring0_rx_valid``     setup            slow    0.350   0.576     0.225     -0.001
+``ring0_rx_valid``     hold             fast    0.331   0.407     0.077     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.556  -0.383    0.171     -0.002
+``ring1_rx_data[31]``  hold             fast    0.459   0.526     0.068     +0.001
+``host_rx_valid``      setup            slow    0.845   1.087     0.240     -0.002
+``host_rx_valid``      hold             fast    0.364   0.436     0.072     +0.001
+``host_tx_ready``      setup            slow    0.448   0.651     0.202     -0.001
+``host_tx_ready``      hold             fast    0.518   0.578     0.061     +0.001
+``reg_in_valid``       setup            slow    8.146   8.640     0.483     -0.011
+``reg_in_valid``       hold             fast    -0.842  -0.774    0.078     +0.010
+``reg_in_data[0]``     setup            slow    4.025   4.298     0.279     +0.005
+``reg_in_data[0]``     hold             fast    -0.964  -0.883    0.084     +0.003
+``ring0_rx_ready``     clock-to-output  slow    4.003   4.002               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.480   1.479               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.824   2.824               -0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.091   1.091               +0.000
+``host_tx_valid``      clock-to-output  slow    2.923   2.922               +0.001
+``host_tx_valid``      clock-to-output  fast    1.114   1.113               +0.001
+``host_rx_ready``      clock-to-output  slow    3.830   3.829               +0.001
+``host_rx_ready``      clock-to-output  fast    1.434   1.433               +0.001
+``reg_out_valid``      clock-to-output  slow    4.712   4.683               +0.029
+``reg_out_valid``      clock-to-output  fast    1.772   1.771               +0.001
+``reg_out_data[7]``    clock-to-output  slow    4.713   4.683               +0.029
+``reg_out_data[7]``    clock-to-output  fast    1.772   1.771               +0.001
+**narrow (r11)**
+``ring0_rx_valid``     setup            slow    0.887   1.128     0.241     -0.001
+``ring0_rx_valid``     hold             fast    0.362   0.434     0.073     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.578  -0.406    0.169     -0.002
+``ring1_rx_data[31]``  hold             fast    0.542   0.606     0.065     +0.001
+``host_rx_valid``      setup            slow    0.902   1.149     0.247     -0.001
+``host_rx_valid``      hold             fast    0.265   0.343     0.079     +0.001
+``host_tx_ready``      setup            slow    0.417   0.625     0.207     -0.001
+``host_tx_ready``      hold             fast    0.558   0.616     0.058     +0.001
+``reg_in_valid``       setup            slow    8.887   9.425     0.530     -0.008
+``reg_in_valid``       hold             fast    -0.859  -0.785    0.083     +0.009
+``reg_in_data[0]``     setup            slow    3.377   3.638     0.255     -0.007
+``reg_in_data[0]``     hold             fast    -0.811  -0.740    0.081     +0.010
+``ring0_rx_ready``     clock-to-output  slow    3.513   3.512               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.306   1.305               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.784   2.784               +0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.101   1.101               +0.000
+``host_tx_valid``      clock-to-output  slow    3.290   3.290               +0.001
+``host_tx_valid``      clock-to-output  fast    1.222   1.221               +0.001
+``host_rx_ready``      clock-to-output  slow    3.729   3.728               +0.001
+``host_rx_ready``      clock-to-output  fast    1.416   1.415               +0.001
+``reg_out_valid``      clock-to-output  slow    4.884   4.857               +0.027
+``reg_out_valid``      clock-to-output  fast    1.811   1.792               +0.019
+``reg_out_data[7]``    clock-to-output  slow    5.017   4.989               +0.028
+``reg_out_data[7]``    clock-to-output  fast    1.867   1.865               +0.002
 =====================  ===============  ======  ======  ========  ========  ==========
 
 The chip top must add each input's OCV term to the view's setup and hold
 values, as extra margin on the paths that end at the block's inputs. On the
-ports compared here the term is 0.17 to 0.23 ns of setup and 0.06 to 0.08 ns
-of hold on ``core_clk`` inputs, and 0.27 to 0.47 ns of setup and 0.08 to
-0.10 ns of hold on ``reg_clk`` inputs (r10). The term grows with the input's
+ports compared here the term is 0.17 to 0.25 ns of setup and 0.06 to 0.08 ns
+of hold on ``core_clk`` inputs, and 0.25 to 0.53 ns of setup and about
+0.08 ns of hold on ``reg_clk`` inputs (r11). The term grows with the input's
 data path and the capture clock's latency, so the other inputs were not
 measured and can differ. The outputs need no such term.
 
@@ -325,26 +343,26 @@ Power
 
 The block has VDD and VSS only. Its supply pins are TopMetal1 straps, 2.2 um
 wide, that run north-south across the whole core at a 75.6 um pitch for each
-net, with VDD and VSS alternating 37.8 um apart (39 VDD and 40 VSS straps in
-r10). The block leaves TopMetal2 to the top, which reaches the straps from
+net, with VDD and VSS alternating 37.8 um apart (38 VDD and 39 VSS straps in
+r11). The block leaves TopMetal2 to the top, which reaches the straps from
 its own TopMetal2 grid through TopVia2. The LEF blocks Metal1 to TopMetal1
 over the whole die, so nothing of the top may cross the block below
 TopMetal2.
 
 =====================================  ================  ================
-figure (r10, sign-off)                 base              narrow
+figure (r11, sign-off)                 base              narrow
 =====================================  ================  ================
-power, workload, typical corner, func  152.5 mW          151.8 mW
-static IR drop, VDD                    0.156% (1.87 mV)  0.114% (1.37 mV)
-static IR drop, VSS                    0.120% (1.44 mV)  0.116% (1.39 mV)
+power, workload, typical corner, func  154.4 mW          155.2 mW
+static IR drop, VDD                    0.134% (1.61 mV)  0.134% (1.61 mV)
+static IR drop, VSS                    0.126% (1.52 mV)  0.134% (1.60 mV)
 =====================================  ================  ================
 
 The requirements set a static IR drop of 3% per rail and share that limit
 between the levels of a hierarchy, because their drops add. The block takes
-at most 0.16% (base) or 0.12% (narrow) of the 1.2 V supply from its TopMetal1
-pins to its cells, which is about a twentieth of the limit. The top's grid
-and supply pads may therefore drop up to 2.84% (base) or 2.88% (narrow) at
-the block's pins at the workload's power.
+at most 0.134% of the 1.2 V supply from its TopMetal1 pins to its cells in
+both revisions, which is about a twentieth of the limit. The top's grid and
+supply pads may therefore drop up to 2.86% at the block's pins at the
+workload's power.
 
 Scan
 ----
@@ -355,7 +373,7 @@ Every flop is a scan flop, and the chains never mix clocks. In ``shift``
 location after placement, so their lengths follow the layout:
 
 ======  ============  ================================  ===========================================
-chain   clock         flops (r10, base and narrow)      ports
+chain   clock         flops (r11, base and narrow)      ports
 ======  ============  ================================  ===========================================
 0 to 6  ``core_clk``  1,821 (chains 0 and 3), 1,820     ``scan_in[N]`` and ``scan_out[N]``, under
                       (chains 1, 2, 4, 5 and 6)         the chain's seventh of the south edge
@@ -367,7 +385,7 @@ That is 13,034 scan flops, and one load takes 1,821 shift cycles (72.8 us).
 ``scan_en`` and ``scan_mode`` sit at the centre of the south edge. The scan
 ports have a 10 ns budget against the mean clock arrival in ``shift``. ``make
 scan-flush`` shifts a pattern through every chain of the final netlist, and
-it passed at both revisions in r10. Capture (``scan_mode`` = 1,
+it passed at both revisions in r11. Capture (``scan_mode`` = 1,
 ``scan_en`` = 0) is not a timed mode of sign-off.
 
 Clock-path slew and TopMetal2 spacing
@@ -380,15 +398,15 @@ The requirements ask for two rules that depend on the design.
   at every corner and mode. Neither ``constraints/func.sdc`` nor
   ``constraints/shift.sdc`` sets any ``set_max_transition``, so the rule does
   not apply. ``make clock-tree`` says the same in its log ("the constraints
-  set no set_max_transition -clock_path, not checked", r10). Sign-off still
+  set no set_max_transition -clock_path, not checked", r11). Sign-off still
   checks the slew at every clock pin at the typical corner against 150 ps
-  (118 ps and 130 ps in r10).
+  (79 ps and 129 ps in r11).
 - TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
   by side for over 50 um (the kit's TM2.bR), power straps and rings
   included. The block draws no TopMetal2, so the rule does not apply to it.
   ``make views-top-base`` and ``make views-top-narrow`` count the shapes on
   TopVia2 (GDS layer 133) and TopMetal2 (GDS layer 134) in each revision's
-  ``6_final.gds`` and fail on any, and they found none in r10. Sign-off's
+  ``6_final.gds`` and fail on any, and they found none in r11. Sign-off's
   routing figures also give 0 um of TopMetal2 wire at both revisions. The
   rule does apply to the top's own TopMetal2 straps over the block.
 
@@ -399,20 +417,16 @@ We commit the LEF and the three Liberty views of each revision under
 ``views/VARIANT/`` with ``make views-commit``, which copies them from
 ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
-Liberty view gets a first comment line that names it as generated. No view is
-committed yet. The first ones will be those of r11.
+Liberty view gets a first comment line that names it as generated. The
+committed views are those of r11, and sign-off's ``rebuilt`` check found them
+equal to the views built from the r11 layouts at both revisions.
 
 Open
 ----
 
-- Setup at the slow corner misses at both revisions in r10, by 1.018 ns at
-  395 endpoints (base) and 0.605 ns at 5 endpoints (narrow). Hold passes at
-  every corner.
-- A few SRAM pins are over their electrical limits in r10, one over the
-  capacitance limit at base (64.61 fF against 64 fF) and five over the slew
-  limit and two over the capacitance limit at narrow.
-- Setup and the electrical pins are being closed in run r11, after which the
-  views check, the pin tables and the figures of these notes are run again
-  on the r11 views.
-- The Liberty views disagree with sign-off at the ports, as shown above. That
-  needs a change in the way the flow writes them.
+- Utilization misses the half-point band at both revisions in r11, at
+  50.61% (base) and 55.75% (narrow), because closure added cell area to the
+  r10 figure that the outline was sized for.
+- The narrow revision passes setup at the slow corner by 4 ps (+0.004 ns,
+  ``func``) in r11, which leaves no margin for a change to its layout or
+  its extraction.

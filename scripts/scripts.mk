@@ -43,8 +43,9 @@ reset-xcheck-fails:
 	grep -q "FAIL app_out_valid is unknown" $(SCRIPTS_BUILD)/reset_xcheck_fails.log
 
 # PIN COMPARISON
+PINS_STAGE ?= 3_place
 compare-pins:
-	BASE_ODB=$(call placed_odb,base,3_place) NARROW_ODB=$(call placed_odb,narrow,3_place) \
+	BASE_ODB=$(call placed_odb,base,$(PINS_STAGE)) NARROW_ODB=$(call placed_odb,narrow,$(PINS_STAGE)) \
 	openroad -exit -no_splash -threads 1 scripts/compare_pins.tcl
 
 compare-pins-fails:
