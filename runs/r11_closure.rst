@@ -163,6 +163,14 @@ placed cells, cell area                          81,788, 1,566,308 um2      81,9
 coverage, mutants                                99.1% / 98.2%, 29 of 30    the same
 ===============================================  =========================  =========================
 
+``signoff run --release`` then ran on the same layouts at commit cbaeecf,
+after the record had been written:
+
+.. code-block:: text
+
+   SIGNOFF PASS ovar_dlr-base: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ovar_dlr-narrow: 32 passed; not applicable: levels, faults
+
 Own scripts on the final layouts (``make scripts-checks`` with the
 ``6_final`` stages, clock tree timed with sign-off's extraction):
 
