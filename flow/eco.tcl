@@ -83,20 +83,32 @@ proc violating_nets {} {
   return [dict values $nets]
 }
 
-proc driver_buffer {net index} {
+# A buffer at an instance pin, placed on the pin. At a driver it takes over
+# the net and the driver feeds it; at a load it feeds that pin alone.
+proc pin_buffer {iterm prefix index} {
   set block [ord::get_db_block]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-  set feed [odb::dbNet_create $block "eco_long_${::env(ECO_ROUND)}_$index"]
+  set net [$iterm getNet]
+  set feed [odb::dbNet_create $block "${prefix}_${::env(ECO_ROUND)}_$index"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_LONG_BUFFER)] \
-    "eco_long_buffer_${::env(ECO_ROUND)}_$index"]
-  $driver disconnect
-  $driver connect $feed
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $net
-  set box [$driver getBBox]
+    "${prefix}_buffer_${::env(ECO_ROUND)}_$index"]
+  $iterm disconnect
+  $iterm connect $feed
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+  }
+  set box [$iterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
+}
+
+proc driver_buffer {net index} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  pin_buffer $driver eco_long $index
   return 1
 }
 
@@ -130,21 +142,6 @@ proc net_capacitance {pin} {
   return [expr {$high eq "" ? $low : $high}]
 }
 
-proc load_buffer {iterm index} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set feed [odb::dbNet_create $block "eco_sram_${::env(ECO_ROUND)}_$index"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_LONG_BUFFER)] \
-    "eco_sram_buffer_${::env(ECO_ROUND)}_$index"]
-  $iterm disconnect
-  $iterm connect $feed
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $feed
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-}
-
 set sram_outputs 0
 set sram_inputs 0
 foreach inst [$block getInsts] {
@@ -160,7 +157,7 @@ foreach inst [$block getInsts] {
       }
     } elseif {[$iterm isInputSignal] && [llength [$net getITerms]] > 1} {
       if {[get_property [sram_pin $inst $iterm] slew_max] > $sram_slew_limit} {
-        load_buffer $iterm $sram_inputs
+        pin_buffer $iterm eco_sram $sram_inputs
         incr sram_inputs
       }
     }

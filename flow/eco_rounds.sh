@@ -37,6 +37,12 @@ gain = new[0] > old[0] + 0.005 or (new[0] >= 0 and new[2] < old[2])
 sys.exit(0 if hold_ok and gain and new[2] <= old[2] else 1)"
 }
 
+# Back to the layout before a round, with its final stage
+undo() {
+  cp $results/5_route.before_eco$1.odb $results/5_route.odb
+  make finish-$variant
+}
+
 mkdir -p build/signoff
 first=${ECO_FIRST_ROUND:-1}
 if [ "$first" -eq 1 ]; then
@@ -54,8 +60,7 @@ else
   echo "$variant round $judged: setup hold electrical = $current" | tee -a $log
   if ! better "$current" "$previous"; then
     echo "$variant round $judged: worse than round $((judged - 1)), undone" | tee -a $log
-    cp $results/5_route.before_eco$judged.odb $results/5_route.odb
-    make finish-$variant
+    undo $judged
     exit 0
   fi
   previous=$current
@@ -72,8 +77,7 @@ for round in $(seq $first $rounds); do
   make eco-$variant ECO_ROUND=$round ECO_SPEF_DIR=$PWD/build/signoff/$variant-eco$((round - 1))/parasitics \
     && make finish-$variant && sign_off $round || {
     echo "$variant round $round: ECO, finish or sign-off failed, round undone" | tee -a $log
-    cp $results/5_route.before_eco$round.odb $results/5_route.odb
-    make finish-$variant
+    undo $round
     exit 1
   }
 
@@ -81,8 +85,7 @@ for round in $(seq $first $rounds); do
   echo "$variant round $round: setup hold electrical = $current" | tee -a $log
   if ! better "$current" "$previous"; then
     echo "$variant round $round: worse than round $((round - 1)), undone" | tee -a $log
-    cp $results/5_route.before_eco$round.odb $results/5_route.odb
-    make finish-$variant
+    undo $round
     break
   fi
   previous=$current

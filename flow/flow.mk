@@ -12,7 +12,7 @@ BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
 .PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
 	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
-	eco-base eco-narrow final-base final-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
+	eco-base eco-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
 
 # SRAM VIEWS
 SRAM_LIB_DIR = $(FLOW_BUILD)/sram_libs
@@ -61,9 +61,6 @@ eco-base eco-narrow: eco-%: $(SRAM_LIBS)
 	$(call orfs,$*) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_route.odb \
 	  ECO_ROUND=$(ECO_ROUND) ECO_LONG_BUFFER=sg13g2_buf_4 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUND) run
-
-final-base final-narrow: final-%: $(SRAM_LIBS)
-	$(call orfs,$*) do-finish do-gds
 
 finish-base finish-narrow: finish-%: $(SRAM_LIBS)
 	$(call orfs,$*) do-finish
