@@ -38,6 +38,9 @@ r10,base,routed after the ECO (sign-off extraction),-1.02,-176.7,0.07,0,0,153084
 r10,narrow,routed after the ECO (sign-off extraction),-0.61,-1.59,0.08,0,0,1529791,80471,52.7
 r11,base,global route (flow estimate),0.05,0.00,,0,,,,
 r11,narrow,global route (flow estimate),0.05,0.00,,0,,,,
+r11,narrow,global route at Metal3 0.5 and Metal5 0.15 (failed: GRT-0116),,,,71,,,,
+r11,base,ECO trial on r10's layout: incremental (20 clock ribs open),-0.07,-0.08,-0.03,0,0,,,
+r11,base,ECO trial on r10's layout: incremental with ruled nets rerouted,0.12,0.00,0.07,0,0,,,
 r11,base,routed before the ECO (sign-off extraction),-0.30,-0.60,0.01,0,0,,,
 r11,narrow,routed before the ECO (sign-off extraction),-0.62,-6.61,0.08,0,0,,,
 r11,base,after ECO round 1 (sign-off extraction),-0.22,-1.37,0.09,0,0,,,
