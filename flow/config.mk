@@ -43,18 +43,22 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # OUTLINE
 # The core holds the SRAMs and the placed cells, with tree and hold repair, at
-# 50% and about 1.5:1. The narrow outline keeps the width and loses a north band
-# that brings the same cells to 55%. Both share the origin and the die margin.
-export CELL_AREA = 1530844
+# about 1.5:1. The narrow outline keeps the width and loses a north band that
+# brings the same cells to 55%. Both share the origin and the die margin.
+# CELL_AREA is the routed cell area of run r11. At exactly 50% the die would be
+# 5.809 mm2, over the 5.8 mm2 goal, so the base is sized for 50.2%.
+export CELL_AREA = 1566308
 export MACRO_AREA = 1287150
 export CORE_LLX = 10.08
 export CORE_LLY = 11.34
 export CORE_MARGIN = 10.08
 OUTLINE := $(shell python3 -c "import math; \
-area = ($(CELL_AREA) + $(MACRO_AREA)) / 0.50; \
+used = $(CELL_AREA) + $(MACRO_AREA); \
+area = used / 0.502; \
 width = round(math.sqrt(1.5 * area) / 0.48) * 0.48; \
 base = round(area / width / 3.78) * 3.78; \
-print('%.2f %.2f %.2f' % (width, base, round(base * 50 / 55 / 3.78) * 3.78))")
+narrow = round(used / 0.55 / width / 3.78) * 3.78; \
+print('%.2f %.2f %.2f' % (width, base, narrow))")
 export CORE_WIDTH = $(word 1,$(OUTLINE))
 export CORE_HEIGHT_BASE = $(word 2,$(OUTLINE))
 export CORE_HEIGHT_NARROW = $(word 3,$(OUTLINE))
