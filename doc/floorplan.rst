@@ -40,40 +40,44 @@ Outline
 
 The plan counted about 0.65 mm2 of standard cells after synthesis and 0.75 mm2
 placed. The netlist came out about twice that size: about 59,400 logic cells
-and 12,509 flops after synthesis, and about 80,600 cells once routed. We
+and 12,509 flops after synthesis, and about 81,800 cells once routed. We
 therefore derive the outline from one measured figure, the routed cell area
 with scan, clock tree, repair and antenna cells and without fill, of the
-final base layout of run r10: ``CELL_AREA`` = 1,530,844 um2 (own utilization
+final base layout of run r11: ``CELL_AREA`` = 1,566,308 um2 (own utilization
 script). Earlier runs used estimates with a margin (1.47 mm2 up to r08, 1.65
 mm2 in r09 and r10), which ended 1.2 points over and 2.1 points under the
-targets.
+targets. Run r11 took r10's routed area (1,530,844 um2), and its long-wire
+buffers, hold repair and sized drivers added 2.3% to it, which ended at 50.61%
+and 55.75%, just outside the band.
+
+At exactly 50% the base die would be 2,945.76 x 1,971.90 um (5.809 mm2), over
+the 5.8 mm2 goal of the limits. The base core is therefore sized for 50.2%,
+which stays inside the half-point band and meets the goal. The narrow core is
+sized for 55.0% from the same figure.
 
 =================  =====================================================  ==================
 quantity           derivation                                             value
 =================  =====================================================  ==================
-base core area     (1.531 + 1.287) mm2 / 0.50                             5.636 mm2
-base core          width = sqrt(1.5 x area) on the 0.48 um site grid,     2,907.36 x 1,939.14
+base core area     (1.566 + 1.287) mm2 / 0.502                            5.684 mm2
+base core          width = sqrt(1.5 x area) on the 0.48 um site grid,     2,919.84 x 1,946.70
                    height = area / width on the 3.78 um row grid          um
-narrow core        same width, height x 50 / 55 on the row grid           2,907.36 x 1,761.48
-                                                                          um
-north band         base height minus narrow height                        177.66 um
-die                core plus a 10.08 um margin, core origin at            2,927.52 x 1,960.56
-                   (10.08, 11.34)                                         um (base, 5.740 mm2),
-                                                                          2,927.52 x 1,782.90
-                                                                          um (narrow)
+narrow core        same width, height = (1.566 + 1.287) mm2 / 0.55 /      2,919.84 x 1,776.60
+                   width on the row grid                                  um
+north band         base height minus narrow height                        170.10 um
+die                core plus a 10.08 um margin, core origin at            2,940.00 x 1,968.12
+                   (10.08, 11.34)                                         um (base, 5.786 mm2),
+                                                                          2,940.00 x 1,798.02
+                                                                          um (narrow, 5.286 mm2)
 =================  =====================================================  ==================
 
-The base core comes to 50.0% and the narrow core to 55.0% at ``CELL_AREA``,
-and the base die stays under the 5.8 mm2 goal of the limits. Closure adds or
-removes cells, so the utilization script allows half a point either way on
-the final layouts. In run r11 the long-wire buffers, hold repair and the ECO's
-sized drivers added 2.3% of cell area (1,566,308 um2 at base), which ends at
-50.61% and 55.75%, just outside that band. The next outline takes its
-``CELL_AREA`` from r11's routed base layout.
+At ``CELL_AREA`` the base core comes to 50.20% and the narrow core to 55.01%.
+Closure adds or removes cells, so the utilization script allows half a point
+either way on the final layouts. The base band then holds between 1.1% more
+and 2.5% less cell area than r11.
 
 West, east and south pins lie below the narrow outline's north edge, so that
 both revisions keep them exactly. North pins keep order and spacing and move
-down with the edge by 177.66 um.
+down with the edge by 170.10 um.
 
 Zones
 -----
