@@ -56,6 +56,7 @@ layout-base layout-narrow: layout-%:
 	$(MAKE) route-$*
 	$(MAKE) finish-$*
 	$(MAKE) eco-rounds-$*
+	$(MAKE) eco-clock-$*
 	$(MAKE) gds-$*
 
 # The views are built first, so that sign-off compares them with the

@@ -12,7 +12,7 @@ BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
 .PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
 	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
-	eco-base eco-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow
+	eco-base eco-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow eco-clock-base eco-clock-narrow
 
 # SRAM VIEWS
 SRAM_LIB_DIR = $(FLOW_BUILD)/sram_libs
@@ -59,7 +59,7 @@ ECO_ROUND ?= 1
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$*-eco0/parasitics
 eco-base eco-narrow: eco-%: $(SRAM_LIBS)
 	$(call orfs,$*) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_route.odb \
-	  ECO_ROUND=$(ECO_ROUND) ECO_LONG_BUFFER=sg13g2_buf_4 \
+	  ECO_ROUND=$(ECO_ROUND) ECO_LONG_BUFFER=sg13g2_buf_4 $(if $(ECO_CLOCK_MOVES),ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUND) run
 
 finish-base finish-narrow: finish-%: $(SRAM_LIBS)
@@ -70,6 +70,9 @@ gds-base gds-narrow: gds-%: $(SRAM_LIBS)
 
 eco-rounds-base eco-rounds-narrow: eco-rounds-%:
 	flow/eco_rounds.sh $*
+
+eco-clock-base eco-clock-narrow: eco-clock-%:
+	flow/eco_clock.sh $*
 
 # A name in the constraints that matches nothing only warns in the flow, so its
 # logs are searched for those warnings.
