@@ -122,7 +122,10 @@ views-base views-narrow: views-%:
 	  openroad -exit -no_splash -threads 2 flow/views.tcl > $(VIEWS)/$*/views_$$corner.log 2>&1 \
 	  || { tail -20 $(VIEWS)/$*/views_$$corner.log; exit 1; }; \
 	done
-	cd $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$* && cp 6_final.gds 6_final.v $(VIEWS)/$*/
+	VIEW_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/6_final.odb VIEW_OUT=$(VIEWS)/$* \
+	  openroad -exit -no_splash -threads 1 flow/views_netlist.tcl > $(VIEWS)/$*/views_netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$*/views_netlist.log; exit 1; }
+	cp $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/6_final.gds $(VIEWS)/$*/
 	cp build/signoff/$*-views/parasitics/*.spef $(VIEWS)/$*/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/$*/
 

@@ -7,12 +7,10 @@ VIEWS_VARIANTS = base narrow
 .PHONY: views-top-base views-top-narrow views-top-fails views-commit pin-table-base pin-table-narrow
 
 # TOP-LEVEL CHECK OF THE VIEWS
-# The views' netlist has no antenna diodes, which the netlist writer leaves
-# out, so sign-off's SPEF names pins that it lacks. Those warnings are not shown.
 # $(1) is the step, $(2) the output folder, $(3) the log's name and $(4) other settings.
 views_top = mkdir -p $(2) && $(4) VIEWS_STEP=$(1) VIEWS_OUT=$(2) \
 	openroad -exit -no_splash -threads $(VIEWS_THREADS) scripts/views_top.tcl > $(2)/$(3).log 2>&1; \
-	status=$$?; grep -v -e "^\[INFO" -e "^\[WARNING STA-16[45][08]" $(2)/$(3).log; test $$status -eq 0
+	status=$$?; grep -v "^\[INFO" $(2)/$(3).log; test $$status -eq 0
 
 # TopVia2 is GDS layer 133 and TopMetal2 is 134 in the kit's layer map.
 top_layers = import sys, klayout.db as db; \
@@ -21,11 +19,20 @@ top_layers = import sys, klayout.db as db; \
 	print(('FAIL ' if counts else '') + '%s: shapes on TopVia2 and TopMetal2: %s' % (sys.argv[1], counts or 'none')); \
 	sys.exit(1 if counts else 0)
 
+# A SPEF pin that the netlist lacks makes the reader drop the wire beyond it
+# (an antenna diode in series took 69 ps off host_tx_valid in r12), so the
+# reference fails on those warnings.
+reference = $(call views_top,reference,$(2),reference_$(3),VIEWS_DIR=$(1) VIEWS_CORNER=$(3)) && \
+	if grep -qE "WARNING STA-16(48|50)" $(2)/reference_$(3).log; then \
+	  echo "FAIL reference_$(3): sign-off's SPEF names pins or nets that $(1)/6_final.v lacks"; \
+	  rm -f $(2)/reference_$(3).tsv; exit 1; \
+	fi
+
 $(VIEWS_TOP)/%/reference_slow.tsv: $(VIEWS)/%/6_final.v $(VIEWS)/%/slow_1p08V_125C.spef $(VIEWS)/%/func.sdc scripts/views_top.tcl
-	@$(call views_top,reference,$(VIEWS_TOP)/$*,reference_slow,VIEWS_DIR=$(VIEWS)/$* VIEWS_CORNER=slow)
+	@$(call reference,$(VIEWS)/$*,$(VIEWS_TOP)/$*,slow)
 
 $(VIEWS_TOP)/%/reference_fast.tsv: $(VIEWS)/%/6_final.v $(VIEWS)/%/fast_1p32V_m40C.spef $(VIEWS)/%/func.sdc scripts/views_top.tcl
-	@$(call views_top,reference,$(VIEWS_TOP)/$*,reference_fast,VIEWS_DIR=$(VIEWS)/$* VIEWS_CORNER=fast)
+	@$(call reference,$(VIEWS)/$*,$(VIEWS_TOP)/$*,fast)
 
 views-top-base views-top-narrow: views-top-%: $(VIEWS_TOP)/%/reference_slow.tsv $(VIEWS_TOP)/%/reference_fast.tsv
 	@for corner in slow fast; do \
@@ -36,8 +43,8 @@ views-top-base views-top-narrow: views-top-%: $(VIEWS_TOP)/%/reference_slow.tsv 
 	cat $(VIEWS_TOP)/$*/layers.log; test -z "$$failed"
 
 # The base views with the fast Liberty view replaced by the slow one and one
-# output's arcs 0.2 ns later, timed against the base sign-off figures, and a
-# GDS with a TopMetal2 line.
+# output's arcs 0.2 ns later, timed against the base sign-off figures, a GDS
+# with a TopMetal2 line, and the flow's netlist, which lacks the diodes.
 VIEWS_DAMAGE = $(VIEWS_TOP)/damage
 views-top-fails: $(VIEWS_TOP)/base/reference_slow.tsv $(VIEWS_TOP)/base/reference_fast.tsv
 	rm -rf $(VIEWS_DAMAGE)
@@ -56,6 +63,12 @@ views-top-fails: $(VIEWS_TOP)/base/reference_slow.tsv $(VIEWS_TOP)/base/referenc
 	@$(PYTHON_EXE) -c "$(top_layers)" $(VIEWS_DAMAGE)/topmetal2.gds > $(VIEWS_DAMAGE)/layers.log 2>&1; \
 	status=$$?; cat $(VIEWS_DAMAGE)/layers.log; test $$status -ne 0
 	grep -q "^FAIL .*134/0" $(VIEWS_DAMAGE)/layers.log
+	rm -rf $(VIEWS_DAMAGE)/diodes && mkdir -p $(VIEWS_DAMAGE)/diodes
+	for file in $(VIEWS)/base/*; do ln -s $$file $(VIEWS_DAMAGE)/diodes/; done
+	ln -sf $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/6_final.v $(VIEWS_DAMAGE)/diodes/6_final.v
+	@($(call reference,$(VIEWS_DAMAGE)/diodes,$(VIEWS_DAMAGE),slow)) > $(VIEWS_DAMAGE)/diodes.log; \
+	status=$$?; tail -1 $(VIEWS_DAMAGE)/diodes.log; test $$status -ne 0
+	grep -q "^FAIL reference_slow: sign-off's SPEF names pins or nets" $(VIEWS_DAMAGE)/diodes.log
 
 # COMMITTED VIEWS
 # The LEF stays exactly as built, because sign-off's rebuilt check compares it
