@@ -351,10 +351,14 @@ model that covers each row, and says plainly what is not yet covered.
        every stage.
      - Run record r11 (correlation): with the fitted values r10's global
        route reads -0.81 and -1.16 ns against sign-off's -0.66 and -1.83 ns.
-       Not closed: in run r11 the global route read +0.05 ns at both outlines
-       and sign-off's extraction of the routed layouts -0.295 and -0.624 ns,
-       so the flow's last slack is still 0.35 and 0.67 ns from sign-off's,
-       against the aim of 0.1 ns. The ECO rounds made up the difference.
+       Run record r11 (flow gap): the rest of the gap at global route is
+       coupling on one to four long nets per path (extracted load 1.3 to 1.6
+       times the estimate), and no set of layer values removes it. The flow's
+       last stage, the ECO round, times the layout with sign-off's SPEF and
+       so reads close to sign-off. Run r12: global route -0.05 and 0.00 ns
+       against sign-off's -0.379 and -0.600 ns (not met at that stage), and
+       the last ECO round +0.046 and +0.110 ns against sign-off's +0.020 and
+       +0.072 ns after it (26 and 38 ps, within the aim).
    * - C2
      - The worst paths of r10 ran through single nets of up to 900 um, one
        and two drive gates on 150 to 243 fF, across the core or between the

@@ -47,3 +47,11 @@ r11,base,after ECO round 1 (sign-off extraction),-0.22,-1.37,0.09,0,0,,,
 r11,narrow,after ECO round 1 (sign-off extraction),-0.03,-0.04,0.09,0,0,,,
 r11,base,after ECO round 2 (sign-off extraction),0.16,0.00,0.10,0,0,1566308,81788,50.6
 r11,narrow,after ECO round 2 (sign-off extraction),0.00,0.00,0.09,0,0,1567879,81943,55.8
+r12,base,global route (flow estimate),-0.05,-0.05,,0,,,,
+r12,narrow,global route (flow estimate),0.00,0.00,,0,,,,
+r12,base,routed before the ECO (sign-off extraction),-0.38,-0.55,0.02,0,0,,,
+r12,narrow,routed before the ECO (sign-off extraction),-0.60,-4.16,0.05,0,0,,,
+r12,base,after ECO round 1 (sign-off extraction),-0.09,-0.46,0.06,0,0,,,
+r12,narrow,after ECO round 1 (sign-off extraction),-0.04,-0.04,0.07,0,0,,,
+r12,base,after ECO round 2 (sign-off extraction),0.02,0.00,0.05,0,0,1564826,81686,50.2
+r12,narrow,after ECO round 2 (sign-off extraction),0.07,0.00,0.10,0,0,1567778,81958,55.0
