@@ -6,8 +6,8 @@ and every fault they could show with a concrete failing case was fixed in the
 plan (R1 to R13). A second reading found five hazards that became the design
 rules of the specification (D1 to D5). Writing the specification turned up
 further faults (S1 to S6), the first placements and layouts two more (F1,
-F2) and the testbench one (T1). Closure of the routed layouts found five
-classes of sign-off miss, each traced to a cause in the flow (C1 to C5). No
+F2) and the testbench one (T1). Closure of the routed layouts found six
+classes of sign-off miss, each traced to a cause in the flow (C1 to C6). No
 requirement was eased.
 
 The testbench has ten runs (``test=workload``, ``forward``, ``filter``,
@@ -388,6 +388,8 @@ model that covers each row, and says plainly what is not yet covered.
        ns, 609 nets routed again, parasitics complete. Run r11, two rounds at
        each outline: setup -0.295, -0.221, +0.156 ns (base) and -0.624,
        -0.028, +0.004 ns (narrow), with weak drivers sized up in round 2.
+       Run r12, from one command: -0.379, -0.089, +0.020 ns (base) and
+       -0.600, -0.039, +0.072 ns (narrow).
    * - C4
      - SRAM outputs over their 64 fF limit and SRAM inputs over their
        0.595 ns slew limit stayed at sign-off after every repair.
@@ -401,7 +403,8 @@ model that covers each row, and says plainly what is not yet covered.
      - Trial on the r10 base layout: 3 outputs and 2 inputs found and
        buffered. Run r11: 1 (base) and 3 (narrow) SRAM outputs buffered in
        round 1, after which sign-off's electrical group passes at both
-       outlines.
+       outlines. Run r12: 1 and 3 SRAM pins buffered in round 1, and the
+       electrical group passes at both outlines after it.
    * - C5
      - Hold must stay non-negative at every corner and mode after each ECO
        round, SRAM inputs included. The first incremental ECO trial left
@@ -414,4 +417,22 @@ model that covers each row, and says plainly what is not yet covered.
        removed the cause.
      - Trial on the r10 base layout: hold +0.070 ns. Run r11: hold at every
        corner and mode stays non-negative after each round, worst +0.097 ns
-       (base) and +0.093 ns (narrow) at the fast corner after round 2.
+       (base) and +0.093 ns (narrow) at the fast corner after round 2. Run
+       r12: non-negative after every round and after the clock-leaf stage,
+       worst +0.054 ns (base, shift) and +0.026 ns (narrow) at the fast
+       corner.
+   * - C6
+     - At narrow in r12, 11 register clock pins read 175.6 ps of slew at the
+       typical corner against 150 ps, all under three leaf buffers of the
+       tree below ``clock_branch_44_1``.
+     - medium
+     - The tree builder placed the three leaves 436 to 471 um from the
+       registers they drive, and the leaf wire set the slew. A stage after
+       the ECO rounds (``flow/eco_clock.sh``) lists every clock driver whose
+       clock pins reach 130 ps on sign-off's typical extraction
+       (``flow/clock_leaves.tcl``), places it on the centre of its pins in
+       one incremental ECO round, and undoes the round if sign-off's slack,
+       electrical or clock group then fails.
+     - Run r12: at narrow the three leaves moved and 5 nets were routed
+       again, and the clock-pin slew fell to 109.1 ps with setup unchanged
+       (+0.072 ns) and hold +0.026 ns. At base nothing was listed (74.1 ps).

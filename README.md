@@ -158,14 +158,19 @@ took 15 minutes 59 seconds at commit cbaeecf.
 stage a recipe line: synthesis, placement, the clock tree, global and
 detailed routing, the finish stage, the ECO rounds (`flow/eco_rounds.sh` with
 `flow/eco.tcl`, on sign-off's extraction until its figures stop improving, at
-most three), GDS, the hand-off views, `signoff run --record` (the narrow
-revision through `signoff/ovar_dlr_narrow.toml`, which keeps the base's west,
-east and south pins) and the own scripts (utilization, insertion delay and
-skew, scan flush, reset check, narrow pins). With both outlines side by side
-on 12 threads, r11 took about an hour to route, 30 to 40 minutes for each ECO
-round and 70 minutes for each full sign-off run. It runs outside CI.
+most three), the clock-leaf stage (`flow/eco_clock.sh`, which moves leaf
+buffers whose clock pins reach 130 ps at the typical corner), GDS, the
+hand-off views, `signoff run --record` (the narrow revision through
+`signoff/ovar_dlr_narrow.toml`, which keeps the base's west, east and south
+pins) and the own scripts (utilization, insertion delay and skew, scan
+flush, reset check, narrow pins). With both outlines side by side at 6
+threads each, r12 took 3 hours 1 minute from a clean clone to the views
+(detailed routing 38 and 69 minutes, each ECO round 30 to 42 minutes), and a
+full sign-off run takes about 55 minutes. It runs outside CI. After a change
+of layout, `make views-commit` must be committed before the sign-off stage,
+because sign-off compares the committed views with the rebuilt ones.
 
-`runs/signoff.csv` is written by `signoff run --record` (r11, both outlines)
+`runs/signoff.csv` is written by `signoff run --record` (r12, both outlines)
 and holds the figures that the check `record` compares later runs with.
 
 The hand-off views of an outline (`make views-base`, `make views-narrow`)
@@ -179,7 +184,7 @@ sign-off timing.
 
 Other targets: `make place-base`, `make cts-base`, `make grt-base`,
 `make route-base`, `make finish-base`, `make eco-rounds-base`,
-`make gds-base` (and the same for narrow), `make timing-base`,
+`make eco-clock-base`, `make gds-base` (and the same for narrow), `make timing-base`,
 `make check-floorplan`, `make reset-xcheck`, `make compare-pins`,
 `make scan-flush`, `make clock-tree`, `make utilization`,
 `make pin-table-base`, `make picture-base`, `make model`.
