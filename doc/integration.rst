@@ -11,25 +11,29 @@ views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
 - ``ovar_dlr.lef``, the abstract,
 - ``ovar_dlr_slow.lib``, ``ovar_dlr_typ.lib`` and ``ovar_dlr_fast.lib``, the
   timing views, each written in an OpenROAD session of its own,
-- ``6_final.v``, the final netlist,
+- ``6_final.v``, the final netlist, written from the layout database with the
+  antenna diodes kept and only fill and decap cells left out
+  (``flow/views_netlist.tcl``), so that it times correctly with sign-off's
+  SPEF,
 - sign-off's SPEF of each corner (``slow_1p08V_125C.spef``,
   ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``),
 - ``func.sdc`` and ``shift.sdc``, the constraints of the two modes.
 
-Every measured figure below comes from run r11, which built the final
+Every measured figure below comes from run r12, which built the final
 layouts of both revisions at the outline below, and each table names the
-run. The views of
-r11 are the ones committed under ``views/`` and checked with the make targets
-named here. Both revisions pass sign-off in full:
+run. At narrow, r12 added one ECO stage after the timing ECO that moved
+three clock leaf buffers (see Clock). The views of r12 are the ones committed
+under ``views/`` and checked with the make targets named here. Both revisions
+pass sign-off in full:
 
 ====================================  =====  ===============================  ===============================
-figure (r11, full sign-off)           limit  base                             narrow
+figure (r12, full sign-off)           limit  base                             narrow
 ====================================  =====  ===============================  ===============================
 verdict                                      PASS                             PASS
-setup, func, slow / typical / fast    0      +0.156 / +1.865 / +2.566 ns      +0.004 / +1.821 / +2.545 ns
-hold, func, slow / typical / fast     0      +0.265 / +0.172 / +0.097 ns      +0.212 / +0.177 / +0.093 ns
-setup, shift, slow / typical / fast   0      +19.981 / +23.916 / +26.064 ns   +19.164 / +23.535 / +25.904 ns
-hold, shift, slow / typical / fast    0      +0.265 / +0.172 / +0.097 ns      +0.212 / +0.168 / +0.093 ns
+setup, func, slow / typical / fast    0      +0.020 / +1.803 / +2.567 ns      +0.072 / +1.829 / +2.569 ns
+hold, func, slow / typical / fast     0      +0.244 / +0.167 / +0.100 ns      +0.239 / +0.129 / +0.026 ns
+setup, shift, slow / typical / fast   0      +20.072 / +24.021 / +26.175 ns   +19.753 / +23.945 / +26.224 ns
+hold, shift, slow / typical / fast    0      +0.170 / +0.113 / +0.054 ns      +0.239 / +0.129 / +0.026 ns
 DRC (kit deck), LVS                   clean  clean, clean                     clean, clean
 ====================================  =====  ===============================  ===============================
 
@@ -39,28 +43,32 @@ density rules, so the chip top's DRC must cover density.
 Outline
 -------
 
-The flow configuration derives the outline from the r10 standard-cell area
-(1.531 mm2) and the SRAM area (1.287 mm2). The base core holds both at 50% in
-about 1.5:1, with the width on the 0.48 um site grid and the height on the
-3.78 um row grid. The narrow core keeps the width and takes the base height
-x 50 / 55 on the row grid.
+The flow configuration derives the outline from the routed standard-cell
+area of r11's base layout (1,566,308 um2, without fill) and the SRAM area
+(1.287 mm2). At exactly 50% the base die would be 5.809 mm2, over the
+5.8 mm2 goal, so the base core holds both at 50.2% in about 1.5:1, with the
+width on the 0.48 um site grid and the height on the 3.78 um row grid. The
+narrow core keeps the width and takes its height as the cell and SRAM area
+divided by 0.55 and by the width, on the row grid (Ovar-DLR floorplan and
+clocking, Outline).
 
 =========================================  ======================  ======================
-r11 (final layouts)                        base                    narrow
+r12 (final layouts)                        base                    narrow
 =========================================  ======================  ======================
-core                                       2,907.36 x 1,939.14 um  2,907.36 x 1,761.48 um
-die                                        2,927.52 x 1,960.56 um  2,927.52 x 1,782.90 um
-north band given up                                                177.66 um
-placed cells (no fill)                     81,788                  81,943
-standard-cell area                         1,566,308 um2           1,567,879 um2
-utilization, cells and SRAMs               50.61%                  55.75%
+core                                       2,919.84 x 1,946.70 um  2,919.84 x 1,776.60 um
+die                                        2,940.00 x 1,968.12 um  2,940.00 x 1,798.02 um
+north band given up                                                170.10 um
+placed cells (no fill)                     81,686                  81,958
+standard-cell area                         1,564,826 um2           1,567,778 um2
+utilization, cells and SRAMs               50.18%                  55.04%
 =========================================  ======================  ======================
 
 The core's lower left corner is at (10.08, 11.34) um in both revisions, and
 the die ends 10.08 um beyond the core on the east and north sides. Closure
-added 2.3% (base) and 2.4% (narrow) to the r10 cell area that the outline
-was sized for, so utilization ends 0.61 and 0.75 points above 50% and 55%,
-outside the half-point band of our own check (``make utilization``).
+ended within 0.1% of the cell area that the outline was sized for (1,482 um2
+less at base, 1,470 um2 more at narrow), so utilization ends at 50.18% and
+55.04%, inside the half-point band of our own check (``make utilization``,
+which passed at both revisions in r12).
 
 Pins
 ----
@@ -82,9 +90,9 @@ south  ``core_clk``, ``core_rst_n``, scan          20     Metal4  clock and rese
 The halves of the west and east edges are those of the narrow core's height,
 so the west, east and south pins sit at exactly the same positions in both
 revisions. The 20 north pins keep their order and their x positions and move
-down with the north edge by the north band, 177.66 um. In r11 ``make
-compare-pins`` found the 20 north pins of the placed databases moved
-straight down by 177.66 um with their order, layer and spacing kept, and
+down with the north edge by the north band, 170.10 um. In r12 ``make
+compare-pins`` found the 20 north pins of the final databases moved
+straight down by 170.10 um with their order, layer and spacing kept, and
 sign-off's ``frozen`` check of the narrow revision found its west, east and
 south pins unchanged from the base's final layout.
 
@@ -92,46 +100,53 @@ The position of every pin is in generated tables,
 `Ovar-DLR pins, base outline <pins_base.rst>`_ and
 `Ovar-DLR pins, narrow outline <pins_narrow.rst>`_, which ``make
 pin-table-base`` and ``make pin-table-narrow`` write from the LEF of the
-views. Both tables come from the r11 LEFs.
+views. Both tables come from the r12 LEFs.
 
 Clock
 -----
 
 ``core_clk`` enters on the south edge at the southwest corner (Metal4, pin
-centre 30.24 um from the die's west edge in r11), next to the root of the
+centre 30.24 um from the die's west edge in r12), next to the root of the
 block's tree. A buffered trunk runs east along the south band to a spine
 that runs north, and ribs feed taps in the channels and strips (Ovar-DLR
 floorplan and clocking, Clock). ``reg_clk`` enters at the centre of the north
 edge and has its own small tree.
 
 ==============================================  =======  ========================  ========================
-figure (r11, final layouts)                     limit    base                      narrow
+figure (r12, final layouts)                     limit    base                      narrow
 ==============================================  =======  ========================  ========================
-insertion delay, latest sink, slow              3.0 ns   2.508 ns                  2.400 ns
-skew, every register and SRAM, slow             0.6 ns   0.568 ns                  0.429 ns
-mean arrival at the registers, ``core_clk``,             2.146 / 1.375 / 0.949 ns  2.095 / 1.350 / 0.937 ns
+insertion delay, latest sink, slow              3.0 ns   2.433 ns                  2.374 ns
+skew, every register and SRAM, slow             0.6 ns   0.559 ns                  0.437 ns
+mean arrival at the registers, ``core_clk``,             2.096 / 1.350 / 0.937 ns  2.068 / 1.323 / 0.912 ns
 slow / typical / fast
-mean arrival at the registers, ``reg_clk``,              1.122 / 0.736 / 0.513 ns  1.143 / 0.747 / 0.516 ns
+mean arrival at the registers, ``reg_clk``,              1.105 / 0.724 / 0.503 ns  1.128 / 0.734 / 0.506 ns
 slow / typical / fast
-skew at the port registers, slow                0.5 ns   0.318 ns                  0.231 ns
-clock-pin slew, typical                         150 ps   79 ps                     129 ps
+skew at the port registers, slow                0.5 ns   0.329 ns                  0.219 ns
+clock-pin slew, typical                         150 ps   74 ps                     109 ps
 ==============================================  =======  ========================  ========================
 
 The first two rows are from our own script (``make clock-tree``) on
 sign-off's extraction with the 5% derates, and the others from sign-off. At
-base the skew is 32 ps inside its limit, set by the ungated registers, whose
-sinks lie between 1.940 and 2.508 ns. The port budgets below count from the
+base the skew is 41 ps inside its limit, set by the ungated registers, whose
+sinks lie between 1.874 and 2.433 ns. The port budgets below count from the
 mean arrival at the block's registers, so the top must clock its own
 registers that exchange data with the block that much later than the
 block's clock pin. In other words, the top's tree treats the ``core_clk`` pin
-as a sink that already has 2.15 ns (base) or 2.10 ns (narrow) of insertion
+as a sink that already has 2.10 ns (base) or 2.07 ns (narrow) of insertion
 delay at the slow corner and balances it against the top's port registers,
-and the same holds for ``reg_clk`` with 1.12 ns (base) or 1.14 ns (narrow).
+and the same holds for ``reg_clk`` with 1.10 ns (base) or 1.13 ns (narrow).
 The Liberty views carry the block's tree as minimum and maximum clock tree
 paths on both clock pins, so a tree builder that reads them can do this
-balancing. The requirements hold the
-block's insertion delay within 3.0 ns so that it matches the neighbouring
-blocks.
+balancing. The requirements hold the block's insertion delay
+within 3.0 ns so that it matches the neighbouring blocks.
+
+At narrow the tree builder had left three leaf buffers of the input buffer's
+length registers 436 to 471 um from the registers they drive, and their leaf
+wire took the clock-pin slew to 175.6 ps at the typical corner. An ECO stage
+after the timing ECO (``make eco-clock-narrow``) placed each of them at the
+centre of its clock pins and routed their nets again, which brought the slew
+down to 109.1 ps (Run r12: one command from a clean checkout, Clock-pin slew
+at narrow). The same stage found nothing to move at base.
 
 Port timing
 -----------
@@ -172,9 +187,13 @@ driving each clock port and 20 fF on every output.
 
 The two SDC files source sign-off's SDC helper (``sdc.tcl`` of the sign-off
 installation) for ``at_mean_arrival``, so a top that reads them needs that
-file. The netlist leaves out the antenna diodes (250 at base and 200 at
-narrow in r11), whose pins the SPEF still names. A flat STA therefore warns
-about them and misses their small pin capacitance.
+file. The hand-off netlist holds the antenna diodes (183 at base and 204 at
+narrow in r12), because sign-off's SPEF names their pins. A netlist without
+them loses the extracted wire beyond any diode that sits in series on a net,
+and in r12 that made a flat STA 69 ps optimistic on ``host_tx_valid`` at
+narrow (Run r12: top-level check of the narrow views, host_tx_valid). A top
+that times the block flat must therefore use the hand-off ``6_final.v`` and
+not the flow's own netlist.
 
 =====  =============================  =========================================================
 mode   held by case analysis          views
@@ -211,12 +230,15 @@ and carries the block's drivers, load and derates. Setup is timed at the
 slow corner with the slow view and hold at the fast corner with the fast
 view, each in an OpenROAD session of its own. The block's part of each path
 (an input's setup or hold requirement at its pin, an output's
-clock-to-output) is compared with an STA of the final netlist with
+clock-to-output) is compared with an STA of the hand-off netlist with
 sign-off's SPEF and ``func.sdc`` at the same corner. In that STA every figure
 counts from the clock edge at the block's clock pin and from the data edge at
 the input pin. OpenSTA puts a port's driving-cell delay on the wire from the
 port to its loads, so the reference STA measures each driving cell's delay
 by replacing it with its transition, takes it off and sets the cell again.
+The reference STA fails if sign-off's SPEF names a pin or a net that the
+netlist lacks (OpenSTA's STA-1648 and STA-1650 warnings), because the
+extracted net is then cut at that pin.
 
 The views carry no OCV derate on their setup and hold values. The top's 5%
 derates scale the views' delay arcs, which matches sign-off, but a check
@@ -229,76 +251,84 @@ figure less that term. A figure that differs by more than 50 ps fails, and
 so does an output whose clock-to-output in the fast view is not below the
 one in the slow view. ``make views-top-fails`` runs the check on base views
 with the fast view replaced by the slow one and one output's arcs made
-0.2 ns later, and on a GDS with one TopMetal2 line, and it must fail on each.
+0.2 ns later, on a GDS with one TopMetal2 line, and with the flow's netlist,
+which lacks the diodes, in place of the hand-off one, and it must fail on
+each. In r12 it failed on each (19 failed items on the damaged views, the
+TopMetal2 shape, and the diode pins that the SPEF names and the netlist
+lacks).
 
-On the r11 views both revisions pass. The largest difference is 29 ps, on
-the ``reg_clk`` outputs at the slow corner, where the clock port's net has two
-loads and the reference takes the driving cell's delay to the later one. The
-slow rows give setup and the latest clock-to-output, the fast rows hold and
-the earliest clock-to-output. All figures are in ns.
+On the r12 views, with the hand-off netlists that keep the diodes, both
+revisions pass. The largest difference is 27 ps at base and 25 ps at narrow,
+on ``reg_out_valid`` and ``reg_out_data[7]`` at the slow corner. The diodes
+play no part in it, because these outputs had the same arrival from the
+flow's diode-free netlist as from the layout database. In r11 we put this
+difference down to the clock port's net, which has two loads, where the
+reference takes the driving cell's delay to the later one, and it was not
+traced again in r12. The slow rows give setup and the latest clock-to-output,
+the fast rows hold and the earliest clock-to-output. All figures are in ns.
 
 =====================  ===============  ======  ======  ========  ========  ==========
 port                   figure           corner  view    sign-off  OCV term  difference
 =====================  ===============  ======  ======  ========  ========  ==========
-**base (r11)**
-``ring0_rx_valid``     setup            slow    0.350   0.576     0.225     -0.001
-``ring0_rx_valid``     hold             fast    0.331   0.407     0.077     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.556  -0.383    0.171     -0.002
-``ring1_rx_data[31]``  hold             fast    0.459   0.526     0.068     +0.001
-``host_rx_valid``      setup            slow    0.845   1.087     0.240     -0.002
-``host_rx_valid``      hold             fast    0.364   0.436     0.072     +0.001
-``host_tx_ready``      setup            slow    0.448   0.651     0.202     -0.001
-``host_tx_ready``      hold             fast    0.518   0.578     0.061     +0.001
-``reg_in_valid``       setup            slow    8.146   8.640     0.483     -0.011
-``reg_in_valid``       hold             fast    -0.842  -0.774    0.078     +0.010
-``reg_in_data[0]``     setup            slow    4.025   4.298     0.279     +0.005
-``reg_in_data[0]``     hold             fast    -0.964  -0.883    0.084     +0.003
-``ring0_rx_ready``     clock-to-output  slow    4.003   4.002               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.480   1.479               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.824   2.824               -0.000
-``ring1_tx_data[31]``  clock-to-output  fast    1.091   1.091               +0.000
-``host_tx_valid``      clock-to-output  slow    2.923   2.922               +0.001
-``host_tx_valid``      clock-to-output  fast    1.114   1.113               +0.001
-``host_rx_ready``      clock-to-output  slow    3.830   3.829               +0.001
-``host_rx_ready``      clock-to-output  fast    1.434   1.433               +0.001
-``reg_out_valid``      clock-to-output  slow    4.712   4.683               +0.029
-``reg_out_valid``      clock-to-output  fast    1.772   1.771               +0.001
-``reg_out_data[7]``    clock-to-output  slow    4.713   4.683               +0.029
-``reg_out_data[7]``    clock-to-output  fast    1.772   1.771               +0.001
-**narrow (r11)**
-``ring0_rx_valid``     setup            slow    0.887   1.128     0.241     -0.001
-``ring0_rx_valid``     hold             fast    0.362   0.434     0.073     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.578  -0.406    0.169     -0.002
-``ring1_rx_data[31]``  hold             fast    0.542   0.606     0.065     +0.001
-``host_rx_valid``      setup            slow    0.902   1.149     0.247     -0.001
-``host_rx_valid``      hold             fast    0.265   0.343     0.079     +0.001
-``host_tx_ready``      setup            slow    0.417   0.625     0.207     -0.001
-``host_tx_ready``      hold             fast    0.558   0.616     0.058     +0.001
-``reg_in_valid``       setup            slow    8.887   9.425     0.530     -0.008
-``reg_in_valid``       hold             fast    -0.859  -0.785    0.083     +0.009
-``reg_in_data[0]``     setup            slow    3.377   3.638     0.255     -0.007
-``reg_in_data[0]``     hold             fast    -0.811  -0.740    0.081     +0.010
-``ring0_rx_ready``     clock-to-output  slow    3.513   3.512               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.306   1.305               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.784   2.784               +0.000
-``ring1_tx_data[31]``  clock-to-output  fast    1.101   1.101               +0.000
-``host_tx_valid``      clock-to-output  slow    3.290   3.290               +0.001
-``host_tx_valid``      clock-to-output  fast    1.222   1.221               +0.001
-``host_rx_ready``      clock-to-output  slow    3.729   3.728               +0.001
-``host_rx_ready``      clock-to-output  fast    1.416   1.415               +0.001
-``reg_out_valid``      clock-to-output  slow    4.884   4.857               +0.027
-``reg_out_valid``      clock-to-output  fast    1.811   1.792               +0.019
-``reg_out_data[7]``    clock-to-output  slow    5.017   4.989               +0.028
-``reg_out_data[7]``    clock-to-output  fast    1.867   1.865               +0.002
+**base (r12)**
+``ring0_rx_valid``     setup            slow    0.378   0.597     0.218     -0.001
+``ring0_rx_valid``     hold             fast    0.387   0.458     0.072     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.708  -0.552    0.155     -0.001
+``ring1_rx_data[31]``  hold             fast    0.476   0.539     0.063     +0.001
+``host_rx_valid``      setup            slow    0.886   1.138     0.251     -0.001
+``host_rx_valid``      hold             fast    0.359   0.432     0.074     +0.001
+``host_tx_ready``      setup            slow    0.340   0.536     0.195     -0.001
+``host_tx_ready``      hold             fast    0.529   0.583     0.055     +0.001
+``reg_in_valid``       setup            slow    8.089   8.581     0.481     -0.011
+``reg_in_valid``       hold             fast    -0.853  -0.783    0.080     +0.010
+``reg_in_data[0]``     setup            slow    4.636   4.957     0.310     -0.011
+``reg_in_data[0]``     hold             fast    -0.924  -0.852    0.083     +0.010
+``ring0_rx_ready``     clock-to-output  slow    3.889   3.888               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.457   1.456               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.912   2.913               -0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.134   1.134               +0.000
+``host_tx_valid``      clock-to-output  slow    3.230   3.234               -0.003
+``host_tx_valid``      clock-to-output  fast    1.248   1.247               +0.001
+``host_rx_ready``      clock-to-output  slow    3.859   3.858               +0.001
+``host_rx_ready``      clock-to-output  fast    1.433   1.432               +0.001
+``reg_out_valid``      clock-to-output  slow    4.710   4.683               +0.027
+``reg_out_valid``      clock-to-output  fast    1.774   1.772               +0.002
+``reg_out_data[7]``    clock-to-output  slow    4.700   4.673               +0.027
+``reg_out_data[7]``    clock-to-output  fast    1.770   1.768               +0.002
+**narrow (r12)**
+``ring0_rx_valid``     setup            slow    0.432   0.651     0.218     -0.001
+``ring0_rx_valid``     hold             fast    0.330   0.401     0.072     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.138  0.052     0.190     -0.001
+``ring1_rx_data[31]``  hold             fast    0.372   0.441     0.070     +0.001
+``host_rx_valid``      setup            slow    0.614   0.838     0.231     +0.007
+``host_rx_valid``      hold             fast    0.326   0.401     0.070     -0.005
+``host_tx_ready``      setup            slow    0.700   0.911     0.210     -0.001
+``host_tx_ready``      hold             fast    0.502   0.556     0.055     +0.001
+``reg_in_valid``       setup            slow    8.327   8.837     0.502     -0.007
+``reg_in_valid``       hold             fast    -0.802  -0.728    0.083     +0.010
+``reg_in_data[0]``     setup            slow    3.983   4.277     0.285     -0.008
+``reg_in_data[0]``     hold             fast    -0.714  -0.646    0.079     +0.010
+``ring0_rx_ready``     clock-to-output  slow    3.533   3.531               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.326   1.325               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.730   2.730               -0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.062   1.062               +0.000
+``host_tx_valid``      clock-to-output  slow    2.827   2.826               +0.001
+``host_tx_valid``      clock-to-output  fast    1.065   1.064               +0.001
+``host_rx_ready``      clock-to-output  slow    3.692   3.692               +0.001
+``host_rx_ready``      clock-to-output  fast    1.373   1.373               +0.001
+``reg_out_valid``      clock-to-output  slow    4.989   4.964               +0.025
+``reg_out_valid``      clock-to-output  fast    1.860   1.858               +0.003
+``reg_out_data[7]``    clock-to-output  slow    4.828   4.803               +0.025
+``reg_out_data[7]``    clock-to-output  fast    1.815   1.812               +0.003
 =====================  ===============  ======  ======  ========  ========  ==========
 
 The chip top must add each input's OCV term to the view's setup and hold
 values, as extra margin on the paths that end at the block's inputs. On the
-ports compared here the term is 0.17 to 0.25 ns of setup and 0.06 to 0.08 ns
-of hold on ``core_clk`` inputs, and 0.25 to 0.53 ns of setup and about
-0.08 ns of hold on ``reg_clk`` inputs (r11). The term grows with the input's
-data path and the capture clock's latency, so the other inputs were not
-measured and can differ. The outputs need no such term.
+ports compared here the term is 0.155 to 0.251 ns of setup and 0.055 to
+0.074 ns of hold on ``core_clk`` inputs, and 0.285 to 0.502 ns of setup and
+0.079 to 0.083 ns of hold on ``reg_clk`` inputs (r12). The term grows with
+the input's data path and the capture clock's latency, so the other inputs
+were not measured and can differ. The outputs need no such term.
 
 Resets
 ------
@@ -344,25 +374,24 @@ Power
 The block has VDD and VSS only. Its supply pins are TopMetal1 straps, 2.2 um
 wide, that run north-south across the whole core at a 75.6 um pitch for each
 net, with VDD and VSS alternating 37.8 um apart (38 VDD and 39 VSS straps in
-r11). The block leaves TopMetal2 to the top, which reaches the straps from
+r12). The block leaves TopMetal2 to the top, which reaches the straps from
 its own TopMetal2 grid through TopVia2. The LEF blocks Metal1 to TopMetal1
 over the whole die, so nothing of the top may cross the block below
 TopMetal2.
 
 =====================================  ================  ================
-figure (r11, sign-off)                 base              narrow
+figure (r12, sign-off)                 base              narrow
 =====================================  ================  ================
-power, workload, typical corner, func  154.4 mW          155.2 mW
-static IR drop, VDD                    0.134% (1.61 mV)  0.134% (1.61 mV)
-static IR drop, VSS                    0.126% (1.52 mV)  0.134% (1.60 mV)
+power, workload, typical corner, func  154.1 mW          154.3 mW
+static IR drop, VDD                    0.117% (1.40 mV)  0.165% (1.98 mV)
+static IR drop, VSS                    0.139% (1.67 mV)  0.125% (1.50 mV)
 =====================================  ================  ================
 
 The requirements set a static IR drop of 3% per rail and share that limit
 between the levels of a hierarchy, because their drops add. The block takes
-at most 0.134% of the 1.2 V supply from its TopMetal1 pins to its cells in
-both revisions, which is about a twentieth of the limit. The top's grid and
-supply pads may therefore drop up to 2.86% at the block's pins at the
-workload's power.
+at most 0.165% of the 1.2 V supply from its TopMetal1 pins to its cells (VDD
+at narrow), which is under 6% of the limit. The top's grid and supply pads
+may therefore drop up to 2.83% at the block's pins at the workload's power.
 
 Scan
 ----
@@ -370,22 +399,25 @@ Scan
 Every flop is a scan flop, and the chains never mix clocks. In ``shift``
 ``scan_mode`` and ``scan_en`` are high and the tester shifts both domains at
 25 MHz (40 ns) through their own clock ports. The chains are stitched by
-location after placement, so their lengths follow the layout:
+location after placement, so their lengths follow the layout and differ
+between the revisions:
 
-======  ============  ================================  ===========================================
-chain   clock         flops (r11, base and narrow)      ports
-======  ============  ================================  ===========================================
-0 to 6  ``core_clk``  1,821 (chains 0 and 3), 1,820     ``scan_in[N]`` and ``scan_out[N]``, under
-                      (chains 1, 2, 4, 5 and 6)         the chain's seventh of the south edge
-7       ``reg_clk``   292                               ``scan_in[7]`` and ``scan_out[7]``, at the
-                                                        centre of the south edge
-======  ============  ================================  ===========================================
+======  ============  ============================  ============================  ===========================================
+chain   clock         flops, base (r12)             flops, narrow (r12)           ports
+======  ============  ============================  ============================  ===========================================
+0 to 6  ``core_clk``  1,823 (chain 0), 1,818        1,821 (chains 0 and 3),       ``scan_in[N]`` and ``scan_out[N]``, under
+                      (chain 1), 1,821 (chain 3),   1,820 (chains 1, 2, 4, 5      the chain's seventh of the south edge
+                      1,820 (chains 2, 4, 5 and 6)  and 6)
+7       ``reg_clk``   292                           292                           ``scan_in[7]`` and ``scan_out[7]``, at the
+                                                                                  centre of the south edge
+======  ============  ============================  ============================  ===========================================
 
-That is 13,034 scan flops, and one load takes 1,821 shift cycles (72.8 us).
-``scan_en`` and ``scan_mode`` sit at the centre of the south edge. The scan
-ports have a 10 ns budget against the mean clock arrival in ``shift``. ``make
+That is 13,034 scan flops in each revision, and one load takes 1,823 shift
+cycles (72.9 us) at base and 1,821 (72.8 us) at narrow. ``scan_en`` and
+``scan_mode`` sit at the centre of the south edge. The scan ports have a
+10 ns budget against the mean clock arrival in ``shift``. ``make
 scan-flush`` shifts a pattern through every chain of the final netlist, and
-it passed at both revisions in r11. Capture (``scan_mode`` = 1,
+it passed at both revisions in r12. Capture (``scan_mode`` = 1,
 ``scan_en`` = 0) is not a timed mode of sign-off.
 
 Clock-path slew and TopMetal2 spacing
@@ -398,15 +430,15 @@ The requirements ask for two rules that depend on the design.
   at every corner and mode. Neither ``constraints/func.sdc`` nor
   ``constraints/shift.sdc`` sets any ``set_max_transition``, so the rule does
   not apply. ``make clock-tree`` says the same in its log ("the constraints
-  set no set_max_transition -clock_path, not checked", r11). Sign-off still
+  set no set_max_transition -clock_path, not checked", r12). Sign-off still
   checks the slew at every clock pin at the typical corner against 150 ps
-  (79 ps and 129 ps in r11).
+  (74 ps and 109 ps in r12).
 - TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
   by side for over 50 um (the kit's TM2.bR), power straps and rings
   included. The block draws no TopMetal2, so the rule does not apply to it.
   ``make views-top-base`` and ``make views-top-narrow`` count the shapes on
   TopVia2 (GDS layer 133) and TopMetal2 (GDS layer 134) in each revision's
-  ``6_final.gds`` and fail on any, and they found none in r11. Sign-off's
+  ``6_final.gds`` and fail on any, and they found none in r12. Sign-off's
   routing figures also give 0 um of TopMetal2 wire at both revisions. The
   rule does apply to the top's own TopMetal2 straps over the block.
 
@@ -418,15 +450,21 @@ We commit the LEF and the three Liberty views of each revision under
 ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
 Liberty view gets a first comment line that names it as generated. The
-committed views are those of r11, and sign-off's ``rebuilt`` check found them
-equal to the views built from the r11 layouts at both revisions.
+committed views are those of r12, and sign-off's ``rebuilt`` check found
+them equal to the views built from the r12 layouts at both revisions.
 
 Open
 ----
 
-- Utilization misses the half-point band at both revisions in r11, at
-  50.61% (base) and 55.75% (narrow), because closure added cell area to the
-  r10 figure that the outline was sized for.
-- The narrow revision passes setup at the slow corner by 4 ps (+0.004 ns,
-  ``func``) in r11, which leaves no margin for a change to its layout or
-  its extraction.
+- The narrow revision passes hold at the fast corner by 26 ps (+0.026 ns,
+  ``func`` and ``shift``) in r12, on ``u_ibuf.front_len[36]`` to
+  ``u_ibuf.front_len[38]`` (scan data input). The clock ECO made that
+  capture register later, and it is the thinnest margin of the run.
+- The base revision passes setup at the slow corner by 20 ps (+0.020 ns,
+  ``func``) in r12, on the forwarding engine's lookup compare, which leaves
+  little margin for a change to its layout or its extraction.
+- The r12 figures come from full sign-off runs, not from release runs
+  (``signoff run --release``), and these notes give no release result for
+  either revision.
+- The 25 to 27 ps difference on ``reg_out_valid`` and ``reg_out_data[7]`` in
+  the check of the timing views was not traced in r12.

@@ -1,33 +1,33 @@
 name,figure,value
 ovar_dlr-base,bench_cycles,39317
 ovar_dlr-base,bench_stream_words_per_cycle,1
-ovar_dlr-base,cell_area_um2,1.56631e+06
-ovar_dlr-base,core_area_um2,5.63778e+06
-ovar_dlr-base,die_area_um2,5.73958e+06
+ovar_dlr-base,cell_area_um2,1.56483e+06
+ovar_dlr-base,core_area_um2,5.68405e+06
+ovar_dlr-base,die_area_um2,5.78627e+06
 ovar_dlr-base,excepted_endpoints,964
 ovar_dlr-base,exceptions,20
-ovar_dlr-base,hold_slack_ns,0.096881
+ovar_dlr-base,hold_slack_ns,0.054132
 ovar_dlr-base,max_delays_ns,97.5
 ovar_dlr-base,multicycles,3
 ovar_dlr-base,period_ns,7.5
-ovar_dlr-base,power_mw,154.363
-ovar_dlr-base,setup_slack_ns,0.156072
+ovar_dlr-base,power_mw,154.083
+ovar_dlr-base,setup_slack_ns,0.019639
 ovar_dlr-base,synth_cells,127968
 ovar_dlr-base,timed_endpoints,67090
-ovar_dlr-base,wire_length_um,5.52579e+06
+ovar_dlr-base,wire_length_um,5.52239e+06
 ovar_dlr-narrow,bench_cycles,39317
 ovar_dlr-narrow,bench_stream_words_per_cycle,1
-ovar_dlr-narrow,cell_area_um2,1.56788e+06
-ovar_dlr-narrow,core_area_um2,5.12126e+06
-ovar_dlr-narrow,die_area_um2,5.21948e+06
+ovar_dlr-narrow,cell_area_um2,1.56778e+06
+ovar_dlr-narrow,core_area_um2,5.18739e+06
+ovar_dlr-narrow,die_area_um2,5.28618e+06
 ovar_dlr-narrow,excepted_endpoints,964
 ovar_dlr-narrow,exceptions,20
-ovar_dlr-narrow,hold_slack_ns,0.092566
+ovar_dlr-narrow,hold_slack_ns,0.025638
 ovar_dlr-narrow,max_delays_ns,97.5
 ovar_dlr-narrow,multicycles,3
 ovar_dlr-narrow,period_ns,7.5
-ovar_dlr-narrow,power_mw,155.174
-ovar_dlr-narrow,setup_slack_ns,0.003813
+ovar_dlr-narrow,power_mw,154.326
+ovar_dlr-narrow,setup_slack_ns,0.071848
 ovar_dlr-narrow,synth_cells,127968
 ovar_dlr-narrow,timed_endpoints,67090
-ovar_dlr-narrow,wire_length_um,5.60495e+06
+ovar_dlr-narrow,wire_length_um,5.57882e+06
