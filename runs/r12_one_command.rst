@@ -141,3 +141,53 @@ hold, fast                        +0.097 ns           +0.026 ns
 Hold fell to +0.026 ns on ``u_ibuf.front_len[36]`` to
 ``u_ibuf.front_len[38]`` (scan data input), whose capture register is now
 later. It passes, but it is the thinnest margin of the run.
+
+Sign-off of the final layouts
+-----------------------------
+
+=========================================  ============================  ============================
+figure                                     base                          narrow
+=========================================  ============================  ============================
+``signoff run --record``                   SIGNOFF PASS, 30 passed       SIGNOFF PASS, 31 passed
+commit                                     50cc0c3                       5e5e7a7
+setup, func, slow / typical / fast (ns)    +0.020 / +1.803 / +2.567      +0.072 / +1.829 / +2.569
+hold, func, slow / typical / fast (ns)     +0.244 / +0.167 / +0.100      +0.239 / +0.129 / +0.026
+hold, shift, fast (ns)                     +0.054                        +0.026
+clock-pin slew, typical                    74 ps                         109 ps
+static IR drop, worst rail                 0.14%                         0.17%
+power, workload, typical                   154.1 mW                      154.3 mW
+die area                                   5,786,273 um2                 5,286,179 um2
+placed cells, cell area                    81,686, 1,564,826 um2         81,958, 1,567,778 um2
+=========================================  ============================  ============================
+
+DRC and LVS are clean at both, with no router marker and no antenna
+violation. ``runs/signoff.csv`` is recorded from these two runs.
+
+Own scripts on the same layouts (``make scripts-checks`` with the final
+stage, sign-off's extraction for the tree):
+
+========================================  ==============  ==============
+figure                                    base            narrow
+========================================  ==============  ==============
+utilization, cells and SRAMs              50.18%          55.04%
+insertion delay, latest sink, slow        2.433 ns        2.374 ns
+skew, every register and SRAM, slow       0.559 ns        0.437 ns
+scan flush, 8 chains                      pass            pass
+reset check, narrow pins                  pass            pass
+========================================  ==============  ==============
+
+Utilization is inside the half-point band at both outlines, 0.18 and 0.04
+points from the targets, and the base die is 0.24% under the 5.8 mm2 goal.
+
+Failed or unchecked
+-------------------
+
+- ``make signoff`` ended with exit status 2, because its sign-off step was
+  stopped. It has not passed as one command. Its layouts are the ones signed
+  off, with the clock-leaf stage added at narrow by hand through its make
+  target, which ``make signoff`` now runs after the ECO rounds.
+- The narrow clock-leaf round was checked with sign-off's slack, electrical
+  and clock groups and then in full. Its 130 ps trigger was set from this
+  one layout (base 74 ps, narrow 176 ps).
+- Runs at a fixed thread count are expected to repeat exactly, so a second
+  clean run should rebuild the same layouts. That was not run.
