@@ -72,7 +72,7 @@ output goes straight into a register clocked like the SRAM. Clock gates are
 ``reset_sync``.
 
 The block is about 80,000 placed cells, 2.5 times the planned 32,000. The
-routed base layout of run r11 holds 81,788 cells (1.566 mm2 of cell area,
+routed base layout of run r12 holds 81,686 cells (1.565 mm2 of cell area,
 fill excluded), among them 13,034 scan flops and the clock tree, repair and
 antenna cells. ``CONN_COUNT`` is 24, the lowest legal value, and the
 outline follows the measured cell area (Ovar-DLR floorplan and clocking).
@@ -923,8 +923,8 @@ shift    1                1                  both 40 ns (25 MHz)
 =======  ===============  =================  =====================================
 
 - Every flop is a scan flop. There are eight chains, stitched by location
-  after global placement: seven ``core_clk`` chains of 1,820 or 1,821 flops
-  and one ``reg_clk`` chain of 292 flops (13,034 flops in all, run r11). No
+  after global placement: seven ``core_clk`` chains of 1,818 to 1,823 flops
+  and one ``reg_clk`` chain of 292 flops (13,034 flops in all, run r12). No
   chain ends on a synchronizer's first stage.
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.
