@@ -13,7 +13,7 @@ reaches 55% with the same netlist.
 The floorplan and macro scripts compute every position from the core size,
 the halos and strip widths of the flow configuration and the LEF, and find
 the SRAMs by query under their units. The figures below are the
-ones that the scripts produce, read back from the placed databases of run r11.
+ones that the scripts produce, read back from the placed databases of run r12.
 
 Macros
 ------
@@ -94,23 +94,23 @@ west strip   0 to 140                    ring port pin registers and egress stag
                                          descriptor FIFOs of both ring queues, ring pins
 west column  150.24 to 934.72 (SRAMs),   from north: ring port 1 queue pair, forwarding
              halos to 944.72             pair, ring port 0 queue pair, watchdog SRAM
-centre       944.72 to 1,952.88          ring port delay lines and parse, DLR engine,
+centre       944.72 to 1,965.20          ring port delay lines and parse, DLR engine,
                                          filter pipeline and CAM, producer logic,
                                          register ring node at the north edge, clock
                                          spine
-east column  1,962.88 to 2,747.36        from north: output bank pair, input bank pair,
-             (SRAMs), halos to 2,757.36  header-template and producer state pair, host
+east column  1,975.20 to 2,760.00        from north: output bank pair, input bank pair,
+             (SRAMs), halos to 2,770.00  header-template and producer state pair, host
                                          queue pair
-east strip   2,757.36 to 2,907.36        host and application port pipelines, host
+east strip   2,770.00 to 2,919.84        host and application port pipelines, host
                                          descriptor FIFOs, pins
 ===========  ==========================  ====================================================
 
 The 702.83 um queue SRAMs sit against the column's outer edge, so the 81.65 um
-left at their inner end opens a corridor on the side of the centre. The
-header-template SRAM (R0) faces the producer state SRAM (MX) across their
-channel, flush with the east edge of the column, which leaves 368 um of
-placement beside it on the centre side. The centre, about 1,008 um wide, holds
-the spine and the shared logic with no SRAM in it.
+(west) and 81.60 um (east) left at their inner end open a corridor on the side
+of the centre. The header-template SRAM (R0) faces the producer state SRAM (MX)
+across their channel, flush with the east edge of the column, which leaves
+368 um of placement beside it on the centre side. The centre, about 1,020 um
+wide, holds the spine and the shared logic with no SRAM in it.
 
 Until run r08 the template SRAM stood in the centre, beside the state SRAM and
 level with it. The two made an east-west wall of about 1,200 um, and global
@@ -157,12 +157,16 @@ halos (20 um), which the macro script checks for both outlines.
 stack           items from north (um)                                     height    base      narrow
                                                                           (um)      gap       gap
 ==============  ========================================================  ========  ========  ========
-west            403.94 + 367.56 + 403.94 + 194.36, south band 40          1,409.8   132.3     87.9
-east            367.56 + 367.56 + 313.14 + 403.94, south band 40          1,492.2   111.7     67.3
+west            403.94 + 367.56 + 403.94 + 194.36, south band 40          1,409.8   134.2     91.7
+east            367.56 + 367.56 + 313.14 + 403.94, south band 40          1,492.2   113.6     71.1
 ==============  ========================================================  ========  ========  ========
 
 Both stacks fit both outlines. The narrow floorplan shortens only the gaps and
-keeps every channel width, and the lowest SRAMs stay at the south band in both.
+keeps every channel width. Each item is snapped to the row grid, so single
+gaps differ from the shared figure by up to 1.9 um, and the lowest SRAMs sit
+between 38.32 um (narrow, east) and 43.78 um (narrow, west) above the core's
+south edge. The narrow host queue therefore reaches 1.68 um into the south
+band.
 
 Pins
 ----
@@ -171,9 +175,9 @@ Pins
 edge        pins                                     count   placement
 ==========  =======================================  ======  =============================
 west        ring port 0 (lower half of the narrow    160     Metal3, 80 pins per half,
-            side), ring port 1 (upper half)                  10.89 um pitch
-east        host port (lower half), application      214     Metal3, host 10.89 um,
-            port (upper half)                                application 6.50 um pitch
+            side), ring port 1 (upper half)                  11.10 um pitch
+east        host port (lower half), application      214     Metal3, host 11.10 um,
+            port (upper half)                                application 6.63 um pitch
 north       register ring, ``reg_clk``,              20      Metal4, 9.6 um pitch at the
             ``reg_rst_n``                                    centre, moves with the edge
 south       ``core_clk`` and ``core_rst_n`` at       20      Metal4, clock 20 um and reset
@@ -186,7 +190,7 @@ south       ``core_clk`` and ``core_rst_n`` at       20      Metal4, clock 20 um
 ==========  =======================================  ======  =============================
 
 The halves of the west and east edges are those of the narrow core's height
-(880.74 um each). Every port is registered within about 150 um of its pin. A
+(888.30 um each). Every port is registered within about 150 um of its pin. A
 path between the west and east zones starts and ends at a register, and a run
 over about 1.2 mm gets a register stage on the way.
 
