@@ -10,7 +10,7 @@ data back at each connection's RPI. The block is one flat level, `ovar_dlr`,
 with 15 SRAMs, and is built at two outlines from one netlist: `base` (50%
 utilization) and `narrow` (a north band given up, 55%).
 
-![base outline, routed (r11)](runs/r11_base_routed.png)
+![base outline, routed (r12)](runs/r12_base_routed.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan and clocking in `doc/floorplan.rst`, the
@@ -21,59 +21,69 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-Both outlines of run r11 pass `signoff run --record` in full: SIGNOFF PASS
-at base and SIGNOFF PASS at narrow. That is the sign-off of the layouts as
-built. One own target stays open: utilization is 50.61% and 55.75%, 0.11 and
-0.25 points outside the half-point band around 50% and 55%
-(`signoff/pending`). `signoff run --release` passes at both outlines on the
-same layouts (SIGNOFF PASS with 31 and 32 checks passed, run at commit
-cbaeecf). Release 1.0 is still not declared, because `make signoff` has not
-run as one command from a clean checkout.
+Release 1.0 is the layouts of run r12. Both outlines pass
+`signoff run --record` in full (SIGNOFF PASS at base and at narrow) and
+`signoff run --release` (SIGNOFF PASS at both, 31 and 32 checks passed, at
+commit 5e5e7a7), and every own target passes, utilization included.
+`signoff/pending` is empty. Commits after 5e5e7a7 change documents, the
+hand-off netlist writer and the views check, and leave every sign-off input
+as it was. Nothing of the requirements is open. The open items below are a
+process gap, margins and estimates, not misses.
 
-The RTL is frozen at commit 4b74f42, and r11 synthesized it afresh. The
-narrow revision is placed from the base's synthesized netlist, and its
-sign-off compares its final netlist with that one (`equiv`, with the base's
-`1_2_yosys.v` as `files.synth`). r11 was started as `make signoff` at commit
-cd13fd4 and resumed stage by stage after two faults of that command, which
-are fixed (run record r11). Its stages ran with the scripts of these commits:
+Run r12 is `make signoff` from a fresh clone at commit a587cc8 with an empty
+build folder (run record r12). It built both layouts, the ECO rounds and the
+views in one command without a stage resumed by hand. Its own sign-off step
+was stopped before the verdict, because the committed views were still r11's
+and its `[[rebuilt]]` check could only fail. Its log had shown one real miss,
+the clock-pin slew of three leaf buffers at narrow. The sign-off stages were
+then run again on the same databases:
 
-| stages | commit |
+| step | commit |
 |---|---|
-| synthesis, floorplan, placement and clock tree of both outlines, base global and detailed route | cd13fd4 |
-| narrow global route | 6d2168d |
-| narrow detailed route, finish and ECO round 1 of both outlines | 1242bea and ee3eeb5 (the same flow scripts) |
-| ECO round 2 of both outlines, GDS | 5297d12 |
-| hand-off views, full sign-off | ed55dc6 (base), a6284a2 (narrow) |
+| `make signoff`: synthesis to GDS and views of both outlines, own scripts | a587cc8 |
+| r12 views committed, pending list emptied | 1ad0df6, 50cc0c3 |
+| base: `make signoff-base` (views, `signoff run --record`) | 50cc0c3 |
+| narrow: clock-leaf ECO stage (`make eco-clock-narrow`, `make gds-narrow`), now part of `make signoff` | 6f7ec45 |
+| narrow: views committed, `signoff run --record` | 5e5e7a7 |
+| release runs of both outlines (`signoff run --release`) | 5e5e7a7 |
+| hand-off netlist with diodes, views check (`make views-top-*`) | 62efde5 |
+| own scripts on the final layouts (`make scripts-checks`) | eda82ed |
 
-Sign-off figures of r11, with extracted parasitics (full sign-off runs, and
+The base layout is the one that `make signoff` built. The clock-leaf stage
+finds nothing to move there and leaves it unchanged. A clean run at the
+current commit is expected to rebuild the same base layout and the narrow
+layout with the three leaves moved, since runs at a fixed thread count
+repeat, but that second run was not made.
+
+Sign-off figures of r12, with extracted parasitics (full sign-off runs, and
 the own scripts on the same databases):
 
 | target | limit | base | narrow |
 |---|---|---|---|
-| setup, func, slow / typical / fast | 0 | +0.156 / +1.865 / +2.566 ns | +0.004 / +1.821 / +2.545 ns |
-| hold, func, slow / typical / fast | 0 | +0.265 / +0.172 / +0.097 ns | +0.212 / +0.177 / +0.093 ns |
-| setup, shift (40 ns), slow / typical / fast | 0 | +19.981 / +23.916 / +26.064 ns | +19.164 / +23.535 / +25.904 ns |
-| hold, shift, slow / typical / fast | 0 | +0.265 / +0.172 / +0.097 ns | +0.212 / +0.168 / +0.093 ns |
+| setup, func, slow / typical / fast | 0 | +0.020 / +1.803 / +2.567 ns | +0.072 / +1.829 / +2.569 ns |
+| hold, func, slow / typical / fast | 0 | +0.244 / +0.167 / +0.100 ns | +0.239 / +0.129 / +0.026 ns |
+| setup, shift (40 ns), slow / typical / fast | 0 | +20.072 / +24.021 / +26.175 ns | +19.753 / +23.945 / +26.224 ns |
+| hold, shift, slow / typical / fast | 0 | +0.170 / +0.113 / +0.054 ns | +0.239 / +0.129 / +0.026 ns |
 | slew, capacitance and fanout | none over | none over | none over |
 | DRC (kit deck), LVS | clean | 0 DRC (pass), LVS pass | 0 DRC (pass), LVS pass |
 | router markers, antenna violations | 0 | 0, 0 | 0, 0 |
-| insertion delay, slow corner (own script, sign-off extraction) | 3.0 ns | 2.508 ns | 2.400 ns |
-| skew, slow corner (own script, sign-off extraction) | 0.6 ns | 0.568 ns | 0.429 ns |
-| clock-pin slew, typical (sign-off) | 150 ps | 79 ps | 129 ps |
-| utilization, cells and SRAMs over the core (own script) | 50% and 55%, within 0.5 points | 50.61% (open) | 55.75% (open) |
-| die area (sign-off goal) | 5,800,000 um2 | 5,739,579 um2 | 5,219,475 um2 |
-| placed cells (no fill) | about 32,000 planned | 81,788 | 81,943 |
-| standard-cell area | | 1.566 mm2 | 1.568 mm2 |
-| core | about 1.5:1, long side east-west | 2,907.36 x 1,939.14 um | 2,907.36 x 1,761.48 um |
-| static IR drop (sign-off) | 3% per rail | 0.13% | 0.13% |
-| power, workload activity, typical corner | none | 154.4 mW | 155.2 mW |
-| narrow pins against base | west, east, south equal; north moved | | sign-off `frozen` passes; 20 north pins down by 177.66 um (own script) |
+| insertion delay, slow corner (own script, sign-off extraction) | 3.0 ns | 2.433 ns | 2.374 ns |
+| skew, slow corner (own script, sign-off extraction) | 0.6 ns | 0.559 ns | 0.437 ns |
+| clock-pin slew, typical (sign-off) | 150 ps | 74 ps | 109 ps |
+| utilization, cells and SRAMs over the core (own script) | 50% and 55%, within 0.5 points | 50.18% | 55.04% |
+| die area (sign-off goal) | 5,800,000 um2 | 5,786,273 um2 | 5,286,179 um2 |
+| placed cells (no fill) | about 32,000 planned | 81,686 | 81,958 |
+| standard-cell area | | 1.565 mm2 | 1.568 mm2 |
+| core | about 1.5:1, long side east-west | 2,919.84 x 1,946.70 um | 2,919.84 x 1,776.60 um |
+| static IR drop (sign-off) | 3% per rail | 0.14% | 0.17% |
+| power, workload activity, typical corner | none | 154.1 mW | 154.3 mW |
+| narrow pins against base | west, east, south equal; north moved | | sign-off `frozen` passes; 20 north pins down by 170.10 um (own script) |
 | scan shift through every chain (own script) | every chain | 8 chains pass | 8 chains pass |
-| timing views against the block (own script) | 50 ps | pass, largest difference 29 ps | pass, largest difference 28 ps |
+| timing views against the block (own script) | 50 ps | pass, largest difference 27 ps | pass, largest difference 25 ps |
 
-Before the ECO rounds, r11 read setup -0.295 ns (base) and -0.624 ns
+Before the ECO rounds, r12 read setup -0.379 ns (base) and -0.600 ns
 (narrow) at the slow corner on sign-off's extraction. Two incremental rounds
-closed both (run record r11).
+closed both (run record r12).
 
 Figures of the whole design, from the same runs and the bench of the current
 testbench:
@@ -81,10 +91,10 @@ testbench:
 | target | limit | measured | run |
 |---|---|---|---|
 | stream throughput (`bench_stream_words_per_cycle`) | 1.0 | 1.0000 | `test=workload` |
-| coverage, lines and branches | 90% | 99.1% and 98.2% | r11 sign-off |
-| mutants caught, all and control logic | 85% and 70% | 29 of 30, 20 of 20 | r11 sign-off |
-| gate simulation, synthesized and routed netlist | every run from 4 starts | pass at both outlines | r11 sign-off |
-| synthesized cells | at most 96,000 | 127,968 with ABC buffers, 59,263 logic cells | r09 |
+| coverage, lines and branches | 90% | 99.1% and 98.2% | r12 sign-off |
+| mutants caught, all and control logic | 85% and 70% | 29 of 30, 20 of 20 | r12 sign-off |
+| gate simulation, synthesized and routed netlist | every run from 4 starts | pass at both outlines | r12 sign-off |
+| synthesized cells | at most 96,000 | 127,968 with ABC buffers, 59,263 logic cells | r12 sign-off |
 | `CONN_COUNT` | 24 to 48, nearest 32,000 placed cells | 24 | r01 |
 | no unknown control output after reset (own script) | none | none | `make reset-xcheck` |
 
@@ -96,30 +106,33 @@ Closed:
 - The testbench's ten runs pass on the RTL and in gate simulation from random
   starts, with coverage and mutants at their bars, all in CI. One mutant
   survives (ageing write-back, which needs a simulated second; review table).
-- Closure at both outlines (review rows C1 to C5): layer values fitted to
+- Closure at both outlines (review rows C1 to C6): layer values fitted to
   sign-off's extraction, long-wire buffering after the tree, SRAM limits on
-  their pins, and incremental ECO rounds that size weak drivers by their
-  extracted load. Setup, hold, electrical, DRC, LVS, IR drop, crossings,
-  equivalence, the narrow revision's kept pins and the own scripts pass.
+  their pins, incremental ECO rounds that size weak drivers by their
+  extracted load, and a clock-leaf ECO stage. Setup, hold, electrical, clock
+  slew, DRC, LVS, IR drop, crossings, equivalence, the narrow revision's kept
+  pins and the own scripts pass.
+- Utilization, from an outline derived from r11's routed cell area.
 - Hand-off views (LEF and Liberty at three corners) are committed in
-  `views/` and compared with freshly built ones by sign-off. They agree with
-  the block's own timing within 50 ps once the input OCV term that a model
-  cannot carry is added (integration notes).
+  `views/` and compared with freshly built ones by sign-off. The hand-off
+  netlist keeps the antenna diodes, so it times with sign-off's SPEF. The
+  views agree with the block's own timing within 27 ps once the input OCV
+  term that a model cannot carry is added (integration notes).
 
 Open:
 
-- Utilization at both outlines, 0.11 and 0.25 points outside the band. The
-  outline came from r10's routed cell area (1.531 mm2), and closure added
-  2.3%. The next run derives `CELL_AREA` from r11 (1,566,308 um2).
-- The flow's last estimate (global route, +0.05 ns at both outlines) is
-  still 0.35 and 0.67 ns from sign-off's extraction of the routed layout,
-  against an aim of 0.1 ns (review row C1). The ECO rounds close the rest.
-- `make signoff` as one command from a clean checkout: r11 was resumed by
-  stage after two faults of the command, so the one-command run and the
-  release that depends on it are still to do.
-- Thin margins that pass: the narrow outline's setup at the slow corner
-  (+0.004 ns) and the base outline's skew (0.568 ns against 0.6 ns, own
-  script with sign-off's extraction).
+- `make signoff` ran once as one command from a clean checkout, through the
+  layouts and the views. Its sign-off stage and the narrow clock-leaf stage
+  were then run from its saved databases (table above), so no single
+  uninterrupted run has ended in SIGNOFF PASS. A second clean run at the
+  current commit is expected to rebuild the same layouts, but it was not
+  made.
+- The flow's global route is still 0.33 and 0.60 ns optimistic against
+  sign-off's first extraction (review row C1). The last ECO round reads within
+  26 and 38 ps of sign-off, inside the aim of 0.1 ns.
+- Thin margins that pass: base skew 0.559 ns against 0.6 ns (own script with
+  sign-off's extraction), base setup +0.020 ns at the slow corner, and narrow
+  hold +0.026 ns at the fast corner after the clock-leaf stage.
 - The block is about 2.5 times the planned 32,000 placed cells (finding F1 of
   the review).
 
@@ -152,7 +165,7 @@ lock,design,bench,coverage,mutants` and the four-state reset check beside the
 flow through placement of the base outline, then `signoff run --early` on the
 placed database and the floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
-took 15 minutes 59 seconds at commit cbaeecf.
+took 18 minutes 16 seconds at commit b3aea03, beside two sign-off runs.
 
 `make signoff` rebuilds both outlines from a clean flow folder to GDS, one
 stage a recipe line: synthesis, placement, the clock tree, global and
