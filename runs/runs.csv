@@ -55,3 +55,6 @@ r12,base,after ECO round 1 (sign-off extraction),-0.09,-0.46,0.06,0,0,,,
 r12,narrow,after ECO round 1 (sign-off extraction),-0.04,-0.04,0.07,0,0,,,
 r12,base,after ECO round 2 (sign-off extraction),0.02,0.00,0.05,0,0,1564826,81686,50.2
 r12,narrow,after ECO round 2 (sign-off extraction),0.07,0.00,0.10,0,0,1567778,81958,55.0
+r12,narrow,clock-leaf ECO stage (sign-off extraction),0.07,0.00,0.03,0,0,1567778,81958,55.0
+r12,base,full sign-off and release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1564826,81686,50.2
+r12,narrow,full sign-off and release (SIGNOFF PASS),0.07,0.00,0.03,0,0,1567778,81958,55.0
