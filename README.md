@@ -21,13 +21,12 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-Release 1.0 is the layouts of run r12. Both outlines pass
-`signoff run --record` in full (SIGNOFF PASS at base and at narrow) and
+Release 1.0 is commit b47d2a6, with the layouts of run r12. Both outlines
+pass `signoff run --record` in full (SIGNOFF PASS at base and at narrow) and
 `signoff run --release` (SIGNOFF PASS at both, 31 and 32 checks passed, at
-commit 5e5e7a7), and every own target passes, utilization included.
-`signoff/pending` is empty. Commits after 5e5e7a7 change documents, the
-hand-off netlist writer and the views check, and leave every sign-off input
-as it was. Nothing of the requirements is open. The open items below are a
+commit 5e5e7a7 and again at b47d2a6), and every own target passes,
+utilization included. `signoff/pending` is empty. Commits after b47d2a6
+change only this README. Nothing of the requirements is open. The open items below are a
 process gap, margins and estimates, not misses.
 
 Run r12 is `make signoff` from a fresh clone at commit a587cc8 with an empty
@@ -45,7 +44,7 @@ then run again on the same databases:
 | base: `make signoff-base` (views, `signoff run --record`) | 50cc0c3 |
 | narrow: clock-leaf ECO stage (`make eco-clock-narrow`, `make gds-narrow`), now part of `make signoff` | 6f7ec45 |
 | narrow: views committed, `signoff run --record` | 5e5e7a7 |
-| release runs of both outlines (`signoff run --release`) | 5e5e7a7 |
+| release runs of both outlines (`signoff run --release`) | 5e5e7a7, b47d2a6 |
 | hand-off netlist with diodes, views check (`make views-top-*`) | 62efde5 |
 | own scripts on the final layouts (`make scripts-checks`) | eda82ed |
 
