@@ -164,7 +164,7 @@ lock,design,bench,coverage,mutants` and the four-state reset check beside the
 flow through placement of the base outline, then `signoff run --early` on the
 placed database and the floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
-took 18 minutes 16 seconds at commit b3aea03, beside two sign-off runs.
+took 14 minutes 10 seconds at commit 15c719a.
 
 `make signoff` rebuilds both outlines from a clean flow folder to GDS, one
 stage a recipe line: synthesis, placement, the clock tree, global and
