@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 # A clock net whose register or SRAM clock pins reach the trigger has its
 # driver listed, with the distance to the pins' centre. Slews are in ns.
 set trigger $::env(LEAVES_SLEW_TRIGGER)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set out [open $::env(LEAVES_LIST) w]
 set listed 0
 set worst 0.0
@@ -42,7 +43,6 @@ foreach net [[ord::get_db_block] getNets] {
   set worst [expr {max($worst, $slew)}]
   if {$slew < $trigger} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set distance [expr {(abs($x / $sinks - $driver_x) + abs($y / $sinks - $driver_y)) / $dbu}]
   puts $out [format "%s %s %.1f %.1f" [[$driver getInst] getName] [$net getName] [expr {$slew * 1e3}] $distance]
   incr listed
