@@ -26,7 +26,8 @@ pass `signoff run --record` in full (SIGNOFF PASS at base and at narrow) and
 `signoff run --release` (SIGNOFF PASS at both, 31 and 32 checks passed, at
 commit 5e5e7a7 and again at b47d2a6), and every own target passes,
 utilization included. `signoff/pending` is empty. Commits after b47d2a6
-change only this README. Nothing of the requirements is open. The open items below are a
+change this README and move one line of `flow/clock_leaves.tcl` out of a
+loop, which gives the same list on r12's narrow layout. Nothing of the requirements is open. The open items below are a
 process gap, margins and estimates, not misses.
 
 Run r12 is `make signoff` from a fresh clone at commit a587cc8 with an empty
