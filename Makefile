@@ -28,39 +28,43 @@ model-faults:
 	$(MAKE) -C model model-faults
 
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/stamps build/views build/views_top build/scripts build/eco
 
 # SIGN-OFF (outside CI)
-# Both outlines from a clean flow folder to GDS, then ECO rounds on sign-off's
+# Both outlines from synthesis to GDS, then ECO rounds on sign-off's
 # extraction until its figures stop improving. The full sign-off runs once both
 # layouts are final, because the narrow revision is compared with the base's
 # final layout. The own scripts run whatever the verdict, and the target then
 # fails with the sign-off run that failed.
+#
+# Each stage keeps its databases and a stamp of its inputs' content
+# (flow/stage.sh), so make signoff started again continues from the last
+# finished stage. A clean run is make clean, then make signoff.
 FINAL_STAGE = TREE_STAGE=6_final SCAN_STAGE=6_final UTIL_STAGE=6_final PINS_STAGE=6_final
 SIGNOFF_base = signoff/ovar_dlr.toml
 SIGNOFF_narrow = signoff/ovar_dlr_narrow.toml
 
 signoff:
-	$(MAKE) clean-flow
-	rm -rf build/signoff/base* build/signoff/narrow*
-	$(MAKE) synth
+	flow/stage.sh synth "" "$(SYNTH_INPUTS)" $(MAKE) synth-fresh
 	$(MAKE) -k -j2 layout-base layout-narrow
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; exit $$status
 
 # One stage a line, so that a failed stage stops the outline, whatever -j and -k.
 layout-base layout-narrow: layout-%:
-	$(MAKE) place-$*
-	$(MAKE) cts-$*
-	$(MAKE) grt-$*
-	$(MAKE) route-$*
-	$(MAKE) finish-$*
-	$(MAKE) eco-rounds-$*
-	$(MAKE) eco-clock-$*
-	$(MAKE) gds-$*
+	flow/stage.sh place-$* synth "$(PLACE_INPUTS)" $(MAKE) place-fresh-$*
+	flow/stage.sh cts-$* place-$* "$(CTS_INPUTS)" $(MAKE) cts-$*
+	flow/stage.sh grt-$* cts-$* "$(GRT_INPUTS)" $(MAKE) grt-$*
+	flow/stage.sh route-$* grt-$* "" $(MAKE) route-$*
+	flow/stage.sh finish-$* route-$* "" $(MAKE) finish-stage-$*
+	flow/stage.sh eco-rounds-$* finish-$* "$(ECO_INPUTS)" $(MAKE) eco-rounds-stage-$*
+	flow/stage.sh eco-clock-$* eco-rounds-$* "$(CLOCK_INPUTS)" $(MAKE) eco-clock-stage-$*
+	flow/stage.sh gds-$* eco-clock-$* "" $(MAKE) gds-$*
 
 # The views are built first, so that sign-off compares them with the
-# committed ones (make views-commit after a change of layout).
+# committed ones (make views-commit after a change of layout). The narrow
+# revision's pins are compared with the base's final layout.
 signoff-base signoff-narrow: signoff-%:
-	$(MAKE) views-$*
-	signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*
+	flow/stage.sh views-$* gds-$* "$(VIEWS_INPUTS)" $(MAKE) views-$*
+	flow/stage.sh signoff-$* "views-$* gds-base" "$(SIGNOFF_INPUTS) views/$*/*" \
+	  signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*

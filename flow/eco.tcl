@@ -56,8 +56,10 @@ foreach net [routed_signal_nets] { dict set pins_before [$net getName] [net_pins
 
 global_route -start_incremental
 
-# REPAIR OR CLOCK LEAVES
-if {[info exists ::env(ECO_CLOCK_MOVES)]} {
+# REPAIR, CLOCK LEAVES OR A FUNCTIONAL CHANGE
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+  source $::env(ECO_EDIT_TCL)
+} elseif {[info exists ::env(ECO_CLOCK_MOVES)]} {
   source $::env(FLOW_DIR)/eco_clock.tcl
 } else {
   source $::env(FLOW_DIR)/eco_repair.tcl

@@ -74,6 +74,64 @@ eco-rounds-base eco-rounds-narrow: eco-rounds-%:
 eco-clock-base eco-clock-narrow: eco-clock-%:
 	flow/eco_clock.sh $*
 
+# STAGES OF MAKE SIGNOFF
+# The input files of each stage, for its stamp (flow/stage.sh). A stage's
+# stamp also holds those of the stages before it, so each list names only what
+# the stage itself adds. The narrow variant has no synthesis of its own.
+SYNTH_INPUTS = design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	flow/config.mk flow/flow.sdc constraints/func.sdc constraints/shift.sdc flow/sram_libs.py
+PLACE_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/global_place.tcl \
+	flow/scan_stitch.tcl flow/place.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/setrc.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree_trunk.tcl flow/clock_tree_balance.tcl
+GRT_INPUTS = flow/global_route.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
+CLOCK_INPUTS = flow/eco_clock.sh flow/eco_clock.tcl flow/clock_leaves.tcl
+VIEWS_INPUTS = flow/views.tcl flow/views_netlist.tcl
+SIGNOFF_INPUTS = signoff/ovar_dlr.toml signoff/ovar_dlr_narrow.toml signoff/ovar_dlr.limits.toml signoff/pending \
+	runs/signoff.csv tb/* constraints/*.sdc doc/spec.rst
+
+variant_results = $(FLOW_BUILD)/$(1)/$(FLOW_RESULTS)/$(1)
+
+.PHONY: synth-fresh place-fresh-base place-fresh-narrow finish-stage-base finish-stage-narrow \
+	eco-rounds-stage-base eco-rounds-stage-narrow eco-clock-stage-base eco-clock-stage-narrow
+
+# A stage that runs again starts from the stage before, so what it left
+# behind is removed first and ORFS finds nothing up to date.
+synth-fresh:
+	$(MAKE) clean-flow
+	$(MAKE) synth
+
+place-fresh-base:
+	rm -rf $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/[2-6]_* $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/*.odb.* \
+	  $(FLOW_BUILD)/base/logs/ihp-sg13g2/ovar_dlr/base/[2-6]_* $(FLOW_BUILD)/base/reports/ihp-sg13g2/ovar_dlr/base/*
+	$(MAKE) place-base
+
+place-fresh-narrow:
+	rm -rf $(FLOW_BUILD)/narrow
+	$(MAKE) place-narrow
+
+# The ECO stages change 5_route.odb in place, so the routed database is kept
+# as it left the route stage and brought back when one of them starts again.
+finish-stage-base finish-stage-narrow: finish-stage-%:
+	$(MAKE) finish-$*
+	cp $(call variant_results,$*)/5_route.odb $(call variant_results,$*)/5_route.routed.odb
+	rm -f $(call variant_results,$*)/5_route.before_eco*.odb $(call variant_results,$*)/5_route.before_clock.odb
+
+eco-rounds-stage-base eco-rounds-stage-narrow: eco-rounds-stage-%:
+	if [ -f $(call variant_results,$*)/5_route.before_eco1.odb ]; then \
+	  cp $(call variant_results,$*)/5_route.routed.odb $(call variant_results,$*)/5_route.odb && $(MAKE) finish-$*; \
+	fi
+	rm -rf $(call variant_results,$*)/5_route.before_eco*.odb build/signoff/$*-eco*
+	flow/eco_rounds.sh $*
+	cp $(call variant_results,$*)/5_route.odb $(call variant_results,$*)/5_route.rounds.odb
+
+eco-clock-stage-base eco-clock-stage-narrow: eco-clock-stage-%:
+	if [ -f $(call variant_results,$*)/5_route.before_clock.odb ]; then \
+	  cp $(call variant_results,$*)/5_route.rounds.odb $(call variant_results,$*)/5_route.odb && $(MAKE) finish-$*; \
+	fi
+	rm -rf $(call variant_results,$*)/5_route.before_clock.odb build/signoff/$*-clock*
+	flow/eco_clock.sh $*
+
 # A name in the constraints that matches nothing only warns in the flow, so its
 # logs are searched for those warnings.
 FLOW_LOGS = $(FLOW_BUILD)/base/logs/ihp-sg13g2/ovar_dlr/base
