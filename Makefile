@@ -3,6 +3,7 @@ SIGNOFF_CONFIG = signoff/ovar_dlr.toml
 include flow/flow.mk
 include scripts/scripts.mk
 include scripts/views.mk
+include eco/eco.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
 
@@ -31,6 +32,7 @@ clean:
 	rm -rf build/signoff build/flow build/stamps build/views build/views_top build/scripts build/eco
 
 # SIGN-OFF (outside CI)
+# Release 1.0, then the 1.1 ECO on its final layouts (eco/eco.mk).
 # Both outlines from synthesis to GDS, then ECO rounds on sign-off's
 # extraction until its figures stop improving. The full sign-off runs once both
 # layouts are final, because the narrow revision is compared with the base's
@@ -48,7 +50,8 @@ signoff:
 	flow/stage.sh synth "" "$(SYNTH_INPUTS)" $(MAKE) synth-fresh
 	$(MAKE) -k -j2 layout-base layout-narrow
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
-	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; exit $$status
+	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; \
+	$(MAKE) signoff-1.1 || status=1; exit $$status
 
 # One stage a line, so that a failed stage stops the outline, whatever -j and -k.
 layout-base layout-narrow: layout-%:

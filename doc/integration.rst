@@ -19,11 +19,13 @@ views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
   ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``),
 - ``func.sdc`` and ``shift.sdc``, the constraints of the two modes.
 
-Every measured figure below comes from run r12, which built the final
-layouts of both revisions at the outline below, and each table names the
-run. At narrow, r12 added one ECO stage after the timing ECO that moved
-three clock leaf buffers (see Clock). The views of r12 are the ones committed
-under ``views/`` and checked with the make targets named here. Both revisions
+Every measured figure below is of release 1.0 and comes from run r12, which
+built the final layouts of both revisions at the outline below, and each
+table names the run. What release 1.1 changes for the top is given under
+Release 1.1. At narrow, r12 added one ECO stage after the timing ECO that
+moved three clock leaf buffers (see Clock). The views of r12 are the ones
+committed under ``views/base/`` and ``views/narrow/`` and checked with the
+make targets named here. Both revisions
 pass sign-off in full, and both pass ``signoff run --release`` on the same
 layouts:
 
@@ -447,13 +449,46 @@ The requirements ask for two rules that depend on the design.
 Committed views
 ---------------
 
-We commit the LEF and the three Liberty views of each revision under
-``views/VARIANT/`` with ``make views-commit``, which copies them from
-``build/views``. The LEF stays exactly as built, because sign-off's
+We commit the LEF and the three Liberty views of each revision of release
+1.0 under ``views/VARIANT/`` with ``make views-commit``, which copies them
+from ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
 Liberty view gets a first comment line that names it as generated. The
 committed views are those of r12, and sign-off's ``rebuilt`` check found
 them equal to the views built from the r12 layouts at both revisions.
+
+Release 1.1
+-----------
+
+Release 1.1 adds register 0x07, SUPERVISOR_PRECEDENCE (read and write, reset
+0), whose 8-bit value every DLR beacon carries in bits 7 to 0 of word 6,
+where 1.0 sends 0x00 (Ovar-DLR interface, Registers and Supervisor precedence
+in beacons). Software that never writes 0x07 sees no change. The register is
+added as an ECO on the routed 1.0 layouts of both revisions, so for the top:
+
+- Nothing changes at the pins. The ECO keeps the ports, their positions and
+  layers and the outline of 1.0, which the 1.1 sign-off checks against the
+  1.0 layout of each revision, so the pin tables above hold for both
+  releases.
+- The 1.1 LEF is expected to equal 1.0's, with the same outline, pins and
+  obstructions, because the new cells are placed in free rows inside the
+  core and routed below the LEF's whole-die obstruction. This is confirmed
+  only once the 1.1 LEF has been built and compared with 1.0's.
+- The timing views and the netlist of 1.1 are committed under
+  ``views/1.1/base/`` and ``views/1.1/narrow/``, beside the 1.0 views under
+  ``views/base/`` and ``views/narrow/``. The constraints of both modes and
+  the port budgets are unchanged. A top that takes 1.1 times the block with
+  the 1.1 views, whose figures come from the 1.1 runs and are not those of
+  the tables above.
+- The register side gains ``held_precedence`` (8 flops on ``reg_clk``) and
+  the core ``cfg_precedence`` (8 flops on ``core_clk``). The clock-domain
+  crossing list gains ``u_regs.u_ring.held_precedence`` among the static
+  configuration that is taken on the synchronized configuration toggle.
+  No other crossing is added.
+- The 16 new flops are scan flops on chains of their own clock, so the chain
+  lengths of 1.1 differ from the table under Scan, with 8 more flops on
+  chain 7. A test program for 1.1 takes the chain lengths of the 1.1
+  layouts.
 
 Open
 ----

@@ -7,6 +7,10 @@ ports. Everything but the register ring runs on ``core_clk``. This document
 gives what is seen at these ports and registers. How the block produces it is
 in the Ovar-DLR specification.
 
+Releases 1.0 and 1.1 have the same ports. They differ only in register 0x07
+and in the byte of every beacon that it fills, and the text names the release
+wherever the two differ.
+
 Top ports
 ---------
 
@@ -155,6 +159,8 @@ byte  content
 - The command byte has left the node before the address arrives, so an
   unknown register can't be flagged in it. A write to an unknown or read-only
   register changes nothing, and a read of an unknown register returns zero.
+  In 1.0 address 0x07 is unknown, so it reads as zero and ignores writes.
+  In 1.1 it is SUPERVISOR_PRECEDENCE.
 - A packet with an unknown command is not executed.
 - A write takes effect after byte 6 has been received. A packet that ends
   before byte 6 is not executed.
@@ -167,38 +173,70 @@ Registers
 All registers are 32 bits. Unused bits read as zero and are ignored on write.
 Register ring reset loads the reset values.
 
-=======  ===============  ====  ===========  =====================================
-address  name             type  reset        content
-=======  ===============  ====  ===========  =====================================
-0x00     ID               RO    0x0DA1_0001  block identification
-0x01     CONTROL          RW    0            [0] supervisor enable, [1] filter
-                                             enable, [2] producer enable
-0x02     MAC_HI           RW    0            [15:0] own MAC [47:32]
-0x03     MAC_LO           RW    0            own MAC [31:0]
-0x04     BEACON_INTERVAL  RW    400          [8:0] beacon interval in us,
-                                             100 to 400
-0x05     BEACON_TIMEOUT   RW    1960         [15:0] beacon timeout in us
-0x06     AGE_LIMIT        RW    20           [7:0] forwarding age limit in
-                                             seconds, 255 disables ageing
-0x10     MBX_CMD          RW    0            [0] write (1) or read (0),
-                                             [5:4] target. A write starts the
-                                             transfer.
-0x11     MBX_ADDR         RW    0            [7:0] table address
-0x12     MBX_WDATA_HI     RW    0            write data [63:32]
-0x13     MBX_WDATA_LO     RW    0            write data [31:0]
-0x14     MBX_RDATA_HI     RO    0            read data [63:32]
-0x15     MBX_RDATA_LO     RO    0            read data [31:0]
-0x16     MBX_STATUS       RO    0            [0] busy, [1] error, [2] core not
-                                             ready
-=======  ===============  ====  ===========  =====================================
+=======  =====================  ====  ===========  =====================================
+address  name                   type  reset        content
+=======  =====================  ====  ===========  =====================================
+0x00     ID                     RO    0x0DA1_0001  block identification
+0x01     CONTROL                RW    0            [0] supervisor enable, [1] filter
+                                                   enable, [2] producer enable
+0x02     MAC_HI                 RW    0            [15:0] own MAC [47:32]
+0x03     MAC_LO                 RW    0            own MAC [31:0]
+0x04     BEACON_INTERVAL        RW    400          [8:0] beacon interval in us,
+                                                   100 to 400
+0x05     BEACON_TIMEOUT         RW    1960         [15:0] beacon timeout in us
+0x06     AGE_LIMIT              RW    20           [7:0] forwarding age limit in
+                                                   seconds, 255 disables ageing
+0x07     SUPERVISOR_PRECEDENCE  RW    0            1.1 only. [7:0] supervisor
+                                                   precedence sent in every beacon
+0x10     MBX_CMD                RW    0            [0] write (1) or read (0),
+                                                   [5:4] target. A write starts the
+                                                   transfer.
+0x11     MBX_ADDR               RW    0            [7:0] table address
+0x12     MBX_WDATA_HI           RW    0            write data [63:32]
+0x13     MBX_WDATA_LO           RW    0            write data [31:0]
+0x14     MBX_RDATA_HI           RO    0            read data [63:32]
+0x15     MBX_RDATA_LO           RO    0            read data [31:0]
+0x16     MBX_STATUS             RO    0            [0] busy, [1] error, [2] core not
+                                                   ready
+=======  =====================  ====  ===========  =====================================
 
-Static configuration (0x01 to 0x06) reaches the core domain as held data. A
-write is in use in the core at most one ``reg_clk`` period plus five
-``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge that samples byte 6
-of its packet. Interval values outside 100 to 400 are not supported and are
-used as written. The core takes the whole configuration again after either
-reset, as the specification gives under Resets, and otherwise its
-configuration equals the registers once that time has passed.
+Static configuration (0x01 to 0x06 in 1.0, 0x01 to 0x07 in 1.1) reaches the
+core domain as held data. Every write to one of these addresses flips the
+configuration toggle (``cfg_toggle``), and the core then takes all of them
+together, so in 1.1 a write of 0x07 alone reaches the core. In 1.0 a write of
+0x07 flips nothing. A write is in use in the core at most one ``reg_clk``
+period plus five ``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge
+that samples byte 6 of its packet. Interval values outside 100 to 400 are not
+supported and are used as written. The core takes the whole configuration
+again after either reset, as the specification gives under Resets, and
+otherwise its configuration equals the registers once that time has passed.
+
+Supervisor precedence in beacons
+--------------------------------
+
+While the supervisor is enabled, the block sends a DLR beacon on both ring
+ports every BEACON_INTERVAL microseconds, with the same sequence ID on both.
+The frame's layout is given in the specification. Word 6 (bytes 24 to 27)
+is:
+
+=======  ==========================================================
+bits     content
+=======  ==========================================================
+[31:16]  sequence ID [15:0]
+[15:8]   ring state, 0x01 normal or 0x02 fault
+[7:0]    supervisor precedence. 1.0 sends 0x00. 1.1 sends
+         SUPERVISOR_PRECEDENCE [7:0] as the core holds it.
+=======  ==========================================================
+
+In 1.1 each ring port's beacon takes the precedence that is in use in the
+core when its word 6 is built, as words 7 and 8 take the interval and the
+timeout. Word 6 is built while the beacon is sent, not when it starts, and a
+port that is busy with a frame or held by ``tx_ready`` sends its beacon later
+than the other port. After a write of 0x07, the two ports' beacons of the
+sequence ID that started before the write came into use may therefore carry
+different values, the old one on one port and the new one on the other. Every
+later sequence ID carries the new value on both ports. Software that never
+writes 0x07 sees the same beacons as in 1.0.
 
 Mailbox
 -------

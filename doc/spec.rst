@@ -22,6 +22,13 @@ are built from the netlist of that RTL. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and that reason
 goes into its commit and the run records.
 
+That RTL is release 1.0. Release 1.1 adds one register, SUPERVISOR_PRECEDENCE
+(0x07), whose value every beacon carries, because a ring with a backup
+supervisor needs that byte set by software. It is made as an ECO on the
+routed 1.0 layouts of both outlines, with the same pins and outline, and the
+1.0 RTL and layouts stay as they are. Where the two releases differ, this
+specification names the release. Everything else holds for both.
+
 Clocks, level and parameters
 ----------------------------
 
@@ -351,11 +358,23 @@ word   bytes                    beacon content
                                 2 for ring port 1), source IP [31:16] = 0
 5      20-23                    source IP [15:0] = 0, sequence ID [31:16]
 6      24-27                    sequence ID [15:0], ring state (0x01 normal,
-                                0x02 fault), 0x00
+                                0x02 fault), supervisor precedence (0x00 in
+                                1.0, ``cfg_precedence`` in 1.1)
 7      28-31                    beacon interval in us
 8      32-35                    beacon timeout in us
 9..14  36-59                    zero
 =====  =======================  ================================================
+
+Each ring port has its own beacon builder (``u_beacon0``, ``u_beacon1``). Both
+take the same start, and each holds the sequence ID and ring state from it.
+The builder forms a word when the word before it leaves its output register,
+so words 6, 7 and 8 take ``cfg_precedence`` (1.1), ``cfg_interval_us`` and
+``cfg_timeout_us`` as the core holds them at that moment. A port that is busy
+with a frame or held by ``tx_ready`` builds its beacon later than the other
+port. After a configuration write, the two ports' beacons of the sequence ID
+that started before the core took the new value may therefore differ in these
+fields, one port carrying the old value and the other the new one. Every
+later sequence ID carries the new value on both ports.
 
 Each ring port has a return timer that counts ticks since the last
 ``beacon_rx`` of that port. A port becomes live at its first own beacon. A
@@ -597,10 +616,35 @@ Register node and mailbox
 
 The register node runs on ``reg_clk``. Static configuration crosses to the
 core as held data qualified by a synchronized toggle, and the core registers
-it once the toggle has arrived. The mailbox uses a toggle handshake: the
-register side holds the request and flips its toggle, and the core side raises
-``tbl_req_valid`` to the addressed unit, which answers with one
-``tbl_resp_valid`` pulse. One request is outstanding at a time. The core holds
+it once the toggle has arrived.
+
+=============================  ====================  ========================
+register (address)             ``reg_clk`` side      ``core_clk`` side
+=============================  ====================  ========================
+CONTROL (0x01)                 ``held_control``      ``cfg_supervisor_en``,
+                                                     ``cfg_filter_en``,
+                                                     ``cfg_producer_en``
+MAC_HI, MAC_LO (0x02, 0x03)    ``held_mac``          ``cfg_mac``
+BEACON_INTERVAL (0x04)         ``held_interval``     ``cfg_interval_us``
+BEACON_TIMEOUT (0x05)          ``held_timeout``      ``cfg_timeout_us``
+AGE_LIMIT (0x06)               ``held_age``          ``cfg_age_limit``
+SUPERVISOR_PRECEDENCE (0x07),  ``held_precedence``   ``cfg_precedence``
+1.1 only
+=============================  ====================  ========================
+
+The register side (``u_regs.u_ring``) flips ``cfg_toggle`` on every write to
+an address of 0x01 to 0x06 in 1.0 and of 0x01 to 0x07 in 1.1, whatever the
+value written. The core side (``u_regs.u_core``) loads every ``cfg_*``
+register from the held registers when the synchronized toggle changes, so a
+write of any one address, 0x07 alone included in 1.1, sends the whole
+configuration. Two writes are at least one packet apart, so the held
+registers do not change while their toggle is in flight, and the crossing is
+a qualified one. ``held_precedence`` joins it in 1.1. In 1.0 address 0x07 has
+no register, reads as zero and does not flip ``cfg_toggle``.
+
+The mailbox uses a toggle handshake: the register side holds the request and
+flips its toggle, and the core side raises ``tbl_req_valid`` to the addressed
+unit, which answers with one ``tbl_resp_valid`` pulse. One request is outstanding at a time. The core holds
 the response data and flips its own toggle back.
 
 Each domain's reset state is synchronized into the other domain, and each
@@ -685,7 +729,8 @@ lookup ``prd_req_valid``, ``prd_req_dst``, ``prd_resp_valid``,
 (seconds); status ``flush_busy``.
 
 ``dlr_engine`` (``u_dlr``): ``cfg_mac``, ``cfg_supervisor_en``,
-``cfg_interval_us[8:0]``, ``cfg_timeout_us[15:0]``; ``beacon_rx[1:0]``;
+``cfg_interval_us[8:0]``, ``cfg_timeout_us[15:0]``, in 1.1 also
+``cfg_precedence[7:0]``; ``beacon_rx[1:0]``;
 beacon streams ``bcn0_*``, ``bcn1_*``; outputs ``blocked[1:0]``,
 ``flush_start``, ``flush_count[31:0]``, ``tick_us``, ``ring_state``.
 
@@ -826,6 +871,9 @@ bad last word after the sequence check        the pending record is dropped, the
 new connection's first frame                  accepted with any sequence number, and its
                                               commit clears fresh
 timeout and restore in one cycle              the timeout wins, the ring goes to fault
+configuration write and a beacon under way    words 6 (1.1), 7 and 8 take the value that
+                                              the core holds when each is built (DLR
+                                              engine)
 beacon, producer and queued frames at one     beacon, producer, transit, local
 egress boundary
 mailbox request under a core reset            ends with error, a write may or may not be done,
@@ -867,7 +915,8 @@ A core reset alone:
   microsecond times and the beacon sequence ID at 0, and starts a flush walk
   (not counted),
 - loads the reset configuration into the core (supervisor, filter and
-  producer disabled) until the register side sends the configuration again,
+  producer disabled, and in 1.1 ``cfg_precedence`` 0) until the register
+  side sends the configuration again,
   at most 12 ``core_clk`` plus 4 ``reg_clk`` periods (290 ns) after
   ``core_rst_n`` rises,
 - keeps SRAM contents. Header templates and producer state rows are used as
@@ -888,6 +937,29 @@ keeps its tables and its configuration while the register side is in reset,
 finishes a table request that it has taken without answering it, and then
 takes the reset configuration, so the supervisor, filter and producer are
 disabled until software writes them again.
+
+Register 0x07 of release 1.1 follows these rules like the rest of the
+configuration:
+
+============================  ==========================  ==========================
+reset alone                   register side               core side
+                              (``held_precedence``)       (``cfg_precedence``)
+============================  ==========================  ==========================
+``core_rst_n``                keeps the written value     0 from the reset, then the
+                                                          register side's value when
+                                                          the configuration is sent
+                                                          again
+``reg_rst_n``                 0 from the reset            keeps its value while the
+                                                          register side is in reset,
+                                                          then 0 with the reset
+                                                          configuration
+============================  ==========================  ==========================
+
+After a core reset no beacon carries the interim 0, because the supervisor
+stays disabled until the capture that also brings the precedence. After a
+register reset the core sends its beacons with the old value until it takes
+the reset configuration, which disables the supervisor in the same capture.
+Only a beacon already under way at that capture can then carry 0 in word 6.
 
 Both resets may come in any order and overlap. Each has one minimum length,
 set by the synchronizers:
@@ -925,7 +997,10 @@ shift    1                1                  both 40 ns (25 MHz)
 - Every flop is a scan flop. There are eight chains, stitched by location
   after global placement: seven ``core_clk`` chains of 1,818 to 1,823 flops
   and one ``reg_clk`` chain of 292 flops (13,034 flops in all, run r12). No
-  chain ends on a synchronizer's first stage.
+  chain ends on a synchronizer's first stage. Release 1.1 adds 16 flops,
+  ``held_precedence`` on the ``reg_clk`` chain and ``cfg_precedence`` on the
+  ``core_clk`` chains, each inserted between whole segments of the 1.0
+  chains.
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.
 - Clock gates (``clock_gate``) sit on each CAM entry (ID, timeout and valid)

@@ -168,24 +168,25 @@ clean-flow:
 # Each timing view is written in an openroad session of its own, because with
 # several corners loaded the fast view takes the slow corner's delays. The
 # views and the SPEF files come from sign-off's extraction of the same layout,
-# one for each corner.
+# one for each corner. With FLOW_PREFIX=eco_ and the 1.1 configuration they
+# are those of the 1.1 layouts.
 VIEWS = $(CURDIR)/build/views
 VIEW_CORNERS = slow typ fast
 views-base views-narrow: views-%:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only parasitics --out build/signoff/$*-views
-	rm -rf $(VIEWS)/$* && mkdir -p $(VIEWS)/$*
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only parasitics --out build/signoff/$(FLOW_PREFIX)$*-views
+	rm -rf $(VIEWS)/$(FLOW_PREFIX)$* && mkdir -p $(VIEWS)/$(FLOW_PREFIX)$*
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/6_final.odb VIEW_SDC=constraints/func.sdc \
-	  VIEW_SPEF_DIR=build/signoff/$*-views/parasitics VIEW_OUT=$(VIEWS)/$* \
-	  openroad -exit -no_splash -threads 2 flow/views.tcl > $(VIEWS)/$*/views_$$corner.log 2>&1 \
-	  || { tail -20 $(VIEWS)/$*/views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(FLOW_BUILD)/$(FLOW_PREFIX)$*/$(FLOW_RESULTS)/$*/6_final.odb VIEW_SDC=constraints/func.sdc \
+	  VIEW_SPEF_DIR=build/signoff/$(FLOW_PREFIX)$*-views/parasitics VIEW_OUT=$(VIEWS)/$(FLOW_PREFIX)$* \
+	  openroad -exit -no_splash -threads 2 flow/views.tcl > $(VIEWS)/$(FLOW_PREFIX)$*/views_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(FLOW_PREFIX)$*/views_$$corner.log; exit 1; }; \
 	done
-	VIEW_ODB=$(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/6_final.odb VIEW_OUT=$(VIEWS)/$* \
-	  openroad -exit -no_splash -threads 1 flow/views_netlist.tcl > $(VIEWS)/$*/views_netlist.log 2>&1 \
-	  || { tail -20 $(VIEWS)/$*/views_netlist.log; exit 1; }
-	cp $(FLOW_BUILD)/$*/$(FLOW_RESULTS)/$*/6_final.gds $(VIEWS)/$*/
-	cp build/signoff/$*-views/parasitics/*.spef $(VIEWS)/$*/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/$*/
+	VIEW_ODB=$(FLOW_BUILD)/$(FLOW_PREFIX)$*/$(FLOW_RESULTS)/$*/6_final.odb VIEW_OUT=$(VIEWS)/$(FLOW_PREFIX)$* \
+	  openroad -exit -no_splash -threads 1 flow/views_netlist.tcl > $(VIEWS)/$(FLOW_PREFIX)$*/views_netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(FLOW_PREFIX)$*/views_netlist.log; exit 1; }
+	cp $(FLOW_BUILD)/$(FLOW_PREFIX)$*/$(FLOW_RESULTS)/$*/6_final.gds $(VIEWS)/$(FLOW_PREFIX)$*/
+	cp build/signoff/$(FLOW_PREFIX)$*-views/parasitics/*.spef $(VIEWS)/$(FLOW_PREFIX)$*/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/$(FLOW_PREFIX)$*/
 
 views: views-base views-narrow
 

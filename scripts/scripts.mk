@@ -1,6 +1,8 @@
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_RESULTS ?= results/ihp-sg13g2/ovar_dlr
-SCRIPTS_BUILD = $(CURDIR)/build/scripts
+# FLOW_PREFIX=eco_ points the scripts at the 1.1 layouts (build/flow/eco_VARIANT).
+FLOW_PREFIX ?=
+SCRIPTS_BUILD = $(CURDIR)/build/scripts$(if $(FLOW_PREFIX),/$(FLOW_PREFIX:%_=%))
 
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -12,7 +14,7 @@ SRAM_MODELS := $(foreach macro,$(call design_list,macros),$(SRAM_VERILOG)/$(macr
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-placed_odb = $(FLOW_BUILD)/$(1)/$(FLOW_RESULTS)/$(1)/$(2).odb
+placed_odb = $(FLOW_BUILD)/$(FLOW_PREFIX)$(1)/$(FLOW_RESULTS)/$(1)/$(2).odb
 
 .PHONY: scripts-checks scripts-fails reset-xcheck reset-xcheck-fails compare-pins compare-pins-fails \
 	scan-flush scan-flush-fails clock-tree clock-tree-fails utilization utilization-fails
@@ -66,7 +68,7 @@ compare-pins-fails:
 # on how many gates deep each clock pin sits. The clock gate has no function
 # in Liberty, so its model is taken from the kit's cell file.
 SCAN_STAGE ?= 3_place
-scan_list = $(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/ovar_dlr/$(1)/scan_chains.txt
+scan_list = $(FLOW_BUILD)/$(FLOW_PREFIX)$(1)/reports/ihp-sg13g2/ovar_dlr/$(1)/scan_chains.txt
 SCAN_CELLS = $(SCRIPTS_BUILD)/cells/liberty_cells.v $(SCRIPTS_BUILD)/cells/sg13g2_slgcp_1.v $(CELL_VERILOG)/sg13g2_udp.v
 
 $(SCRIPTS_BUILD)/cells/liberty_cells.v: $(CELL_LIBERTY)
@@ -119,7 +121,7 @@ clock_tree = mkdir -p $(SCRIPTS_BUILD) && \
 clock-tree: clock-tree-base clock-tree-narrow
 
 # The final layouts are timed with sign-off's extraction.
-tree_spef = $(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF_DIR=$(CURDIR)/build/signoff/$(1)/parasitics)
+tree_spef = $(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF_DIR=$(CURDIR)/build/signoff/$(FLOW_PREFIX)$(1)/parasitics)
 
 clock-tree-base clock-tree-narrow: clock-tree-%:
 	@for corner in $(TREE_CORNERS); do \

@@ -4,7 +4,7 @@ VIEWS_THREADS ?= 4
 VIEWS_COMMITTED ?= views
 VIEWS_VARIANTS = base narrow
 
-.PHONY: views-top-base views-top-narrow views-top-fails views-commit pin-table-base pin-table-narrow
+.PHONY: views-top-base views-top-narrow views-top-fails views-top-supply-fails views-commit pin-table-base pin-table-narrow
 
 # TOP-LEVEL CHECK OF THE VIEWS
 # $(1) is the step, $(2) the output folder, $(3) the log's name and $(4) other settings.
@@ -40,7 +40,9 @@ views-top-base views-top-narrow: views-top-%: $(VIEWS_TOP)/%/reference_slow.tsv 
 	done
 	@$(call views_top,compare,$(VIEWS_TOP)/$*,compare,VIEWS_DIR=$(VIEWS)/$*) || failed=1; \
 	$(PYTHON_EXE) -c "$(top_layers)" $(VIEWS)/$*/6_final.gds > $(VIEWS_TOP)/$*/layers.log 2>&1 || failed=1; \
-	cat $(VIEWS_TOP)/$*/layers.log; test -z "$$failed"
+	cat $(VIEWS_TOP)/$*/layers.log; \
+	$(call views_top,supply,$(VIEWS_TOP)/$*,supply,VIEWS_DIR=$(VIEWS)/$*) || failed=1; \
+	test -z "$$failed"
 
 # The base views with the fast Liberty view replaced by the slow one and one
 # output's arcs 0.2 ns later, timed against the base sign-off figures, a GDS
@@ -69,6 +71,22 @@ views-top-fails: $(VIEWS_TOP)/base/reference_slow.tsv $(VIEWS_TOP)/base/referenc
 	@($(call reference,$(VIEWS_DAMAGE)/diodes,$(VIEWS_DAMAGE),slow)) > $(VIEWS_DAMAGE)/diodes.log; \
 	status=$$?; tail -1 $(VIEWS_DAMAGE)/diodes.log; test $$status -ne 0
 	grep -q "^FAIL reference_slow: sign-off's SPEF names pins or nets" $(VIEWS_DAMAGE)/diodes.log
+
+# The base LEF with one VDD strap cut to its lowest 3 um and a VSS shape laid
+# over another VDD strap, and the base LEF under stripes 4 um apart.
+VIEWS_SUPPLY_DAMAGE = $(VIEWS_TOP)/supply_damage
+views-top-supply-fails:
+	rm -rf $(VIEWS_SUPPLY_DAMAGE)
+	tclsh tests/cases/views_top_supply_damage.tcl $(VIEWS)/base $(VIEWS_SUPPLY_DAMAGE)
+	@$(call views_top,supply,$(VIEWS_SUPPLY_DAMAGE),supply,VIEWS_DIR=$(VIEWS_SUPPLY_DAMAGE)); \
+	test $$? -ne 0
+	grep -qE "^VDD: [0-9]+ straps, [0-9]+ reached, 1 missed" $(VIEWS_SUPPLY_DAMAGE)/supply.log
+	grep -qE "^FAIL VDD strap at x = [0-9.]+ um, y = [0-9.]+ to [0-9.]+ um, is reached by no TopVia2" $(VIEWS_SUPPLY_DAMAGE)/supply.log
+	grep -qE "^FAIL VDD strap at x = [0-9.]+ um is reached by [0-9]+ TopVia2 of VSS" $(VIEWS_SUPPLY_DAMAGE)/supply.log
+	grep -qE "^FAIL VSS strap at x = [0-9.]+ um is reached by [0-9]+ TopVia2 of VDD" $(VIEWS_SUPPLY_DAMAGE)/supply.log
+	@$(call views_top,supply,$(VIEWS_SUPPLY_DAMAGE)/spacing,supply,VIEWS_DIR=$(VIEWS)/base VIEWS_STRIPES="10.0 4.0 100.0 30.0"); \
+	test $$? -ne 0
+	grep -qE "^FAIL TM2.bR: TopMetal2 lines at .* are 4.00 um apart" $(VIEWS_SUPPLY_DAMAGE)/spacing/supply.log
 
 # COMMITTED VIEWS
 # The LEF stays exactly as built, because sign-off's rebuilt check compares it
