@@ -7,9 +7,10 @@ include eco/eco.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
 
-# CI: the function checks beside the flow through global placement
+# CI: the function checks of 1.0 and of the 1.1 patched copy beside the flow
+# through global placement
 ci:
-	$(MAKE) -k -j2 function place-check
+	$(MAKE) -k -j3 function eco-function place-check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -7,6 +7,7 @@ ECO_SRC = build/eco/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_DESIGN = build/eco/design.json
 ECO_CONFIG = signoff/ovar_dlr_eco.toml
+ECO_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 
 .PHONY: eco-source eco-function eco-synth
 
@@ -25,6 +26,7 @@ $(ECO_DESIGN): design.json $(ECO_PATCHES) $(shell git ls-files rtl tb doc/spec.r
 # Function checks of the patched copy, beside those of 1.0 in CI.
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
+	$(MAKE) reset-xcheck FLOW_PREFIX=eco_ DESIGN_FILES="$(ECO_FILES)"
 
 # One synthesis of the patched RTL serves both revisions, as in 1.0.
 orfs_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -41,7 +43,7 @@ eco-synth: $(ECO_DESIGN) $(SRAM_LIBS)
 # routed database, and the change is made there by flow/eco.tcl with
 # eco/precedence.tcl, on sign-off's extraction of the 1.0 layout.
 eco_results = $(FLOW_BUILD)/eco_$(1)/$(FLOW_RESULTS)/$(1)
-ECO_THREADS ?= $(FLOW_CORES)
+ECO_THREADS ?= 4
 
 .PHONY: eco-start-base eco-start-narrow eco-change-base eco-change-narrow eco-finish-base eco-finish-narrow
 
@@ -87,9 +89,8 @@ eco-chains-fails:
 # with FLOW_PREFIX=eco_ and the patched RTL.
 ECO_SYNTH_INPUTS = eco/rtl.patch $(wildcard eco/bench.patch) eco/design_json.py
 ECO_LAYOUT_INPUTS = eco/precedence.tcl
-ECO_SIGNOFF_INPUTS = signoff/ovar_dlr_eco.toml signoff/ovar_dlr.limits.toml signoff/pending runs/signoff.csv \
+ECO_SIGNOFF_INPUTS = signoff/ovar_dlr_eco.toml signoff/ovar_dlr.limits.toml signoff/pending \
 	tb/* constraints/*.sdc doc/spec.rst $(ECO_SYNTH_INPUTS)
-ECO_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))" 2>/dev/null)
 
 .PHONY: signoff-1.1 eco-layout-base eco-layout-narrow eco-signoff-base eco-signoff-narrow eco-scripts
 

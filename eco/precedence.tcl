@@ -38,7 +38,7 @@ proc register_q {name inverted} {
   }
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} { utl::error FLW 1102 "$name has no Q net" }
-  return $net
+  return [tap $net]
 }
 
 proc pin_net {inst pin} {
@@ -103,6 +103,46 @@ proc load_count {net} {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} { incr count }
   }
   return $count
+}
+
+# A net with the value of the given one and room for one more load: the net
+# itself, the output of a buffer on it, or a new buffer that takes over the
+# load with the most setup slack, so that the net keeps its load count.
+set taps 0
+proc tap {net} {
+  if {[load_count $net] < $::fanout_limit} { return $net }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![is_buffer $inst]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [load_count $output] < $::fanout_limit} { return $output }
+  }
+  set moved ""
+  set best_slack -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {![llength $pin]} { utl::error FLW 1118 "no timing pin for $name" }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack > $best_slack} {
+      set moved $iterm
+      set best_slack $slack
+    }
+  }
+  if {$moved eq ""} { utl::error FLW 1109 "no load of [$net getName] can move behind a buffer" }
+  set name precedence_tap_$::taps
+  incr ::taps
+  set output [new_net $name]
+  lassign [location [$moved getInst]] x y
+  cell sg13g2_buf_2 ${name}_buffer [list A $net X $output] $x $y
+  $moved disconnect
+  $moved connect $output
+  utl::info FLW 1117 [format "%s: [$net getName] is full, %s moved behind a buffer (setup slack %.3f ns)" \
+    $name "[[$moved getInst] getName]/[[$moved getMTerm] getName]" $best_slack]
+  return $output
 }
 
 proc tree_root {net} {
@@ -200,10 +240,15 @@ cell sg13g2_nor2_1 precedence_upper_nor [list A $upper_any B [lindex $address 7]
 set address_7 [new_net precedence_address_7]
 cell sg13g2_and4_1 precedence_address_and [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D $upper_zero X $address_7] $x $y
 
-set write_commit [register_q $ring.write_commit 0]
-set write_7 [new_net precedence_write_7]
+# Two copies of the write strobe keep each under the fanout limit: the first
+# for cfg_toggle and bits 0 to 3, the second for bits 4 to 7.
 lassign [location [register $ring.write_commit]] x y
-cell sg13g2_and2_1 precedence_write_and [list A $write_commit B $address_7 X $write_7] $x $y
+set write_7 {}
+foreach copy {0 1} {
+  set net [new_net precedence_write_7_$copy]
+  cell sg13g2_and2_1 precedence_write_and_$copy [list A [register_q $ring.write_commit 0] B $address_7 X $net] $x $y
+  lappend write_7 $net
+}
 
 # cfg_toggle flips on a write of 0x07 as well. Where the old logic flips it
 # in the same cycle, the result is the same single flip.
@@ -213,7 +258,7 @@ lassign [location $toggle] x y
 set toggle_flipped [new_net precedence_toggle_flipped]
 cell sg13g2_inv_1 precedence_toggle_inv [list A $toggle_q Y $toggle_flipped] $x $y
 set toggle_next [new_net precedence_toggle_next]
-set toggle_mux [cell sg13g2_mux2_1 precedence_toggle_mux [list A1 $toggle_flipped S $write_7 X $toggle_next] $x $y]
+set toggle_mux [cell sg13g2_mux2_1 precedence_toggle_mux [list A1 $toggle_flipped S [lindex $write_7 0] X $toggle_next] $x $y]
 [$toggle_mux findITerm A0] connect [take_d $toggle $toggle_next]
 
 set held_flops {}
@@ -224,7 +269,7 @@ for {set i 0} {$i < 8} {incr i} {
   set q [new_net [bit u_regs.held_precedence $i]]
   set d [new_net precedence_held_next_$i]
   set flop [cell sg13g2_sdfrbpq_1 "$name\$_DFFE_PN0P_" [list Q $q D $d] $x $y]
-  cell sg13g2_mux2_1 precedence_held_mux_$i [list A0 $q A1 [register_q [bit $ring.packet_data $i] 0] S $write_7 X $d] $x $y
+  cell sg13g2_mux2_1 precedence_held_mux_$i [list A0 $q A1 [register_q [bit $ring.packet_data $i] 0] S [lindex $write_7 [expr {$i / 4}]] X $d] $x $y
   lappend held_flops $flop
 }
 
@@ -466,3 +511,10 @@ proc insert_in_chain {flops siblings} {
 insert_in_chain $held_flops $held_siblings
 insert_in_chain $core_flops $core_siblings
 utl::info FLW 1116 "[llength $added_cells] cells added by the precedence change"
+
+# HOLD
+# The register ring's clock carries 1 ns of hold uncertainty, so each new
+# short path on reg_clk needs delay cells, as its 1.0 neighbours have. The
+# flow's hold repair puts them in with its margin. It finds the new paths
+# only, since the 1.0 layout meets that margin.
+repair_timing_helper -hold

@@ -87,8 +87,9 @@ GRT_INPUTS = flow/global_route.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
 CLOCK_INPUTS = flow/eco_clock.sh flow/eco_clock.tcl flow/clock_leaves.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_netlist.tcl
+# runs/signoff.csv is what a sign-off stage records, not one of its inputs.
 SIGNOFF_INPUTS = signoff/ovar_dlr.toml signoff/ovar_dlr_narrow.toml signoff/ovar_dlr.limits.toml signoff/pending \
-	runs/signoff.csv tb/* constraints/*.sdc doc/spec.rst
+	tb/* constraints/*.sdc doc/spec.rst
 
 variant_results = $(FLOW_BUILD)/$(1)/$(FLOW_RESULTS)/$(1)
 

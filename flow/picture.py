@@ -8,6 +8,7 @@ LAYERS = {          # kind: layer, fill colour
     "flop": (3, 0x2f5f9f),
     "macro": (4, 0xd9a441),
     "strap": (5, 0xc03030),
+    "marked": (6, 0xe0109a),
 }
 
 layout = db.Layout()

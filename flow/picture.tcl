@@ -23,6 +23,18 @@ foreach inst [$block getInsts] {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# MARKED CELLS
+# Cells whose names match PICTURE_MARK (an ECO's cells, say) are drawn again
+# with a margin of 8 um, so that single cells show at the picture's scale.
+if {[info exists ::env(PICTURE_MARK)]} {
+  set margin [expr {8 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![string match $::env(PICTURE_MARK) [$inst getName]]} continue
+    set box [$inst getBBox]
+    puts $out "marked [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
+  }
+}
+
 # UPPER GRID
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {

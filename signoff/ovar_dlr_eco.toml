@@ -16,14 +16,13 @@ gds = "build/flow/eco_$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.gds"
 
 # FROZEN LAYOUT
 # Placement and clock tree are compared with the revision's untouched 1.0
-# final database. The new flops and their clock leaves are the only additions
-# to the tree, and the gates whose inputs the change widens are the only
-# cells resized or removed.
+# final database. The new flops and their clock leaf are the only additions
+# to the tree. No start cell is moved, resized or removed.
 [frozen]
 start = "build/flow/$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_ring.held_precedence*", "u_regs.u_core.cfg_precedence*", "eco_*"]
-reason = "the 16 new registers of the precedence register and every cell the ECO adds or replaces (named eco_*) are the change itself"
+except = ["u_regs.u_ring.held_precedence*", "u_regs.u_core.cfg_precedence*", "precedence_*"]
+reason = "the 16 new registers of the precedence register and the clock leaf buffer that the ECO adds for them (named precedence_*) are the change itself"
 
 [[goal]]
 figure = "cells_moved"
