@@ -7,7 +7,9 @@ plan (R1 to R13). A second reading found five hazards that became the design
 rules of the specification (D1 to D5). Writing the specification turned up
 further faults (S1 to S6), the first placements and layouts two more (F1,
 F2) and the testbench one (T1). Closure of the routed layouts found six
-classes of sign-off miss, each traced to a cause in the flow (C1 to C6). No
+classes of sign-off miss, each traced to a cause in the flow (C1 to C6). The
+release 1.1 change (register 0x07, made as an ECO on the 1.0 layouts) had a
+reading of its own, which found five faults in its plan (E1 to E5). No
 requirement was eased.
 
 The testbench has ten runs (``test=workload``, ``forward``, ``filter``,
@@ -436,3 +438,65 @@ model that covers each row, and says plainly what is not yet covered.
      - Run r12: at narrow the three leaves moved and 5 nets were routed
        again, and the clock-pin slew fell to 109.1 ps with setup unchanged
        (+0.072 ns) and hold +0.026 ns. At base nothing was listed (74.1 ps).
+   * - E1
+     - An ECO that routes again only the nets with a new pin leaves the clock
+       trunk and ribs (which carry a width and spacing rule) and nets with a
+       diagonal step at an SRAM pin open when the router reads them back. An
+       earlier trial left 20 rib nets without parasitics and fast hold at
+       -0.031 ns.
+     - high
+     - The 1.1 ECO runs through the incremental route of the 1.0 ECO rounds
+       (``flow/eco.tcl`` with ``eco/precedence.tcl``), which routes those
+       nets again. Insertion delay, skew and clock-pin slew are measured
+       again on the 1.1 layouts. The hold repair of the new paths is part of
+       the ECO, inside the cell bound.
+     - 1.1 ECO run record: sign-off's parasitics on every net, hold at the
+       fast corner and the own clock tree script before and after.
+   * - E2
+     - A fresh synthesis and an in-place ECO overwrite 1.0's synthesized
+       netlist and final database, so 1.0's equivalence fails, and a
+       ``[frozen]`` start on the overwritten database compares the ECO with
+       itself.
+     - high
+     - 1.1 has its own flow folders (``build/flow/eco_base``,
+       ``build/flow/eco_narrow``) for its synthesis, the copy of the 1.0
+       final database and the ECO result. ``[frozen]`` starts from the
+       untouched 1.0 database.
+     - ``make signoff`` signs off 1.0 and then 1.1 in one build folder.
+       ``frozen`` reports ``cells_added`` above zero.
+   * - E3
+     - A write of 0x07 alone never reaches the core, because ``cfg_toggle``
+       flips only for 0x01 to 0x06, and the 1.0 testbench uses 0x07 as its
+       unknown register.
+     - medium
+     - The configuration write covers 0x01 to 0x07 in 1.1, 0x08 becomes the
+       testbench's unknown register, and the interface notes say so.
+     - ``test=dlr`` (1.1 bench): a write of 0x07 alone between two beacons,
+       both ports carry it from the next sequence ID. ``test=mailbox`` reads
+       0x07 back. Both fail on the 1.0 RTL and on a copy whose configuration
+       write ends at 0x06.
+   * - E4
+     - Word 6 is built from the configuration when it is sent, so after a
+       write the two ports' beacons of one sequence ID can differ (one port
+       busy with a 379-word frame), against a rule of "from the next beacon
+       that starts".
+     - medium
+     - The rule is that the byte is the core's value when word 6 is built,
+       as for the interval and timeout words, and from the next sequence ID
+       both ports agree.
+     - ``test=dlr`` (1.1 bench): a write while ring 1's egress sends a
+       379-word frame. Port 0 carries the old value and port 1 the new one
+       for that sequence ID, and both the new one after. The model accepts
+       either value for that sequence ID only.
+   * - E5
+     - The scan flush reads the stitch's chain listing from placement,
+       which lacks the new flops (13,034 listed against 13,050), or is
+       missing in a new folder.
+     - medium
+     - The ECO writes its own listing, traced from each ``scan_in`` through
+       the scan data pins (``eco/scan_chains.tcl``), and the new flops go in
+       between whole segments.
+     - Scan flush on both 1.1 layouts with that listing, and its planted
+       fault still fails. The tracer reproduces the stitch's listing of the
+       1.0 base layout and fails on a forked chain
+       (``make eco-chains-fails``).

@@ -113,3 +113,11 @@ eco-signoff-base eco-signoff-narrow: eco-signoff-%:
 
 eco-scripts: $(ECO_DESIGN)
 	$(MAKE) -k scripts-checks scan-flush-fails eco-chains-fails $(FINAL_STAGE) FLOW_PREFIX=eco_ DESIGN_FILES="$(ECO_FILES)"
+
+# Layout picture of a 1.1 revision with the cells that the ECO added marked.
+eco-picture-base eco-picture-narrow: eco-picture-%:
+	ADDED_ODB=$(call eco_results,$*)/6_final.odb ADDED_START=$(call variant_results,$*)/6_final.odb \
+	ADDED_LIST=$(FLOW_BUILD)/eco_$*/added_cells.txt openroad -exit -no_splash -threads 1 eco/added_cells.tcl
+	PICTURE_ODB=$(call eco_results,$*)/6_final.odb PICTURE_BOXES=$(FLOW_BUILD)/eco_$*/picture.boxes \
+	PICTURE_MARK=$(FLOW_BUILD)/eco_$*/added_cells.txt openroad -exit -no_splash flow/picture.tcl
+	PICTURE_BOXES=$(FLOW_BUILD)/eco_$*/picture.boxes PICTURE_PNG=$(FLOW_BUILD)/eco_$*/6_final.png $(PYTHON_EXE) flow/picture.py

@@ -24,12 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # MARKED CELLS
-# Cells whose names match PICTURE_MARK (an ECO's cells, say) are drawn again
+# Cells named in the file PICTURE_MARK (an ECO's cells, say) are drawn again
 # with a margin of 8 um, so that single cells show at the picture's scale.
 if {[info exists ::env(PICTURE_MARK)]} {
+  set handle [open $::env(PICTURE_MARK)]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
   set margin [expr {8 * [$block getDbUnitsPerMicron]}]
-  foreach inst [$block getInsts] {
-    if {![string match $::env(PICTURE_MARK) [$inst getName]]} continue
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no instance $name to mark" }
     set box [$inst getBBox]
     puts $out "marked [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
   }
