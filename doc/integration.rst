@@ -383,6 +383,20 @@ its own TopMetal2 grid through TopVia2. The LEF blocks Metal1 to TopMetal1
 over the whole die, so nothing of the top may cross the block below
 TopMetal2.
 
+``make views-top-base`` and ``views-top-narrow`` try this connection. In the
+small top they place the block from its LEF, build a TopMetal2 grid over it
+with OpenROAD's power grid commands (stripes 10 um wide, 40 um apart, at a
+100 um pitch for each net) and join it to the block's TopMetal1 supply pins
+with a macro grid that has only the TopMetal1 to TopMetal2 connection. The
+check fails unless every strap of each supply pin gets a TopVia2 of its own
+net, and it measures the TM2.bR spacing of the grid itself. With the r12
+views and with the 1.1 views every strap was reached, 38 VDD and 39 VSS at
+both revisions, with at least 17 vias on each strap. The whole-die TopMetal1
+obstruction of the LEF did not stop the vias, but a chip-level router's view
+of the vias' TopMetal1 enclosure against that obstruction was not tried. The
+top of this check has no ring, pads or IR analysis, and its stripe plan is
+the check's own, not a chip-top plan.
+
 =====================================  ================  ================
 figure (r12, sign-off)                 base              narrow
 =====================================  ================  ================
@@ -470,25 +484,26 @@ added as an ECO on the routed 1.0 layouts of both revisions, so for the top:
   layers and the outline of 1.0, which the 1.1 sign-off checks against the
   1.0 layout of each revision, so the pin tables above hold for both
   releases.
-- The 1.1 LEF is expected to equal 1.0's, with the same outline, pins and
-  obstructions, because the new cells are placed in free rows inside the
-  core and routed below the LEF's whole-die obstruction. This is confirmed
-  only once the 1.1 LEF has been built and compared with 1.0's.
-- The timing views and the netlist of 1.1 are committed under
+- The 1.1 LEF equals 1.0's word for word at both revisions (same outline,
+  pins, supply straps and whole-die obstructions), because the new cells sit
+  in free rows inside the core and route below the obstruction. A top
+  floorplan made with 1.0 holds for 1.1.
+- The LEF and the three Liberty views of 1.1 are committed under
   ``views/1.1/base/`` and ``views/1.1/narrow/``, beside the 1.0 views under
   ``views/base/`` and ``views/narrow/``. The constraints of both modes and
   the port budgets are unchanged. A top that takes 1.1 times the block with
-  the 1.1 views, whose figures come from the 1.1 runs and are not those of
-  the tables above.
+  the 1.1 views (or the 1.1 netlist and SPEF), whose figures come from the
+  1.1 layouts and are not those of the tables above.
 - The register side gains ``held_precedence`` (8 flops on ``reg_clk``) and
   the core ``cfg_precedence`` (8 flops on ``core_clk``). The clock-domain
   crossing list gains ``u_regs.u_ring.held_precedence`` among the static
   configuration that is taken on the synchronized configuration toggle.
   No other crossing is added.
-- The 16 new flops are scan flops on chains of their own clock, so the chain
-  lengths of 1.1 differ from the table under Scan, with 8 more flops on
-  chain 7. A test program for 1.1 takes the chain lengths of the 1.1
-  layouts.
+- The 16 new flops are scan flops on chains of their own clock, so 1.1 has
+  13,050 scan flops. ``held_precedence`` adds 8 flops to chain 7 (300), and
+  ``cfg_precedence`` 8 to one core chain, chain 2 at base (1,828) and
+  chain 3 at narrow (1,829), the other chains keeping their 1.0 lengths. A
+  test program for 1.1 takes these lengths.
 
 Open
 ----

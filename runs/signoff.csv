@@ -31,3 +31,19 @@ ovar_dlr-narrow,setup_slack_ns,0.071848
 ovar_dlr-narrow,synth_cells,127968
 ovar_dlr-narrow,timed_endpoints,67090
 ovar_dlr-narrow,wire_length_um,5.57882e+06
+ovar_dlr_eco-base,bench_cycles,39317
+ovar_dlr_eco-base,bench_stream_words_per_cycle,1
+ovar_dlr_eco-base,cell_area_um2,1.56842e+06
+ovar_dlr_eco-base,core_area_um2,5.68405e+06
+ovar_dlr_eco-base,die_area_um2,5.78627e+06
+ovar_dlr_eco-base,excepted_endpoints,996
+ovar_dlr_eco-base,exceptions,20
+ovar_dlr_eco-base,hold_slack_ns,0.051778
+ovar_dlr_eco-base,max_delays_ns,97.5
+ovar_dlr_eco-base,multicycles,3
+ovar_dlr_eco-base,period_ns,7.5
+ovar_dlr_eco-base,power_mw,154.164
+ovar_dlr_eco-base,setup_slack_ns,0.022105
+ovar_dlr_eco-base,synth_cells,127862
+ovar_dlr_eco-base,timed_endpoints,67186
+ovar_dlr_eco-base,wire_length_um,5.55217e+06
