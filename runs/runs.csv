@@ -58,3 +58,11 @@ r12,narrow,after ECO round 2 (sign-off extraction),0.07,0.00,0.10,0,0,1567778,81
 r12,narrow,clock-leaf ECO stage (sign-off extraction),0.07,0.00,0.03,0,0,1567778,81958,55.0
 r12,base,full sign-off and release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1564826,81686,50.2
 r12,narrow,full sign-off and release (SIGNOFF PASS),0.07,0.00,0.03,0,0,1567778,81958,55.0
+r13,base,ECO round 0 (sign-off extraction),-0.38,,0.02,0,,,,
+r13,base,after ECO round 1 (sign-off extraction),-0.09,,0.06,0,,,,
+r13,base,after ECO round 2 (sign-off extraction),0.02,,0.05,0,,,,
+r13,narrow,ECO round 0 (sign-off extraction),-0.60,,0.05,0,,,,
+r13,narrow,after ECO round 1 (sign-off extraction),-0.04,,0.07,0,,,,
+r13,narrow,after ECO round 2 (sign-off extraction),0.07,,0.10,0,,,,
+e1,base,1.1 ECO trial (sign-off without function and decks: fanout and hold fail),0.02,,-0.85,0,,1566736,81764,
+e2,base,1.1 ECO with hold repair (sign-off --record: SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2

@@ -21,22 +21,51 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-Release 1.0 is commit b47d2a6, with the layouts of run r12. Both outlines
-pass `signoff run --record` in full (SIGNOFF PASS at base and at narrow) and
-`signoff run --release` (SIGNOFF PASS at both, 31 and 32 checks passed, at
-commit 5e5e7a7 and again at b47d2a6), and every own target passes,
-utilization included. `signoff/pending` is empty. Commits after b47d2a6
-change this README and move one line of `flow/clock_leaves.tcl` out of a
-loop, which gives the same list on r12's narrow layout. Nothing of the requirements is open. The open items below are a
-process gap, margins and estimates, not misses.
+There are two releases. Release 1.0 is commit b47d2a6, with the layouts of
+run r12. Release 1.1 adds register 0x07 (SUPERVISOR_PRECEDENCE), whose value
+every DLR beacon carries in word 6, as an ECO on the routed 1.0 layouts of
+both outlines (`eco/`, run record e1 and e2). The figures below name their
+runs. At the commit of this README:
 
-Run r12 is `make signoff` from a fresh clone at commit a587cc8 with an empty
-build folder (run record r12). It built both layouts, the ECO rounds and the
-views in one command without a stage resumed by hand. Its own sign-off step
-was stopped before the verdict, because the committed views were still r11's
-and its `[[rebuilt]]` check could only fail. Its log had shown one real miss,
-the clock-pin slew of three leaf buffers at narrow. The sign-off stages were
-then run again on the same databases:
+| | release 1.0 | release 1.1 |
+|---|---|---|
+| `signoff run --record` | SIGNOFF PASS at both outlines (r12) | SIGNOFF PASS at base (31 passed), NARROW_RECORD at narrow (e2) |
+| `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | BASE_RELEASE at base, NARROW_RELEASE at narrow (e2) |
+| own scripts | pass (r12) | pass at both outlines (e2) |
+| `signoff/pending` | empty | empty |
+| one uninterrupted `make signoff` | run r13 in progress: layouts repeat r12 | not yet run |
+
+The 1.1 figures come from stage runs by hand (the make targets that `make
+signoff` chains) on the r12 databases, at the thread counts that `make
+signoff` uses, and the committed 1.1 views are theirs. They are not yet from
+one `make signoff`.
+
+Run r13 is `make signoff` from a clean clone at commit b3989ce with an empty
+build folder (the first commit with the stage chain). It rebuilt both 1.0
+layouts through the ECO rounds and the clock-leaf stage, and every figure it
+reached equals r12's: ECO rounds at base -0.3792, -0.0885, +0.0196 ns and at
+narrow -0.5995, -0.0391, +0.0719 ns (setup, slow corner, sign-off's
+extraction), the same three narrow leaves listed at 175.6 ps and moved to
+109.1 ps, and final DEF files byte for byte equal to r12's at both outlines
+(run record r13). It was stopped by hand after both
+layouts, at the start of its views stage, so that the 1.1 sign-off runs had the
+machine's memory (two earlier 1.1 runs beside it had been stopped by the
+kernel for lack of memory). `make signoff` started again at a later commit
+keeps its finished stages and continues with the 1.0 sign-off and the 1.1
+stages. That run has not been made, so no single `make signoff` has yet
+ended in SIGNOFF PASS, for either release.
+
+Release 1.0 (r12)
+~~~~~~~~~~~~~~~~~
+
+Both outlines pass `signoff run --record` in full and `signoff run
+--release`, and every own target passes, utilization included. Run r12 is
+`make signoff` from a fresh clone at commit a587cc8 (run record r12). It
+built both layouts, the ECO rounds and the views in one command. Its own
+sign-off step was stopped before the verdict, because the committed views
+were still r11's and its `[[rebuilt]]` check could only fail, and its log had
+shown one real miss, the clock-pin slew of three leaf buffers at narrow. The
+sign-off stages were then run again on the same databases:
 
 | step | commit |
 |---|---|
@@ -48,12 +77,6 @@ then run again on the same databases:
 | release runs of both outlines (`signoff run --release`) | 5e5e7a7, b47d2a6 |
 | hand-off netlist with diodes, views check (`make views-top-*`) | 62efde5 |
 | own scripts on the final layouts (`make scripts-checks`) | eda82ed |
-
-The base layout is the one that `make signoff` built. The clock-leaf stage
-finds nothing to move there and leaves it unchanged. A clean run at the
-current commit is expected to rebuild the same base layout and the narrow
-layout with the three leaves moved, since runs at a fixed thread count
-repeat, but that second run was not made.
 
 Sign-off figures of r12, with extracted parasitics (full sign-off runs, and
 the own scripts on the same databases):
@@ -94,11 +117,11 @@ testbench:
 | coverage, lines and branches | 90% | 99.1% and 98.2% | r12 sign-off |
 | mutants caught, all and control logic | 85% and 70% | 29 of 30, 20 of 20 | r12 sign-off |
 | gate simulation, synthesized and routed netlist | every run from 4 starts | pass at both outlines | r12 sign-off |
-| synthesized cells | at most 96,000 | 127,968 with ABC buffers, 59,263 logic cells | r12 sign-off |
+| synthesized cells, as the size check counts them (`logic_cells`, buffers and ties aside) | at most 96,000 | 59,263 (127,968 with ABC's buffers, `synth_cells`) | r12 sign-off |
 | `CONN_COUNT` | 24 to 48, nearest 32,000 placed cells | 24 | r01 |
 | no unknown control output after reset (own script) | none | none | `make reset-xcheck` |
 
-Closed:
+Closed in 1.0:
 
 - Specification, interface, review table, protocol models (`make model`, all
   five configurations pass, seven seeded faults caught).
@@ -117,16 +140,13 @@ Closed:
   `views/` and compared with freshly built ones by sign-off. The hand-off
   netlist keeps the antenna diodes, so it times with sign-off's SPEF. The
   views agree with the block's own timing within 27 ps once the input OCV
-  term that a model cannot carry is added (integration notes).
+  term that a model cannot carry is added (integration notes). A TopMetal2
+  grid built over the block in the views check reaches every supply strap.
 
-Open:
+Open in 1.0:
 
-- `make signoff` ran once as one command from a clean checkout, through the
-  layouts and the views. Its sign-off stage and the narrow clock-leaf stage
-  were then run from its saved databases (table above), so no single
-  uninterrupted run has ended in SIGNOFF PASS. A second clean run at the
-  current commit is expected to rebuild the same layouts, but it was not
-  made.
+- No single uninterrupted `make signoff` has ended in SIGNOFF PASS. Run r13
+  (above) repeats r12's layouts and awaits its sign-off stage.
 - The flow's global route is still 0.33 and 0.60 ns optimistic against
   sign-off's first extraction (review row C1). The last ECO round reads within
   26 and 38 ps of sign-off, inside the aim of 0.1 ns.
@@ -135,6 +155,58 @@ Open:
   hold +0.026 ns at the fast corner after the clock-leaf stage.
 - The block is about 2.5 times the planned 32,000 placed cells (finding F1 of
   the review).
+
+Release 1.1 (e2)
+~~~~~~~~~~~~~~~~
+
+The 1.0 RTL, testbench, scripts and layouts stay as they are. The RTL and
+testbench changes are patches (`eco/rtl.patch`, `eco/bench.patch`) that
+`make eco-source` applies to a copy in `build/eco/src`. The ECO
+(`eco/precedence.tcl`, run by `flow/eco.tcl`) works on a copy of each
+outline's 1.0 final database in its own folder, `build/flow/eco_VARIANT`,
+with one synthesis of the patched RTL for both. It adds the 16 register flops
+as scan flops, the decode, the read data and the beacon byte, one clock leaf,
+two fanout taps and the hold cells of the new paths, and routes with the
+incremental route of the 1.0 ECO rounds. Each outline has its sign-off
+configuration `signoff/ovar_dlr_eco.toml` (`-D variant=narrow`), with the
+locked limits, a `[frozen]` table whose start is the untouched 1.0 final
+database, and the goals `cells_moved` at most 0 and `cells_added` at most
+300.
+
+| target | limit | base | narrow |
+|---|---|---|---|
+| `signoff run --record` | PASS | PASS, 31 passed | NARROW_RECORD |
+| `signoff run --release` | PASS | BASE_RELEASE | NARROW_RELEASE |
+| setup, func, slow / typical / fast | 0 | +0.022 / +1.801 / +2.566 ns | NARROW_SETUP |
+| hold, func / shift, fast | 0 | +0.100 / +0.052 ns | NARROW_HOLD |
+| `frozen`: cells added, moved, removed, resized | 300, 0 | 180, 0, 0, 0 | NARROW_FROZEN |
+| nets routed again (`nets_rerouted`) | | 536 | NARROW_NETS |
+| insertion delay and skew, slow (own script) | 3.0 and 0.6 ns | 2.433 and 0.557 ns | NARROW_TREE |
+| clock-pin slew, typical (sign-off) | 150 ps | 74 ps | NARROW_SLEW |
+| utilization (own script) | 50% and 55%, within 0.5 | 50.24% | NARROW_UTIL |
+| scan flush, chains traced from `scan_in` (own script) | every chain | 8 chains, 13,050 flops | NARROW_FLUSH |
+| narrow pins against base (own script) | west, east, south equal | | NARROW_PINS |
+| IR drop, power | 3% | 0.14%, 154.2 mW | NARROW_POWER |
+| DRC, LVS, antennas, equivalence, crossings | clean | pass | NARROW_DECKS |
+| 1.1 LEF against 1.0's | | equal | equal |
+| function checks of the patched copy (`make eco-function`) | as 1.0 | coverage 99.14% and 98.19%, mutants 29 of 30 and 20 of 20 | |
+
+Closed in 1.1: the register, its crossing and the beacon byte in RTL and in
+both layouts; the testbench's new directed cases (review rows E3 and E4);
+the function checks of the patched copy in CI; the ECO's own chain listing
+and the scan flush on it (E5); separate flow folders and `[frozen]` against
+the untouched 1.0 databases (E2); the incremental route of the 1.0 rounds,
+with the tree measured again (E1); the supply step of the views check.
+
+Open in 1.1:
+
+- The 1.1 figures come from stage runs by hand, not from one `make signoff`
+  (run r13 has not reached the 1.1 stages).
+- No mutant of the fixed draw lies in the new logic, so the mutant bars say
+  nothing about it. The new cases were seen to fail on the 1.0 RTL and on
+  five altered copies of the 1.1 RTL.
+- 100 and 104 of the ECO's cells are hold cells on `reg_clk` paths, whose
+  hold uncertainty is 1 ns.
 
 Requirements that do not bind this block: the constraints set no
 `set_max_transition -clock_path`, so the clock-path slew rule has nothing to
@@ -161,27 +233,60 @@ The test command, which CI runs (`.ci/run`):
     make ci
 
 It runs `signoff run signoff/ovar_dlr.toml --only
-lock,design,bench,coverage,mutants` and the four-state reset check beside the
-flow through placement of the base outline, then `signoff run --early` on the
-placed database and the floorplan check. Each own check also runs once on a
+lock,design,bench,coverage,mutants` and the four-state reset check, the same
+for release 1.1 on the patched copy (`make eco-function`, with
+`signoff/ovar_dlr_eco.toml`), beside the flow through placement of the base
+outline, then `signoff run --early` on the placed database and the
+floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
 took 14 minutes 10 seconds at commit 15c719a.
 
-`make signoff` rebuilds both outlines from a clean flow folder to GDS, one
-stage a recipe line: synthesis, placement, the clock tree, global and
-detailed routing, the finish stage, the ECO rounds (`flow/eco_rounds.sh` with
-`flow/eco.tcl`, on sign-off's extraction until its figures stop improving, at
-most three), the clock-leaf stage (`flow/eco_clock.sh`, which moves leaf
-buffers whose clock pins reach 130 ps at the typical corner), GDS, the
-hand-off views, `signoff run --record` (the narrow revision through
+`make signoff` builds and signs off release 1.0 and then release 1.1, as a
+chain of stages. Each stage keeps its databases in `build/` and, when it
+finishes, a stamp of the content of its inputs (`flow/stage.sh`,
+`build/stamps/`). Started again, the command keeps every stage whose inputs
+are unchanged and continues from the last finished one, so a run cut by the
+end of a session goes on where it stopped, and a stage is redone only when
+the content of one of its inputs changed. A clean run is `make clean`
+followed by `make signoff`.
+
+The 1.0 stages, for both outlines side by side at 6 threads each, are
+synthesis, placement, the clock tree, global and detailed routing, the
+finish stage, the ECO rounds (`flow/eco_rounds.sh` with `flow/eco.tcl`, on
+sign-off's extraction until its figures stop improving, at most three), the
+clock-leaf stage (`flow/eco_clock.sh`, which moves leaf buffers whose clock
+pins reach 130 ps at the typical corner), GDS, the hand-off views,
+`signoff run --record` (the narrow revision through
 `signoff/ovar_dlr_narrow.toml`, which keeps the base's west, east and south
 pins) and the own scripts (utilization, insertion delay and skew, scan
-flush, reset check, narrow pins). With both outlines side by side at 6
-threads each, r12 took 3 hours 1 minute from a clean clone to the views
-(detailed routing 38 and 69 minutes, each ECO round 30 to 42 minutes), and a
-full sign-off run takes about 55 minutes. It runs outside CI. After a change
-of layout, `make views-commit` must be committed before the sign-off stage,
-because sign-off compares the committed views with the rebuilt ones.
+flush, reset check, narrow pins). The 1.1 stages (`eco/eco.mk`) follow:
+synthesis of the patched RTL, the ECO on a copy of each outline's 1.0 final
+database at 4 threads, finish and GDS, the chain listing, the views,
+`signoff run --record` with `signoff/ovar_dlr_eco.toml` and the own scripts
+on the 1.1 layouts. After a change of layout, `make views-commit` (for 1.1
+`make views-commit FLOW_PREFIX=eco_ VIEWS_COMMITTED=views/1.1`) must be
+committed before the sign-off stage, because sign-off compares the committed
+views with the rebuilt ones. The command runs outside CI.
+
+Stage times of run r13 (clean clone, both outlines side by side, on a
+machine shared with other runs), from `build/stamps/times.log`:
+
+| stage | base | narrow |
+|---|---|---|
+| synthesis (shared) | 1 min | |
+| placement | 14 min | 14 min |
+| clock tree | 6 min | 6 min |
+| global route | 10 min | 11 min |
+| detailed route | 53 min | 101 min |
+| finish | 6 min | 6 min |
+| ECO rounds (three sign-off extractions, two rounds) | 102 min | 111 min |
+| clock-leaf stage | 4 min | 64 min |
+| GDS | under 1 min | under 1 min |
+
+Detailed routing and the ECO rounds took up to 1.5 times r12's, because the
+1.1 ECO runs shared the machine with r13. The sign-off stages take about 55
+minutes a run (r12), and the 1.1 stages about 75 minutes for the ECO at 4
+threads, finish and views, and 45 minutes for each sign-off run (e2).
 
 `runs/signoff.csv` is written by `signoff run --record` (r12, both outlines)
 and holds the figures that the check `record` compares later runs with.
@@ -200,4 +305,10 @@ Other targets: `make place-base`, `make cts-base`, `make grt-base`,
 `make eco-clock-base`, `make gds-base` (and the same for narrow), `make timing-base`,
 `make check-floorplan`, `make reset-xcheck`, `make compare-pins`,
 `make scan-flush`, `make clock-tree`, `make utilization`,
-`make pin-table-base`, `make picture-base`, `make model`.
+`make pin-table-base`, `make picture-base`, `make model`. For release
+1.1: `make eco-source`, `make eco-function`, `make eco-synth`,
+`make eco-start-base`, `make eco-change-base`, `make eco-finish-base`,
+`make eco-chains-base`, `make eco-picture-base` (and the same for narrow),
+`make views-base FLOW_PREFIX=eco_ SIGNOFF_CONFIG=signoff/ovar_dlr_eco.toml`,
+`make views-top-eco_base`, `make eco-scripts` and `make signoff-1.1`. The own
+scripts take `FLOW_PREFIX=eco_` to read the 1.1 layouts.
