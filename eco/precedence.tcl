@@ -515,6 +515,6 @@ utl::info FLW 1116 "[llength $added_cells] cells added by the precedence change"
 # HOLD
 # The register ring's clock carries 1 ns of hold uncertainty, so each new
 # short path on reg_clk needs delay cells, as its 1.0 neighbours have. The
-# flow's hold repair puts them in with its margin. It finds the new paths
-# only, since the 1.0 layout meets that margin.
+# flow's hold repair puts them in with its 0.1 ns margin, which also lifts
+# any 1.0 path still under that margin (at narrow the one at +0.026 ns).
 repair_timing_helper -hold

@@ -115,22 +115,29 @@ r12 (1.0, same revision):
 ==================================  ===============  ===============  ===============  ===============
 figure                              1.0 base (r12)   1.1 base (e2)    1.0 narrow       1.1 narrow (e2)
 ==================================  ===============  ===============  ===============  ===============
-verdict                             PASS             PASS             PASS             NARROW_VERDICT
-setup, func, slow / typical / fast  +0.020 / +1.803  +0.022 / +1.801  +0.072 / +1.829  NARROW_SETUP
-                                    / +2.567 ns      / +2.566 ns      / +2.569 ns
-hold, func, fast                    +0.100 ns        +0.100 ns        +0.026 ns        NARROW_HOLD_FUNC
-hold, shift, fast                   +0.054 ns        +0.052 ns        +0.026 ns        NARROW_HOLD_SHIFT
-``frozen`` figures                                   added 180,                        NARROW_FROZEN
-                                                     moved, removed,
-                                                     resized 0,
-                                                     nets rerouted
-                                                     536
-placed cells                        81,686           81,872           81,958           NARROW_CELLS
-power, workload, typical            154.1 mW         154.2 mW         154.3 mW         NARROW_POWER
-IR drop                             0.14%            0.14%            0.17%            NARROW_IR
-clock-pin slew, typical             74 ps            74 ps            109 ps           NARROW_SLEW
-DRC, LVS, antennas                  clean            clean            clean            NARROW_DECKS
+verdict                             PASS             PASS             PASS             PASS
+setup, func, slow / typical / fast  +0.020 / +1.803  +0.022 / +1.801  +0.072 / +1.829  +0.071 / +1.830
+                                    / +2.567 ns      / +2.566 ns      / +2.569 ns      / +2.570 ns
+hold, func, fast                    +0.100 ns        +0.100 ns        +0.026 ns        +0.083 ns
+hold, shift, fast                   +0.054 ns        +0.052 ns        +0.026 ns        +0.083 ns
+``frozen`` figures                                   added 180,                        added 185,
+                                                     moved, removed,                   moved, removed,
+                                                     resized 0,                        resized 0,
+                                                     nets rerouted                     nets rerouted
+                                                     536                               813
+placed cells                        81,686           81,872           81,958           82,153
+power, workload, typical            154.1 mW         154.2 mW         154.3 mW         154.4 mW
+IR drop                             0.14%            0.14%            0.17%            0.17%
+clock-pin slew, typical             74 ps            74 ps            109 ps           109 ps
+DRC, LVS, antennas                  clean            clean            clean            clean
 ==================================  ===============  ===============  ===============  ===============
+
+The hold repair works to the flow's 0.1 ns margin on every path, so at
+narrow it also lifted the thinnest 1.0 hold path (``u_ibuf.front_len[36]`` to
+``front_len[38]``, +0.026 ns after the 1.0 clock-leaf stage), and narrow
+hold went to +0.083 ns. The rerouted nets are those whose pins changed plus
+every net with a non-default rule (573 at base, 586 at narrow), as in the 1.0
+rounds.
 
 Own scripts on the e2 layouts (``make eco-scripts``, which runs
 ``scripts-checks`` with ``FLOW_PREFIX=eco_`` and the patched RTL):
@@ -138,11 +145,11 @@ Own scripts on the e2 layouts (``make eco-scripts``, which runs
 ====================================  ==============  ==============
 figure                                1.1 base        1.1 narrow
 ====================================  ==============  ==============
-insertion delay, latest sink, slow    2.433 ns        NARROW_INSERTION
-skew, slow                            0.557 ns        NARROW_SKEW
-utilization                           50.24%          NARROW_UTIL
-scan flush, 8 chains, 13,050 flops    pass            NARROW_FLUSH
-narrow pins against base                              NARROW_PINS
+insertion delay, latest sink, slow    2.433 ns        2.374 ns
+skew, slow                            0.557 ns        0.433 ns
+utilization                           50.24%          55.11%
+scan flush, 8 chains, 13,050 flops    pass            pass
+narrow pins against base                              pass
 reset check (patched RTL)             pass
 ====================================  ==============  ==============
 
@@ -165,9 +172,10 @@ What failed or was not checked
 - The hold repair adds 100 and 104 delay cells, more than half of the ECO's
   cells. They are the price of 1 ns of hold uncertainty on ``reg_clk`` with
   the new flops on a gated branch.
-- Two taps put a buffer in front of one scan data pin of each beacon's
-  neighbourhood (``u_fwd.match_who`` and a beacon or ingress flop), which
-  adds about 0.1 ns to a path with over 6 ns of slack.
+- Each tap put a buffer in front of one scan data pin that ``word_index[0]``
+  of a beacon builder drove (``u_fwd.match_who`` at both outlines, and a
+  beacon or ingress flop), which adds about 0.1 ns to a path with over 6 ns
+  of setup slack.
 - The mutant draw of the 1.1 bench is the same as 1.0's, so no mutant lies
   in the new logic. The new directed cases were seen to fail on the 1.0 RTL
   and on five altered copies of the 1.1 RTL, but that is not a mutant

@@ -66,3 +66,5 @@ r13,narrow,after ECO round 1 (sign-off extraction),-0.04,,0.07,0,,,,
 r13,narrow,after ECO round 2 (sign-off extraction),0.07,,0.10,0,,,,
 e1,base,1.1 ECO trial (sign-off without function and decks: fanout and hold fail),0.02,,-0.85,0,,1566736,81764,
 e2,base,1.1 ECO with hold repair (sign-off --record: SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2
+r13,narrow,clock-leaf ECO stage (sign-off extraction),0.07,0.00,0.03,0,,,,
+e2,narrow,1.1 ECO with hold repair (sign-off --record: SIGNOFF PASS),0.07,0.00,0.08,0,0,1571477,82153,55.1

@@ -47,3 +47,19 @@ ovar_dlr_eco-base,setup_slack_ns,0.022105
 ovar_dlr_eco-base,synth_cells,127862
 ovar_dlr_eco-base,timed_endpoints,67186
 ovar_dlr_eco-base,wire_length_um,5.55217e+06
+ovar_dlr_eco-narrow,bench_cycles,39317
+ovar_dlr_eco-narrow,bench_stream_words_per_cycle,1
+ovar_dlr_eco-narrow,cell_area_um2,1.57148e+06
+ovar_dlr_eco-narrow,core_area_um2,5.18739e+06
+ovar_dlr_eco-narrow,die_area_um2,5.28618e+06
+ovar_dlr_eco-narrow,excepted_endpoints,996
+ovar_dlr_eco-narrow,exceptions,20
+ovar_dlr_eco-narrow,hold_slack_ns,0.082834
+ovar_dlr_eco-narrow,max_delays_ns,97.5
+ovar_dlr_eco-narrow,multicycles,3
+ovar_dlr_eco-narrow,period_ns,7.5
+ovar_dlr_eco-narrow,power_mw,154.405
+ovar_dlr_eco-narrow,setup_slack_ns,0.071289
+ovar_dlr_eco-narrow,synth_cells,127862
+ovar_dlr_eco-narrow,timed_endpoints,67186
+ovar_dlr_eco-narrow,wire_length_um,5.60906e+06

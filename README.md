@@ -29,8 +29,8 @@ runs. At the commit of this README:
 
 | | release 1.0 | release 1.1 |
 |---|---|---|
-| `signoff run --record` | SIGNOFF PASS at both outlines (r12) | SIGNOFF PASS at base (31 passed), NARROW_RECORD at narrow (e2) |
-| `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | BASE_RELEASE at base, NARROW_RELEASE at narrow (e2) |
+| `signoff run --record` | SIGNOFF PASS at both outlines (r12) | SIGNOFF PASS at both outlines, 31 passed each (e2) |
+| `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | SIGNOFF PASS at base (32 passed), NARROW_RELEASE at narrow (e2) |
 | own scripts | pass (r12) | pass at both outlines (e2) |
 | `signoff/pending` | empty | empty |
 | one uninterrupted `make signoff` | run r13 in progress: layouts repeat r12 | not yet run |
@@ -175,19 +175,19 @@ database, and the goals `cells_moved` at most 0 and `cells_added` at most
 
 | target | limit | base | narrow |
 |---|---|---|---|
-| `signoff run --record` | PASS | PASS, 31 passed | NARROW_RECORD |
-| `signoff run --release` | PASS | BASE_RELEASE | NARROW_RELEASE |
-| setup, func, slow / typical / fast | 0 | +0.022 / +1.801 / +2.566 ns | NARROW_SETUP |
-| hold, func / shift, fast | 0 | +0.100 / +0.052 ns | NARROW_HOLD |
-| `frozen`: cells added, moved, removed, resized | 300, 0 | 180, 0, 0, 0 | NARROW_FROZEN |
-| nets routed again (`nets_rerouted`) | | 536 | NARROW_NETS |
-| insertion delay and skew, slow (own script) | 3.0 and 0.6 ns | 2.433 and 0.557 ns | NARROW_TREE |
-| clock-pin slew, typical (sign-off) | 150 ps | 74 ps | NARROW_SLEW |
-| utilization (own script) | 50% and 55%, within 0.5 | 50.24% | NARROW_UTIL |
-| scan flush, chains traced from `scan_in` (own script) | every chain | 8 chains, 13,050 flops | NARROW_FLUSH |
-| narrow pins against base (own script) | west, east, south equal | | NARROW_PINS |
-| IR drop, power | 3% | 0.14%, 154.2 mW | NARROW_POWER |
-| DRC, LVS, antennas, equivalence, crossings | clean | pass | NARROW_DECKS |
+| `signoff run --record` | PASS | PASS, 31 passed | PASS, 31 passed |
+| `signoff run --release` | PASS | PASS, 32 passed | NARROW_RELEASE |
+| setup, func, slow / typical / fast | 0 | +0.022 / +1.801 / +2.566 ns | +0.071 / +1.830 / +2.570 ns |
+| hold, func / shift, fast | 0 | +0.100 / +0.052 ns | +0.083 / +0.083 ns |
+| `frozen`: cells added, moved, removed, resized | 300, 0 | 180, 0, 0, 0 | 185, 0, 0, 0 |
+| nets routed again (`nets_rerouted`) | | 536 | 813 |
+| insertion delay and skew, slow (own script) | 3.0 and 0.6 ns | 2.433 and 0.557 ns | 2.374 and 0.433 ns |
+| clock-pin slew, typical (sign-off) | 150 ps | 74 ps | 109 ps |
+| utilization (own script) | 50% and 55%, within 0.5 | 50.24% | 55.11% |
+| scan flush, chains traced from `scan_in` (own script) | every chain | 8 chains, 13,050 flops | 8 chains, 13,050 flops |
+| narrow pins against base (own script) | west, east, south equal | | pass, 20 north pins down by 170.10 um |
+| IR drop, power | 3% | 0.14%, 154.2 mW | 0.17%, 154.4 mW |
+| DRC, LVS, antennas, equivalence, crossings | clean | pass | pass |
 | 1.1 LEF against 1.0's | | equal | equal |
 | function checks of the patched copy (`make eco-function`) | as 1.0 | coverage 99.14% and 98.19%, mutants 29 of 30 and 20 of 20 | |
 
@@ -206,7 +206,10 @@ Open in 1.1:
   nothing about it. The new cases were seen to fail on the 1.0 RTL and on
   five altered copies of the 1.1 RTL.
 - 100 and 104 of the ECO's cells are hold cells on `reg_clk` paths, whose
-  hold uncertainty is 1 ns.
+  hold uncertainty is 1 ns. At narrow the same repair lifted the thinnest
+  1.0 hold path from +0.026 to +0.083 ns.
+- Thin margins carried over from 1.0: base setup +0.022 ns at the slow
+  corner and base skew 0.557 ns against 0.6 ns.
 
 Requirements that do not bind this block: the constraints set no
 `set_max_transition -clock_path`, so the clock-path slew rule has nothing to
@@ -239,7 +242,8 @@ for release 1.1 on the patched copy (`make eco-function`, with
 outline, then `signoff run --early` on the placed database and the
 floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
-took 14 minutes 10 seconds at commit 15c719a.
+took 18 minutes 6 seconds at commit 46da57e, on a machine that was running
+a 1.1 sign-off beside it.
 
 `make signoff` builds and signs off release 1.0 and then release 1.1, as a
 chain of stages. Each stage keeps its databases in `build/` and, when it
