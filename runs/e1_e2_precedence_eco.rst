@@ -132,6 +132,10 @@ clock-pin slew, typical             74 ps            74 ps            109 ps    
 DRC, LVS, antennas                  clean            clean            clean            clean
 ==================================  ===============  ===============  ===============  ===============
 
+After the two record runs wrote their rows into ``runs/signoff.csv``,
+``signoff run signoff/ovar_dlr_eco.toml --release`` ended SIGNOFF PASS at
+both outlines, 32 checks passed at each.
+
 The hold repair works to the flow's 0.1 ns margin on every path, so at
 narrow it also lifted the thinnest 1.0 hold path (``u_ibuf.front_len[36]`` to
 ``front_len[38]``, +0.026 ns after the 1.0 clock-leaf stage), and narrow

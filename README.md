@@ -30,7 +30,7 @@ runs. At the commit of this README:
 | | release 1.0 | release 1.1 |
 |---|---|---|
 | `signoff run --record` | SIGNOFF PASS at both outlines (r12) | SIGNOFF PASS at both outlines, 31 passed each (e2) |
-| `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | SIGNOFF PASS at base (32 passed), NARROW_RELEASE at narrow (e2) |
+| `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | SIGNOFF PASS at both outlines, 32 passed each (e2) |
 | own scripts | pass (r12) | pass at both outlines (e2) |
 | `signoff/pending` | empty | empty |
 | one uninterrupted `make signoff` | run r13 in progress: layouts repeat r12 | not yet run |
@@ -176,7 +176,7 @@ database, and the goals `cells_moved` at most 0 and `cells_added` at most
 | target | limit | base | narrow |
 |---|---|---|---|
 | `signoff run --record` | PASS | PASS, 31 passed | PASS, 31 passed |
-| `signoff run --release` | PASS | PASS, 32 passed | NARROW_RELEASE |
+| `signoff run --release` | PASS | PASS, 32 passed | PASS, 32 passed |
 | setup, func, slow / typical / fast | 0 | +0.022 / +1.801 / +2.566 ns | +0.071 / +1.830 / +2.570 ns |
 | hold, func / shift, fast | 0 | +0.100 / +0.052 ns | +0.083 / +0.083 ns |
 | `frozen`: cells added, moved, removed, resized | 300, 0 | 180, 0, 0, 0 | 185, 0, 0, 0 |
