@@ -134,7 +134,10 @@ DRC, LVS, antennas                  clean            clean            clean     
 
 After the two record runs wrote their rows into ``runs/signoff.csv``,
 ``signoff run signoff/ovar_dlr_eco.toml --release`` ended SIGNOFF PASS at
-both outlines, 32 checks passed at each.
+both outlines, 32 checks passed at each. In the same build folder, after
+the ECO, the 1.0 configurations passed ``signoff run --release`` again (31
+passed at base, 32 at narrow), so the ECO left 1.0's netlist, databases and
+views as they were (review row E2).
 
 The hold repair works to the flow's 0.1 ns margin on every path, so at
 narrow it also lifted the thinnest 1.0 hold path (``u_ibuf.front_len[36]`` to

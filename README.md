@@ -31,6 +31,7 @@ runs. At the commit of this README:
 |---|---|---|
 | `signoff run --record` | SIGNOFF PASS at both outlines (r12) | SIGNOFF PASS at both outlines, 31 passed each (e2) |
 | `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | SIGNOFF PASS at both outlines, 32 passed each (e2) |
+| `--release` again after the 1.1 ECO in the same build folder | SIGNOFF PASS at both (31 and 32 passed, at 7b6f24e) | |
 | own scripts | pass (r12) | pass at both outlines (e2) |
 | `signoff/pending` | empty | empty |
 | one uninterrupted `make signoff` | run r13 in progress: layouts repeat r12 | not yet run |
