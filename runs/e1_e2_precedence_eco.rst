@@ -26,7 +26,8 @@ The change in cells
 
 The script finds every object by the names that synthesis gave the
 registers, and checks how each register stores its value (a register with an
-asynchronous set is stored inverted behind a flop with a clear).
+asynchronous set is stored inverted behind a flop with a clear). The counts
+are the base's. Narrow has 6 bit buffers and 104 hold cells.
 
 ========================================  =====  ============================================
 group                                     cells  logic
@@ -176,6 +177,9 @@ What failed or was not checked
 ------------------------------
 
 - e1 failed on fanout, hold and the ``[frozen]`` list, as above.
+- The first two e2 record runs, started beside r13, were killed by the
+  kernel for lack of memory (9.4 GB each) before their verdict, and were run
+  again after r13 had stopped.
 - The hold repair adds 100 and 104 delay cells, more than half of the ECO's
   cells. They are the price of 1 ns of hold uncertainty on ``reg_clk`` with
   the new flops on a gated branch.

@@ -68,3 +68,8 @@ e1,base,1.1 ECO trial (sign-off without function and decks: fanout and hold fail
 e2,base,1.1 ECO with hold repair (sign-off --record: SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2
 r13,narrow,clock-leaf ECO stage (sign-off extraction),0.07,0.00,0.03,0,,,,
 e2,narrow,1.1 ECO with hold repair (sign-off --record: SIGNOFF PASS),0.07,0.00,0.08,0,0,1571477,82153,55.1
+e2,base,1.1 sign-off --record beside r13 (killed by the kernel: out of memory),,,,,,,,
+e2,narrow,1.1 sign-off --record beside r13 (killed by the kernel: out of memory),,,,,,,,
+e2,narrow,first 1.1 ECO (overwritten by a leftover e1 process; rebuilt),,,,,,,,
+e2,base,1.1 sign-off --release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2
+e2,narrow,1.1 sign-off --release (SIGNOFF PASS),0.07,0.00,0.08,0,0,1571477,82153,55.1

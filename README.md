@@ -34,12 +34,13 @@ runs. At the commit of this README:
 | `--release` again after the 1.1 ECO in the same build folder | SIGNOFF PASS at both (31 and 32 passed, at 7b6f24e) | |
 | own scripts | pass (r12) | pass at both outlines (e2) |
 | `signoff/pending` | empty | empty |
-| one uninterrupted `make signoff` | run r13 in progress: layouts repeat r12 | not yet run |
+| one uninterrupted `make signoff` | run r13 stopped after both layouts, which repeat r12's; sign-off stage not yet run | not yet run |
 
 The 1.1 figures come from stage runs by hand (the make targets that `make
 signoff` chains) on the r12 databases, at the thread counts that `make
-signoff` uses, and the committed 1.1 views are theirs. They are not yet from
-one `make signoff`.
+signoff` uses, and the committed 1.1 views are theirs. The record runs ran
+at commit 6d65815, the release runs at 6d65815 (base) and 7b6f24e (narrow).
+They are not yet from one `make signoff`.
 
 Run r13 is `make signoff` from a clean clone at commit b3989ce with an empty
 build folder (the first commit with the stage chain). It rebuilt both 1.0
@@ -192,12 +193,18 @@ database, and the goals `cells_moved` at most 0 and `cells_added` at most
 | 1.1 LEF against 1.0's | | equal | equal |
 | function checks of the patched copy (`make eco-function`) | as 1.0 | coverage 99.14% and 98.19%, mutants 29 of 30 and 20 of 20 | |
 
-Closed in 1.1: the register, its crossing and the beacon byte in RTL and in
-both layouts; the testbench's new directed cases (review rows E3 and E4);
-the function checks of the patched copy in CI; the ECO's own chain listing
-and the scan flush on it (E5); separate flow folders and `[frozen]` against
-the untouched 1.0 databases (E2); the incremental route of the 1.0 rounds,
-with the tree measured again (E1); the supply step of the views check.
+Closed in 1.1:
+
+- The register, its crossing and the beacon byte, in RTL and in both
+  layouts.
+- The testbench's new directed cases (review rows E3 and E4), and the
+  function checks of the patched copy in CI.
+- The ECO's own chain listing and the scan flush on it (E5).
+- Separate flow folders, and `[frozen]` against the untouched 1.0 databases
+  (E2).
+- The incremental route of the 1.0 rounds, with the tree measured again
+  (E1).
+- The supply step of the views check.
 
 Open in 1.1:
 
