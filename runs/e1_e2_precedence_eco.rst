@@ -192,4 +192,6 @@ What failed or was not checked
   and on five altered copies of the 1.1 RTL, but that is not a mutant
   figure.
 - These are stage runs by hand on the r12 databases. The one-command run of
-  1.1 is part of run r13.
+  1.1 is part of run r13 (its run record), whose 1.1 stages started from
+  r13's own 1.0 databases and gave final DEF files and netlists byte for
+  byte equal to e2's, and the same sign-off figures.

@@ -73,3 +73,7 @@ e2,narrow,1.1 sign-off --record beside r13 (killed by the kernel: out of memory)
 e2,narrow,first 1.1 ECO (overwritten by a leftover e1 process; rebuilt),,,,,,,,
 e2,base,1.1 sign-off --release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2
 e2,narrow,1.1 sign-off --release (SIGNOFF PASS),0.07,0.00,0.08,0,0,1571477,82153,55.1
+r13,base,1.0 sign-off --record in make signoff; then --release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1564826,81686,50.2
+r13,narrow,1.0 sign-off --record in make signoff; then --release (SIGNOFF PASS),0.07,0.00,0.03,0,0,1567778,81958,55.0
+r13,base,1.1 ECO and sign-off --record in make signoff; then --release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2
+r13,narrow,1.1 ECO and sign-off --record in make signoff; then --release (SIGNOFF PASS),0.07,0.00,0.08,0,0,1571477,82153,55.1

@@ -24,38 +24,26 @@ Status
 There are two releases. Release 1.0 is commit b47d2a6, with the layouts of
 run r12. Release 1.1 adds register 0x07 (SUPERVISOR_PRECEDENCE), whose value
 every DLR beacon carries in word 6, as an ECO on the routed 1.0 layouts of
-both outlines (`eco/`, run record e1 and e2). The figures below name their
-runs. At the commit of this README:
+both outlines (`eco/`, run records e1 and e2, and r13). The figures below
+name their runs. At the commit of this README:
 
 | | release 1.0 | release 1.1 |
 |---|---|---|
-| `signoff run --record` | SIGNOFF PASS at both outlines (r12) | SIGNOFF PASS at both outlines, 31 passed each (e2) |
-| `signoff run --release` | SIGNOFF PASS at both (31 and 32 passed, r12, at 5e5e7a7 and b47d2a6) | SIGNOFF PASS at both outlines, 32 passed each (e2) |
-| `--release` again after the 1.1 ECO in the same build folder | SIGNOFF PASS at both (31 and 32 passed, at 7b6f24e) | |
-| own scripts | pass (r12) | pass at both outlines (e2) |
+| one `make signoff` from a clean clone, empty build folder (r13, at b3989ce and resumed at 9d398e8) | SIGNOFF PASS at both outlines (30 and 31 passed), own scripts pass | SIGNOFF PASS at both outlines (31 passed each), own scripts pass |
+| `signoff run --release` on r13's layouts, same build folder, at 9d398e8 | SIGNOFF PASS at both (31 and 32 passed), run after the 1.0 stages and beside the 1.1 ECO | SIGNOFF PASS at both (32 passed each, `record` 18 of 18), run after `make signoff` had ended |
+| `signoff run --release` earlier | SIGNOFF PASS at both (r12, at 5e5e7a7 and b47d2a6; and again after the e2 ECO, at 7b6f24e) | SIGNOFF PASS at both, 32 passed each (stage runs e2, at 6d65815 and 7b6f24e) |
+| layouts against the earlier runs | r13 final DEF byte for byte equal to r12's | r13 final DEF byte for byte equal to e2's |
 | `signoff/pending` | empty | empty |
-| one uninterrupted `make signoff` | run r13 stopped after both layouts, which repeat r12's; sign-off stage not yet run | not yet run |
-
-The 1.1 figures come from stage runs by hand (the make targets that `make
-signoff` chains) on the r12 databases, at the thread counts that `make
-signoff` uses, and the committed 1.1 views are theirs. The record runs ran
-at commit 6d65815, the release runs at 6d65815 (base) and 7b6f24e (narrow).
-They are not yet from one `make signoff`.
 
 Run r13 is `make signoff` from a clean clone at commit b3989ce with an empty
-build folder (the first commit with the stage chain). It rebuilt both 1.0
-layouts through the ECO rounds and the clock-leaf stage, and every figure it
-reached equals r12's: ECO rounds at base -0.3792, -0.0885, +0.0196 ns and at
-narrow -0.5995, -0.0391, +0.0719 ns (setup, slow corner, sign-off's
-extraction), the same three narrow leaves listed at 175.6 ps and moved to
-109.1 ps, and final DEF files byte for byte equal to r12's at both outlines
-(run record r13). It was stopped by hand after both
-layouts, at the start of its views stage, so that the 1.1 sign-off runs had the
-machine's memory (two earlier 1.1 runs beside it had been stopped by the
-kernel for lack of memory). `make signoff` started again at a later commit
-keeps its finished stages and continues with the 1.0 sign-off and the 1.1
-stages. That run has not been made, so no single `make signoff` has yet
-ended in SIGNOFF PASS, for either release.
+build folder. It built both 1.0 layouts and was stopped by hand at the start
+of its views stage, so that 1.1 stage runs beside it had the machine's
+memory. `make signoff` was then started again in a fresh clone at commit
+9d398e8 with the same build folder: it kept every finished stage, whose
+inputs had not changed, and ran the 1.0 views and sign-off, the own scripts
+and all the 1.1 stages to SIGNOFF PASS (run record r13). The 1.1 figures
+below are r13's; they equal those of the stage runs e2 to the last digit
+that sign-off prints, because the layouts are the same.
 
 Release 1.0 (r12)
 ~~~~~~~~~~~~~~~~~
@@ -79,6 +67,11 @@ sign-off stages were then run again on the same databases:
 | release runs of both outlines (`signoff run --release`) | 5e5e7a7, b47d2a6 |
 | hand-off netlist with diodes, views check (`make views-top-*`) | 62efde5 |
 | own scripts on the final layouts (`make scripts-checks`) | eda82ed |
+
+Run r13 (`make signoff` from a clean clone, above) rebuilt the same layouts
+and gave the same figures at both outlines: sign-off's setup and hold, the
+16 recorded figures, the tree, utilization and the scan flush. The table
+therefore holds for r13 as well.
 
 Sign-off figures of r12, with extracted parasitics (full sign-off runs, and
 the own scripts on the same databases):
@@ -147,8 +140,6 @@ Closed in 1.0:
 
 Open in 1.0:
 
-- No single uninterrupted `make signoff` has ended in SIGNOFF PASS. Run r13
-  (above) repeats r12's layouts and awaits its sign-off stage.
 - The flow's global route is still 0.33 and 0.60 ns optimistic against
   sign-off's first extraction (review row C1). The last ECO round reads within
   26 and 38 ps of sign-off, inside the aim of 0.1 ns.
@@ -158,8 +149,8 @@ Open in 1.0:
 - The block is about 2.5 times the planned 32,000 placed cells (finding F1 of
   the review).
 
-Release 1.1 (e2)
-~~~~~~~~~~~~~~~~
+Release 1.1 (r13)
+~~~~~~~~~~~~~~~~~
 
 The 1.0 RTL, testbench, scripts and layouts stay as they are. The RTL and
 testbench changes are patches (`eco/rtl.patch`, `eco/bench.patch`) that
@@ -177,8 +168,8 @@ database, and the goals `cells_moved` at most 0 and `cells_added` at most
 
 | target | limit | base | narrow |
 |---|---|---|---|
-| `signoff run --record` | PASS | PASS, 31 passed | PASS, 31 passed |
-| `signoff run --release` | PASS | PASS, 32 passed | PASS, 32 passed |
+| `signoff run --record`, in `make signoff` | PASS | PASS, 31 passed | PASS, 31 passed |
+| `signoff run --release`, after `make signoff` | PASS | PASS, 32 passed | PASS, 32 passed |
 | setup, func, slow / typical / fast | 0 | +0.022 / +1.801 / +2.566 ns | +0.071 / +1.830 / +2.570 ns |
 | hold, func / shift, fast | 0 | +0.100 / +0.052 ns | +0.083 / +0.083 ns |
 | `frozen`: cells added, moved, removed, resized | 300, 0 | 180, 0, 0, 0 | 185, 0, 0, 0 |
@@ -208,8 +199,6 @@ Closed in 1.1:
 
 Open in 1.1:
 
-- The 1.1 figures come from stage runs by hand, not from one `make signoff`
-  (run r13 has not reached the 1.1 stages).
 - No mutant of the fixed draw lies in the new logic, so the mutant bars say
   nothing about it. The new cases were seen to fail on the 1.0 RTL and on
   five altered copies of the 1.1 RTL.
@@ -279,8 +268,10 @@ on the 1.1 layouts. After a change of layout, `make views-commit` (for 1.1
 committed before the sign-off stage, because sign-off compares the committed
 views with the rebuilt ones. The command runs outside CI.
 
-Stage times of run r13 (clean clone, both outlines side by side, on a
-machine shared with other runs), from `build/stamps/times.log`:
+Stage times of run r13 (clean clone, both outlines side by side), from
+`build/stamps/times.log`. The first start (layout stages) shared the machine
+with the 1.1 stage runs e2; the second start ran alone until its 1.0
+sign-off had finished, and then beside the 1.0 release runs:
 
 | stage | base | narrow |
 |---|---|---|
@@ -293,11 +284,20 @@ machine shared with other runs), from `build/stamps/times.log`:
 | ECO rounds (three sign-off extractions, two rounds) | 102 min | 111 min |
 | clock-leaf stage | 4 min | 64 min |
 | GDS | under 1 min | under 1 min |
+| views | 4 min | 4 min |
+| `signoff run --record` | 48 min | 45 min |
+| own scripts (both outlines) | 6 min | |
+| 1.1 synthesis (shared) | 1 min | |
+| 1.1 ECO, finish and GDS (4 threads) | 41 min | 43 min |
+| 1.1 chain listing | under 1 min | under 1 min |
+| 1.1 views | 4 min | 4 min |
+| 1.1 `signoff run --record` | 49 min | 45 min |
+| 1.1 own scripts (both outlines) | 4 min | |
 
-Detailed routing and the ECO rounds took up to 1.5 times r12's, because the
-1.1 ECO runs shared the machine with r13. The sign-off stages take about 55
-minutes a run (r12), and the 1.1 stages about 75 minutes for the ECO at 4
-threads, finish and views, and 45 minutes for each sign-off run (e2).
+The whole command took 7 hours 55 minutes in two starts (5 h 14 min and
+2 h 41 min). Detailed routing and the ECO rounds took up to 1.5 times r12's,
+because the e2 runs shared the machine with the first start. The whole
+command has not been timed on a machine of its own.
 
 `runs/signoff.csv` is written by `signoff run --record` (r12, both outlines)
 and holds the figures that the check `record` compares later runs with.
