@@ -466,7 +466,9 @@ model that covers each row, and says plainly what is not yet covered.
        ``frozen`` reports ``cells_added`` above zero (180 at base and 185
        at narrow in run e2), and after the e2 ECO had run in the build
        folder of r12 both 1.0 configurations passed ``signoff run
-       --release`` again.
+       --release`` again. Run r13 did the same in one ``make signoff``:
+       1.0 and then 1.1 signed off in one build folder, both at both
+       outlines.
    * - E3
      - A write of 0x07 alone never reaches the core, because ``cfg_toggle``
        flips only for 0x01 to 0x06, and the 1.0 testbench uses 0x07 as its

@@ -166,6 +166,17 @@ build folder after the command had ended (21:13 to 21:32, side by side):
 SIGNOFF PASS at base (32 passed) and at narrow (32 passed), with
 ``rebuilt`` 4 of 4, ``frozen`` 6 of 6 and ``record`` 18 of 18 at each.
 
+Release 1.0 after the 1.1 stages
+--------------------------------
+
+Once the command had ended, both 1.0 configurations were run with
+``--release`` again in the same build folder, after 1.1's synthesis, ECO and
+sign-off had all run there (review row E2). The first pair (21:32) stopped
+with ``OSError(28, 'No space left on device')`` in ``bench`` and
+``coverage``, when old build folders of runs r11 and r12 had filled the
+disk; they were removed and the pair run again (21:54 to 22:19): SIGNOFF
+PASS at base (31 passed) and at narrow (32 passed).
+
 What this run shows
 -------------------
 

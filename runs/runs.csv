@@ -77,3 +77,7 @@ r13,base,1.0 sign-off --record in make signoff; then --release (SIGNOFF PASS),0.
 r13,narrow,1.0 sign-off --record in make signoff; then --release (SIGNOFF PASS),0.07,0.00,0.03,0,0,1567778,81958,55.0
 r13,base,1.1 ECO and sign-off --record in make signoff; then --release (SIGNOFF PASS),0.02,0.00,0.05,0,0,1568424,81872,50.2
 r13,narrow,1.1 ECO and sign-off --record in make signoff; then --release (SIGNOFF PASS),0.07,0.00,0.08,0,0,1571477,82153,55.1
+r13,base,1.0 sign-off --release after the 1.1 stages (stopped: disk full),,,,,,,,
+r13,narrow,1.0 sign-off --release after the 1.1 stages (stopped: disk full),,,,,,,,
+r13,base,1.0 sign-off --release after the 1.1 stages (SIGNOFF PASS),0.02,0.00,0.05,0,0,1564826,81686,50.2
+r13,narrow,1.0 sign-off --release after the 1.1 stages (SIGNOFF PASS),0.07,0.00,0.03,0,0,1567778,81958,55.0

@@ -30,7 +30,7 @@ name their runs. At the commit of this README:
 | | release 1.0 | release 1.1 |
 |---|---|---|
 | one `make signoff` from a clean clone, empty build folder (r13, at b3989ce and resumed at 9d398e8) | SIGNOFF PASS at both outlines (30 and 31 passed), own scripts pass | SIGNOFF PASS at both outlines (31 passed each), own scripts pass |
-| `signoff run --release` on r13's layouts, same build folder, at 9d398e8 | SIGNOFF PASS at both (31 and 32 passed), run after the 1.0 stages and beside the 1.1 ECO | SIGNOFF PASS at both (32 passed each, `record` 18 of 18), run after `make signoff` had ended |
+| `signoff run --release` on r13's layouts, same build folder, at 9d398e8 | SIGNOFF PASS at both (31 and 32 passed), beside the 1.1 ECO stage, and again after all 1.1 stages had ended | SIGNOFF PASS at both (32 passed each, `record` 18 of 18), run after `make signoff` had ended |
 | `signoff run --release` earlier | SIGNOFF PASS at both (r12, at 5e5e7a7 and b47d2a6; and again after the e2 ECO, at 7b6f24e) | SIGNOFF PASS at both, 32 passed each (stage runs e2, at 6d65815 and 7b6f24e) |
 | layouts against the earlier runs | r13 final DEF byte for byte equal to r12's | r13 final DEF byte for byte equal to e2's |
 | `signoff/pending` | empty | empty |
