@@ -196,6 +196,30 @@ What it does not show
 - The views check at a top (``make views-top-*``) is not part of ``make
   signoff``; it was run by hand on r13's views (below).
 
+Views check at a top
+--------------------
+
+``make views-top-base views-top-narrow views-top-eco_base
+views-top-eco_narrow views-top-fails views-top-supply-fails``, by hand on
+r13's views at 9d398e8 after the release runs:
+
+==========================================  ======  ======  ======  ======
+figure                                      1.0     1.0     1.1     1.1
+                                            base    narrow  base    narrow
+==========================================  ======  ======  ======  ======
+largest difference against sign-off (ps)    27      25      27      26
+VDD straps reached by a TopVia2             38/38   38/38   38/38   38/38
+VSS straps reached by a TopVia2             39/39   39/39   39/39   39/39
+shapes on TopVia2 and TopMetal2 in the GDS  none    none    none    none
+==========================================  ======  ======  ======  ======
+
+Each view passed, and the fast view's clock-to-output lies below the slow
+view's at every port listed (for example ``ring0_rx_ready``, 1.647 against
+3.889 ns at 1.0 base), since each corner is written in a session of its
+own. The planted faults failed as they must: the fast view replaced by the
+slow one (19 failures), the netlist without diodes, a TopMetal2 line in the
+GDS, and a damaged LEF and top grid in the supply step.
+
 Excerpts
 --------
 
