@@ -70,8 +70,8 @@ sign-off stages were then run again on the same databases:
 
 Run r13 (`make signoff` from a clean clone, above) rebuilt the same layouts
 and gave the same figures at both outlines: sign-off's setup and hold, the
-16 recorded figures, the tree, utilization and the scan flush. The table
-therefore holds for r13 as well.
+16 recorded figures, the tree, utilization, the scan flush and the views
+check at a top. The table therefore holds for r13 as well.
 
 Sign-off figures of r12, with extracted parasitics (full sign-off runs, and
 the own scripts on the same databases):
