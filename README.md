@@ -239,7 +239,7 @@ for release 1.1 on the patched copy (`make eco-function`, with
 outline, then `signoff run --early` on the placed database and the
 floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
-took 18 minutes 32 seconds at commit bca7722.
+took 14 minutes 42 seconds at commit 5a6ba90.
 
 `make signoff` builds and signs off release 1.0 and then release 1.1, as a
 chain of stages. Each stage keeps its databases in `build/` and, when it
