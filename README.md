@@ -207,6 +207,13 @@ Open in 1.1:
   1.0 hold path from +0.026 to +0.083 ns.
 - Thin margins carried over from 1.0: base setup +0.022 ns at the slow
   corner and base skew 0.557 ns against 0.6 ns.
+- The release runs and the views check at a top are not stages of `make
+  signoff`. For r13 they were run by hand in its build folder after it.
+- `make signoff` took 7 hours 55 minutes in two starts (r13). A stage that
+  is cut partway starts again from its beginning, which was not tried on a
+  long stage.
+- `eco/scan_chains.tcl` repeats the clock-root walk of `flow/scan_stitch.tcl`,
+  which is an input of the 1.0 placement stage and is kept unchanged.
 
 Requirements that do not bind this block: the constraints set no
 `set_max_transition -clock_path`, so the clock-path slew rule has nothing to
