@@ -104,8 +104,8 @@ stage                       base                narrow
 
 The command ended at 21:12 without an error. Its two starts took 5 h 14 min
 and 2 h 41 min, 7 h 55 min in all, with both outlines side by side at 6
-threads (the ECO at 4). The 1.0 ``signoff run --release`` runs, by hand, ran one after the other
-beside the 1.1 ECO stage (19:35 to 20:16).
+threads (the ECO at 4). The 1.0 ``signoff run --release`` runs, by hand,
+ran one after the other beside the 1.1 ECO stage (19:35 to 20:16).
 
 Release 1.0 sign-off
 --------------------
@@ -173,9 +173,10 @@ Once the command had ended, both 1.0 configurations were run with
 ``--release`` again in the same build folder, after 1.1's synthesis, ECO and
 sign-off had all run there (review row E2). The first pair (21:32) stopped
 with ``OSError(28, 'No space left on device')`` in ``bench`` and
-``coverage``, when old build folders of runs r11 and r12 had filled the
-disk; they were removed and the pair run again (21:54 to 22:19): SIGNOFF
-PASS at base (31 passed) and at narrow (32 passed).
+``coverage``, because the disk was full. The old build folders of run r11
+and the sign-off folders of run r12 were removed, and the pair was run again
+(21:54 to 22:19): SIGNOFF PASS at base (31 passed) and at narrow (32
+passed).
 
 What this run shows
 -------------------

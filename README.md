@@ -209,9 +209,9 @@ Open in 1.1:
   corner and base skew 0.557 ns against 0.6 ns.
 - The release runs and the views check at a top are not stages of `make
   signoff`. For r13 they were run by hand in its build folder after it.
-- `make signoff` took 7 hours 55 minutes in two starts (r13). A stage that
-  is cut partway starts again from its beginning, which was not tried on a
-  long stage.
+- A stage of `make signoff` that is cut partway starts again from its
+  beginning. r13 was stopped between stages, so this was not tried on a long
+  stage.
 - `eco/scan_chains.tcl` repeats the clock-root walk of `flow/scan_stitch.tcl`,
   which is an input of the 1.0 placement stage and is kept unchanged.
 
