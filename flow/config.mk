@@ -127,5 +127,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
-# Plain fill cells only: the kit's decap cells break M1.b.
+# Plain fill cells only. Releases 1.0 and 1.1 left the kit's decap cells out
+# of this fill on a claim that they break M1.b, which no run record of theirs
+# shows. The fill stage of release 1.2 tries them on its layouts, and its run
+# record gives the outcome.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
