@@ -4,6 +4,7 @@ include flow/flow.mk
 include scripts/scripts.mk
 include scripts/views.mk
 include eco/eco.mk
+include spares/spares.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
 

@@ -1,0 +1,10 @@
+include = ["signoff/ovar_dlr.limits.toml", "signoff/ovar_dlr_spares.shared.toml"]
+name = "ovar_dlr_spares-base"
+
+[vars]
+variant = "base"
+
+# 1100 spare cells placed by the area rule, and up to 50 diodes from their route
+[[goal]]
+figure = "cells_added"
+max = 1150
