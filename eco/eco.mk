@@ -83,6 +83,16 @@ eco-chains-fails:
 	grep -q "^FAIL the chains hold .* flops, the layout has .* scan flops" $(SCRIPTS_BUILD)/scan_chains_fails.log
 	test ! -f $(SCRIPTS_BUILD)/scan_chains_fails.txt
 
+# The tracer must fail on a spare flop whose scan enable is on scan_en.
+scan-chains-spare-fails:
+	@mkdir -p $(SCRIPTS_BUILD)
+	CHAINS_ODB=$(call variant_results,base)/6_final.odb CHAINS_LIST=$(SCRIPTS_BUILD)/scan_chains_spare_fails.txt \
+	CHAINS_DAMAGE=tests/cases/scan_spare_damage.tcl \
+	openroad -exit -no_splash -threads 1 eco/scan_chains.tcl > $(SCRIPTS_BUILD)/scan_chains_spare_fails.log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(SCRIPTS_BUILD)/scan_chains_spare_fails.log; test $$status -ne 0
+	grep -q "^FAIL spare flop spare_[^ ]* SCE is on net [^ ]* driven by port scan_en, not tied low" $(SCRIPTS_BUILD)/scan_chains_spare_fails.log
+	test ! -f $(SCRIPTS_BUILD)/scan_chains_spare_fails.txt
+
 # SIGN-OFF OF 1.1
 # The 1.1 stages follow those of 1.0 in make signoff and start from its
 # final databases and extraction. The own scripts run on the 1.1 layouts

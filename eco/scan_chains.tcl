@@ -21,6 +21,10 @@ proc is_scan_flop {inst} {
   expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
 }
 
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
 proc is_repeater {inst} {
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
@@ -68,11 +72,51 @@ proc clock_root {net} {
   return unknown
 }
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} { incr scan_flops }
+# Input ports and cell outputs on a net.
+proc net_drivers {net} {
+  set drivers {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { lappend drivers "port [$bterm getName]" }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers "[[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]" }
+  }
+  return $drivers
 }
 
+# SPARE FLOPS
+# Spare flops are told apart by name. They belong to no chain: data, scan
+# data and scan enable sit on tie-low nets and the clear on a tie-high net.
+set scan_flops 0
+set spares {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  if {[is_spare $inst]} {
+    lappend spares $inst
+  } else {
+    incr scan_flops
+  }
+}
+
+set ties {D {low sg13g2_tielo L_LO} SCD {low sg13g2_tielo L_LO} SCE {low sg13g2_tielo L_LO} RESET_B {high sg13g2_tiehi L_HI}}
+foreach inst $spares {
+  dict for {pin tie} $ties {
+    lassign $tie level cell output
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      fail "spare flop [$inst getName] $pin is not connected, not tied $level"
+      continue
+    }
+    set drivers [net_drivers $net]
+    if {$drivers ne [list "$cell $output"]} {
+      if {![llength $drivers]} { set drivers nothing }
+      fail "spare flop [$inst getName] $pin is on net [$net getName] driven by [join $drivers {, }], not tied $level"
+    }
+  }
+}
+
+# CHAINS
 set listing [open $::env(CHAINS_LIST).part w]
 set visited [dict create]
 set listed 0
@@ -101,6 +145,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       fail "chain $index: [$inst getName] is reached twice"
       break
     }
+    if {[is_spare $inst]} { fail "chain $index reaches spare flop [$inst getName]" }
     dict set visited [$inst getName] $index
     lappend flops [$inst getName]
     set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -118,7 +163,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   incr listed [llength $flops]
 }
 close $listing
-if {$listed != $scan_flops} { fail "the chains hold $listed flops, the layout has $scan_flops scan flops" }
+if {$listed != $scan_flops} { fail "the chains hold $listed flops, the layout has $scan_flops scan flops that are not spares" }
+puts "scan_chains: [llength $spares] spare flops"
 if {$failures} {
   file delete $::env(CHAINS_LIST).part
   puts "scan_chains: $failures failed"

@@ -17,7 +17,7 @@ SRAM_MODELS := $(foreach macro,$(call design_list,macros),$(SRAM_VERILOG)/$(macr
 placed_odb = $(FLOW_BUILD)/$(FLOW_PREFIX)$(1)/$(FLOW_RESULTS)/$(1)/$(2).odb
 
 .PHONY: scripts-checks scripts-fails reset-xcheck reset-xcheck-fails compare-pins compare-pins-fails \
-	scan-flush scan-flush-fails clock-tree clock-tree-fails utilization utilization-fails
+	scan-flush scan-flush-fails scan-flush-spare-fails clock-tree clock-tree-fails utilization utilization-fails
 
 scripts-checks: reset-xcheck compare-pins scan-flush clock-tree utilization
 
@@ -103,6 +103,12 @@ scan-flush-fails: $(SCAN_CELLS)
 	cat $(SCRIPTS_BUILD)/scan_flush_fails/flush.log; test $$status -ne 0
 	grep -q "FAIL chain 3: the pattern leaves scan_out\[3\] after" $(SCRIPTS_BUILD)/scan_flush_fails/flush.log
 	grep -q "FAIL chain 5: the pattern never leaves scan_out\[5\]" $(SCRIPTS_BUILD)/scan_flush_fails/flush.log
+
+# A spare flop with its scan enable on scan_en stops the flush before
+# simulation, where the chains would still shift.
+scan-flush-spare-fails: $(SCAN_CELLS)
+	@($(call scan_flush,scan_flush_spare_fails,base,SCAN_DAMAGE=tests/cases/scan_spare_damage.tcl)); test $$? -ne 0
+	grep -q "^FAIL spare flop spare_[^ ]* SCE is on net [^ ]* driven by port scan_en, not tied low" $(SCRIPTS_BUILD)/scan_flush_spare_fails/netlist.log
 
 # CLOCK TREE
 # Insertion delay and skew are judged at the slow corner. Where the
