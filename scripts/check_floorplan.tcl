@@ -76,6 +76,8 @@ proc check_design {block variant target_pct core_height} {
   }
 
   # UTILIZATION
+  # Fill, decap and tap cells hold no logic and are left out, as in the
+  # utilization script of the final layouts.
   set cell_area 0.0
   set macro_area 0.0
   set macros {}
@@ -86,7 +88,7 @@ proc check_design {block variant target_pct core_height} {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       lappend macros $inst
-    } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set cell_area [expr {$cell_area + $area}]
       lappend cells $inst
     }

@@ -13,6 +13,7 @@ proc env_or {name default} { expr {[info exists ::env($name)] ? $::env($name) : 
 
 set insertion_limit 3.0                   ;# ns, at the slow corner
 set skew_limit 0.6
+set fanout_limit 8                        ;# the cells' Liberty limit
 
 foreach name {TREE_ODB SDC} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
@@ -119,7 +120,10 @@ if {$buffers == 0 || [lindex $widest 1] > 64} {
 }
 if {![llength $sinks]} { fail "core_clk reaches no register" }
 stop_on_failures
-puts "core_clk: [llength $sinks] sinks, $buffers buffers and inverters, $gates clock gates, corner $corner"
+set spare_sinks [llength [lsearch -all -glob [lmap sink $sinks { [[lindex $sink 0] getInst] getName }] spare_*]]
+puts "core_clk: [llength $sinks] sinks ($spare_sinks spare flops), $buffers buffers and inverters, $gates clock gates, corner $corner"
+puts "largest fanout: [lindex $widest 1] on [lindex $widest 0], limit $fanout_limit"
+if {[lindex $widest 1] > $fanout_limit} { fail "net [lindex $widest 0] drives [lindex $widest 1] clock pins, over $fanout_limit" }
 
 # ARRIVALS
 # Late and early arrivals of the rising edge, with the derates of the

@@ -142,6 +142,8 @@ clock-tree-fails:
 	grep -q "FAIL no clock tree" $(SCRIPTS_BUILD)/clock_tree_fails_placed.log
 	@$(call clock_tree,clock_tree_fails_skew,$(call placed_odb,base,$(TREE_STAGE)),TREE_DAMAGE=tests/cases/clock_tree_damage.tcl); test $$status -ne 0
 	grep -q "FAIL skew" $(SCRIPTS_BUILD)/clock_tree_fails_skew.log
+	@$(call clock_tree,clock_tree_fails_fanout,$(call placed_odb,base,$(TREE_STAGE)),TREE_DAMAGE=tests/cases/clock_fanout_damage.tcl); test $$status -ne 0
+	grep -q "FAIL net .* drives 10 clock pins, over 8" $(SCRIPTS_BUILD)/clock_tree_fails_fanout.log
 
 # UTILIZATION
 UTIL_STAGE ?= 6_final
