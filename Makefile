@@ -5,6 +5,7 @@ include scripts/scripts.mk
 include scripts/views.mk
 include eco/eco.mk
 include spares/spares.mk
+include spares/reports.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
 
@@ -31,10 +32,12 @@ model-faults:
 	$(MAKE) -C model model-faults
 
 clean:
-	rm -rf build/signoff build/flow build/stamps build/views build/views_top build/scripts build/eco
+	rm -rf build/signoff build/flow build/stamps build/views build/views_top build/scripts build/eco build/spares
 
 # SIGN-OFF (outside CI)
-# Release 1.0, then the 1.1 ECO on its final layouts (eco/eco.mk).
+# Release 1.0, then the 1.1 ECO on its final layouts (eco/eco.mk), the 1.2
+# spare cells on those (spares/spares.mk), and last the release bars and the
+# views check at a top for all three.
 # Both outlines from synthesis to GDS, then ECO rounds on sign-off's
 # extraction until its figures stop improving. The full sign-off runs once both
 # layouts are final, because the narrow revision is compared with the base's
@@ -53,7 +56,9 @@ signoff:
 	$(MAKE) -k -j2 layout-base layout-narrow
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; \
-	$(MAKE) signoff-1.1 || status=1; exit $$status
+	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) release || status=1; exit $$status
 
 # One stage a line, so that a failed stage stops the outline, whatever -j and -k.
 layout-base layout-narrow: layout-%:

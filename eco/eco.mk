@@ -64,13 +64,14 @@ eco-finish-base eco-finish-narrow: eco-finish-%: $(SRAM_LIBS)
 	$(call orfs_eco,$*) NUM_CORES=$(ECO_THREADS) do-gds
 
 # The ECO's own chain listing, traced through the scan data pins of the 1.1
-# layout, for the scan flush.
+# layout (of the 1.2 layout with CHAINS_PREFIX=spares_), for the scan flush.
+CHAINS_PREFIX ?= eco_
 eco-chains-base eco-chains-narrow: eco-chains-%:
-	mkdir -p $(FLOW_BUILD)/eco_$*/reports/ihp-sg13g2/ovar_dlr/$*
-	CHAINS_ODB=$(call eco_results,$*)/6_final.odb \
-	CHAINS_LIST=$(FLOW_BUILD)/eco_$*/reports/ihp-sg13g2/ovar_dlr/$*/scan_chains.txt \
-	openroad -exit -no_splash -threads 1 eco/scan_chains.tcl > $(FLOW_BUILD)/eco_$*/scan_chains.log 2>&1; \
-	status=$$?; grep -v "^\[INFO" $(FLOW_BUILD)/eco_$*/scan_chains.log; test $$status -eq 0
+	mkdir -p $(FLOW_BUILD)/$(CHAINS_PREFIX)$*/reports/ihp-sg13g2/ovar_dlr/$*
+	CHAINS_ODB=$(FLOW_BUILD)/$(CHAINS_PREFIX)$*/$(FLOW_RESULTS)/$*/6_final.odb \
+	CHAINS_LIST=$(FLOW_BUILD)/$(CHAINS_PREFIX)$*/reports/ihp-sg13g2/ovar_dlr/$*/scan_chains.txt \
+	openroad -exit -no_splash -threads 1 eco/scan_chains.tcl > $(FLOW_BUILD)/$(CHAINS_PREFIX)$*/scan_chains.log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(FLOW_BUILD)/$(CHAINS_PREFIX)$*/scan_chains.log; test $$status -eq 0
 
 # The tracer must fail on a chain that forks and one that ends early.
 eco-chains-fails:

@@ -4,7 +4,7 @@ VIEWS_THREADS ?= 4
 VIEWS_COMMITTED ?= views
 VIEWS_VARIANTS = base narrow
 
-.PHONY: views-top-base views-top-narrow views-top-eco_base views-top-eco_narrow views-top-fails views-top-supply-fails views-commit pin-table-base pin-table-narrow
+.PHONY: views-top-base views-top-narrow views-top-eco_base views-top-eco_narrow views-top-spares_base views-top-spares_narrow views-top-fails views-top-supply-fails views-commit pin-table-base pin-table-narrow
 
 # TOP-LEVEL CHECK OF THE VIEWS
 # $(1) is the step, $(2) the output folder, $(3) the log's name and $(4) other settings.
@@ -34,7 +34,7 @@ $(VIEWS_TOP)/%/reference_slow.tsv: $(VIEWS)/%/6_final.v $(VIEWS)/%/slow_1p08V_12
 $(VIEWS_TOP)/%/reference_fast.tsv: $(VIEWS)/%/6_final.v $(VIEWS)/%/fast_1p32V_m40C.spef $(VIEWS)/%/func.sdc scripts/views_top.tcl
 	@$(call reference,$(VIEWS)/$*,$(VIEWS_TOP)/$*,fast)
 
-views-top-base views-top-narrow views-top-eco_base views-top-eco_narrow: views-top-%: $(VIEWS_TOP)/%/reference_slow.tsv $(VIEWS_TOP)/%/reference_fast.tsv
+views-top-base views-top-narrow views-top-eco_base views-top-eco_narrow views-top-spares_base views-top-spares_narrow: views-top-%: $(VIEWS_TOP)/%/reference_slow.tsv $(VIEWS_TOP)/%/reference_fast.tsv
 	@for corner in slow fast; do \
 	  $(call views_top,view,$(VIEWS_TOP)/$*,view_$$corner,VIEWS_DIR=$(VIEWS)/$* VIEWS_CORNER=$$corner) || exit 1; \
 	done

@@ -10,18 +10,13 @@ proc stop_on_failures {} {
   }
 }
 
-foreach name {SPARES_ODB SPARES_REPORT FLOW_HOME PDK_ROOT} {
+foreach name {SPARES_ODB SPARES_SPEF_DIR SPARES_REPORT FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 stop_on_failures
-set spef ""
-if {[info exists ::env(SPARES_SPEF_DIR)] && $::env(SPARES_SPEF_DIR) ne ""} {
-  set spef [file join $::env(SPARES_SPEF_DIR) fast_1p32V_m40C.spef]
-}
+set spef [file join $::env(SPARES_SPEF_DIR) fast_1p32V_m40C.spef]
 set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set required [list $::env(SPARES_ODB) $cell_liberty]
-if {$spef ne ""} { lappend required $spef }
-foreach path $required {
+foreach path [list $::env(SPARES_ODB) $cell_liberty $spef] {
   if {![file exists $path]} { fail "$path is missing" }
 }
 stop_on_failures
@@ -76,14 +71,8 @@ foreach library [[ord::get_db] getLibs] {
 stop_on_failures
 read_liberty $cell_liberty
 foreach path $sram_libraries { read_liberty $path }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {$spef ne ""} {
-  read_spef $spef
-  set wires "from sign-off's extraction $spef"
-} else {
-  estimate_parasitics -placement
-  set wires "estimated from placement with the platform's setRC.tcl values"
-}
+read_spef $spef
+set wires "from sign-off's extraction $spef"
 
 # REGISTERS AND DOMAINS
 proc clock_port {net} {
@@ -207,19 +196,22 @@ proc against_limit {count} {
 }
 
 # REACH
-# Each register is served by the nearest island of its domain.
+# Each register is served by the nearest island of its domain, measured to
+# the island's flops.
 set island_centres [dict create]
 foreach island $island_names {
-  set cells [dict get $islands $island]
+  set flops [island_cells $island flop]
   set sum_x 0.0
   set sum_y 0.0
-  foreach cell $cells {
-    lassign [centre [lindex $cell 1]] x y
+  foreach flop $flops {
+    lassign [centre $flop] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  dict set island_centres $island [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  if {![llength $flops]} { fail "island $island has no flop"; continue }
+  dict set island_centres $island [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
+stop_on_failures
 
 set reaches [dict create]
 set served [dict create]

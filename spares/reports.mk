@@ -1,11 +1,10 @@
 # SPARE REPORTS
-# The readiness is timed on sign-off's extraction of the layout once it
-# exists, else on wires estimated from placement.
+# The readiness is timed on sign-off's extraction of the 1.2 layout.
 SPARES_REPORTS = $(CURDIR)/build/spares
 SPARES_ODB_base ?= $(call spares_results,base)/6_final.odb
 SPARES_ODB_narrow ?= $(call spares_results,narrow)/6_final.odb
-SPARES_SPEF_DIR_base ?= $(wildcard $(CURDIR)/build/signoff/spares_base-views/parasitics)
-SPARES_SPEF_DIR_narrow ?= $(wildcard $(CURDIR)/build/signoff/spares_narrow-views/parasitics)
+SPARES_SPEF_DIR_base ?= $(CURDIR)/build/signoff/spares_base-views/parasitics
+SPARES_SPEF_DIR_narrow ?= $(CURDIR)/build/signoff/spares_narrow-views/parasitics
 SPARES_ODB_untouched ?= $(call eco_results,base)/6_final.odb
 
 # $(1) is the script, $(2) its log and $(3) its settings.

@@ -76,20 +76,25 @@ set rows {}
 foreach island [lsort -dictionary [dict keys $islands]] {
   set cells [dict get $islands $island]
 
+  # The leaf stands beside the clock net that it hangs on, away from the island.
   set sum_x 0.0
   set sum_y 0.0
+  set count 0
   foreach cell $cells {
+    if {[lindex $cell 1] eq "leaf"} continue
     lassign [centre [lindex $cell 2]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
+    incr count
   }
-  set centre_x [expr {$sum_x / [llength $cells]}]
-  set centre_y [expr {$sum_y / [llength $cells]}]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
 
   set nearest ""
   set nearest_distance 1e12
   foreach register $registers {
     lassign $register x y name
+    if {[unit_of $name] eq ""} continue
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$distance < $nearest_distance} {
       set nearest $name
