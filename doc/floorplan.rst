@@ -250,6 +250,109 @@ sinks are the output bank registers (base) and the application port registers
 The register ring clock is local to the north of the centre and has its own
 small tree. In ``shift`` both clocks run at 40 ns through the same trees.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 places spare cells in islands, so that a later fix can be made
+in metal only. A general island serves the changes this block sees (a
+register bit with its decode and masking, a compare, a select, a long wire
+and its hold) and is clocked by ``core_clk``. A register-node island serves
+a ``reg_clk`` register bit, whose three hold endpoints (D, its read-back bit
+and scan data) against 1 ns of hold uncertainty took about 3.6 delay cells
+each in the 1.1 ECO, so it carries 11 delay cells for each spare flop.
+
+Each cell is the drive strength that the 1.1 layout uses most for its
+function (instances at base in brackets):
+
+=======  ========================  =======  ========  =====================================
+kind     cell                      general  register  reason
+                                            node
+=======  ========================  =======  ========  =====================================
+flop     ``sg13g2_sdfrbpq_1``      2        2         the design's register (12,850)
+nand     ``sg13g2_nand2_1``        4        4         decode and masking (9,616)
+nor      ``sg13g2_nor2_1``         4        4         (4,484)
+aoi      ``sg13g2_a21oi_1``        2        2         (4,831)
+oai      ``sg13g2_o21ai_1``        2        2         (9,122)
+inv      ``sg13g2_inv_1``          2        2         (5,921)
+mux      ``sg13g2_mux2_1``         2        2         a select or a hold-value loop (638)
+xor      ``sg13g2_xor2_1``         1        1         a compare (449)
+xnor     ``sg13g2_xnor2_1``        1        1         (1,294)
+buf      ``sg13g2_buf_4``          1        1         a long wire (954)
+delay    ``sg13g2_dlygate4sd3_1``  2        22        the hold repair's cell (3,584)
+diode    ``sg13g2_antennanp``      1        1         the kit's diode, left open
+leaf     ``sg13g2_buf_4``          1        1         the spare clock leaf, see below
+tiehi    ``sg13g2_tiehi``          1        1
+tielo    ``sg13g2_tielo``          6        8
+total                              32       54
+area                               415.5    756.6     um2, from the LEF
+=======  ========================  =======  ========  =====================================
+
+Every input is tied, eight to a tie cell, because the cells' Liberty sets a
+fanout limit of 8 on every pin, tie outputs too. The tie-high takes the
+flops' clears and six gate inputs, and the tie-lows the flops' data, scan
+data and scan enable and the rest. Outputs stay open. The spare flops are in
+no scan chain.
+
+The leaf is an ``sg13g2_buf_4`` rather than the tree's ``sg13g2_buf_16``
+leaves, because it drives two flops now and at most eight later, and its
+small input loads the tree net that it hangs on little. The tree's nets that
+feed leaf buffers all carry eight loads, so the leaf hangs on whichever
+ungated net of its domain within 300 um of the island has room and brings
+the spare flops closest to the late arrival of the registers within 100 um,
+inside the limits of 3.0 ns and 0.6 ns with 50 ps to spare. Each candidate
+is timed in place, with the leaf's own wire estimated at 0.2 ps per um. The
+leaf stands beside that net, so the tree's wires barely change and the long
+wire is the leaf's own. Trunk, spine and rib nets are left out.
+
+The area budget sets the count. Utilization leaves out physical-only cells
+(fill, decap and tap), as the floorplan check does, because they hold no
+logic and the router treats their sites as free. Spares count. The window
+ends half a point over the target, and 0.005 points are kept for the
+antenna diodes that the route adds:
+
+=================================  ===============  ===============
+(1.1 layouts, ``spares/islands.tcl``)  base         narrow
+=================================  ===============  ===============
+utilization before                 50.238%          55.107%
+budget                             14,589 um2       20,114 um2
+register-node islands              2                2
+general islands                    31               44
+spare cells                        1,100            1,516
+=================================  ===============  ===============
+
+Islands are placed by ``spares/islands.tcl`` on the layout itself, which it
+reads for free sites, registers and unit regions:
+
+- One general island is fixed in the region of each unit that a fix is
+  likely to touch: the register node's core side, the CAM, the filter, the
+  DLR engine and both beacon builders, the forwarding engine, each queue,
+  the producer and the output and input banks. Its centre is the median of
+  the unit's ``core_clk`` registers. A queue's region is the channel of its
+  SRAM pair, where its capture and launch registers stand.
+- The other general islands follow the ``core_clk`` registers by
+  k-medians, which spreads them by register density. The last five go to
+  the registers farthest from every island so far. At the planned centres
+  on the 1.1 base layout this cut the longest reach from 565 to 466 um, for
+  a mean reach of 176 um instead of 171.
+- The two register-node islands follow the 300 ``reg_clk`` registers by
+  k-medians, which puts both at the register node. The ring's nine port
+  registers at the north pins are about 1,100 um from them.
+- An island takes the free sites nearest its centre, largest cells first,
+  in a box of 30 um that grows a row at a time up to 60 um, searched up to
+  300 um from the centre (inside the unit's region for a fixed one). No
+  site lies inside an SRAM with its halo (35 um on the pin face, 10 um
+  elsewhere) or in the three rows beyond a pin-face halo, where the channel's
+  launch, capture and hold cells stand. None lies within 10 um of the clock
+  trunk's cells, within 20 um of the spine's, or within 15 um of a cell of
+  a setup path with under 0.25 ns of slack at the slow corner (the
+  forwarding lookup compare, 53 cells at base and 400 at narrow).
+
+Most islands needed the larger boxes, because the free sites near the
+registers are split into short runs: at base 15 islands reached 53 um,
+9 reached 45 um, 8 reached 38 um and one kept 30 um, and at narrow 30, 6,
+8 and 2. The reach that the
+islands give and each island's capacity are in the 1.2 run record.
+
 Power and routing
 -----------------
 

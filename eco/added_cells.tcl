@@ -1,4 +1,4 @@
-# Cells of the 1.1 layout that its 1.0 start lacks, fill aside, one a line.
+# Cells of a layout that its start lacks, fill aside, one a line.
 read_db $::env(ADDED_ODB)
 set start [odb::dbDatabase_create]
 odb::read_db $start $::env(ADDED_START)
@@ -14,4 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr added
 }
 close $handle
-puts "added_cells: $added cells in the 1.1 layout that the 1.0 layout lacks"
+puts "added_cells: $added cells in the layout that its start lacks"

@@ -126,9 +126,13 @@ eco-scripts: $(ECO_DESIGN)
 	$(MAKE) -k scripts-checks scan-flush-fails eco-chains-fails $(FINAL_STAGE) FLOW_PREFIX=eco_ DESIGN_FILES="$(ECO_FILES)"
 
 # Layout picture of a 1.1 revision with the cells that the ECO added marked.
+# $(1) is the layout's results folder, $(2) that of its start and $(3) the
+# folder for the list and the picture.
+added_picture = ADDED_ODB=$(1)/6_final.odb ADDED_START=$(2)/6_final.odb \
+	ADDED_LIST=$(3)/added_cells.txt openroad -exit -no_splash -threads 1 eco/added_cells.tcl && \
+	PICTURE_ODB=$(1)/6_final.odb PICTURE_BOXES=$(3)/picture.boxes \
+	PICTURE_MARK=$(3)/added_cells.txt openroad -exit -no_splash flow/picture.tcl && \
+	PICTURE_BOXES=$(3)/picture.boxes PICTURE_PNG=$(3)/6_final.png $(PYTHON_EXE) flow/picture.py
+
 eco-picture-base eco-picture-narrow: eco-picture-%:
-	ADDED_ODB=$(call eco_results,$*)/6_final.odb ADDED_START=$(call variant_results,$*)/6_final.odb \
-	ADDED_LIST=$(FLOW_BUILD)/eco_$*/added_cells.txt openroad -exit -no_splash -threads 1 eco/added_cells.tcl
-	PICTURE_ODB=$(call eco_results,$*)/6_final.odb PICTURE_BOXES=$(FLOW_BUILD)/eco_$*/picture.boxes \
-	PICTURE_MARK=$(FLOW_BUILD)/eco_$*/added_cells.txt openroad -exit -no_splash flow/picture.tcl
-	PICTURE_BOXES=$(FLOW_BUILD)/eco_$*/picture.boxes PICTURE_PNG=$(FLOW_BUILD)/eco_$*/6_final.png $(PYTHON_EXE) flow/picture.py
+	$(call added_picture,$(call eco_results,$*),$(call variant_results,$*),$(FLOW_BUILD)/eco_$*)

@@ -11,13 +11,13 @@ gds = "build/flow/spares_$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.g
 
 # FROZEN LAYOUT
 # Everything of the revision's untouched 1.1 final database is kept but the
-# spare cells and the antenna diodes that their route adds. The placement
-# item still fails on any start cell, diode or not, that moves or goes.
+# spare cells. The antenna diodes that the route adds need no entry, since
+# the netlist comparison passes them over.
 [frozen]
 start = "build/flow/eco_$variant/results/ihp-sg13g2/ovar_dlr/$variant/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "logic", "netlist", "clock_tree"]
-except = ["spare_*", "ANTENNA_*"]
-reason = "spare_* are the spare cells, their ties and spare clock leaves, which are the change itself; ANTENNA_* are the diodes that the router adds on the spare and clock nets that it routes again"
+except = ["spare_*"]
+reason = "spare_* are the spare cells, their ties and their clock leaves, which are the change itself"
 
 [[goal]]
 figure = "cells_moved"

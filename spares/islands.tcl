@@ -89,7 +89,7 @@ set general_area [island_area [concat $general_cells $leaf_cells]]
 set register_area [island_area [concat $register_cells $leaf_cells]]
 
 # AREA BUDGET
-# The revision's utilization target comes from the flow (CORE_UTILIZATION_TARGET).
+# The revision's utilization target, 50 or 55, comes from spares/spares.mk.
 set target $::env(SPARES_UTILIZATION)
 set core [$block getCoreArea]
 set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
@@ -328,6 +328,7 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
+# Free centres start at registers a prime stride apart in the list.
 proc k_medians {points fixed count} {
   set centres $fixed
   set n [llength $points]

@@ -4,7 +4,7 @@
 # The function is 1.1's, so the 1.1 synthesis and design JSON serve.
 spares_results = $(FLOW_BUILD)/spares_$(1)/$(FLOW_RESULTS)/$(1)
 SPARES_CONFIG = signoff/ovar_dlr_spares.toml
-SPARES_THREADS ?= 4
+SPARES_THREADS ?= 3
 SPARES_UTILIZATION_base = 50
 SPARES_UTILIZATION_narrow = 55
 
@@ -68,7 +68,7 @@ spares-scripts: $(ECO_DESIGN)
 # --release, 1.0 and 1.1 after the 1.2 layouts were built in the same build
 # folder, and the views check at a top on each release's views.
 RELEASES = 1.0-base 1.0-narrow 1.1-base 1.1-narrow 1.2-base 1.2-narrow
-RELEASE_THREADS ?= 3
+RELEASE_THREADS ?= 2
 
 .PHONY: release $(addprefix release-,$(RELEASES)) views-checks
 
@@ -114,3 +114,7 @@ spares-decap-base spares-decap-narrow: spares-decap-%: $(SRAM_LIBS)
 	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$*_decap \
 	  WORK_HOME=$(FLOW_BUILD)/spares_$*_decap NUM_CORES=$(SPARES_THREADS) do-finish do-gds
 	signoff run signoff/ovar_dlr_spares_$*.toml -D variant=$*_decap --only drc --out build/signoff/spares_$*_decap
+
+# Layout picture of a 1.2 revision with the spare cells and route diodes marked.
+spares-picture-base spares-picture-narrow: spares-picture-%:
+	$(call added_picture,$(call spares_results,$*),$(call eco_results,$*),$(FLOW_BUILD)/spares_$*)
