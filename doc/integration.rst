@@ -505,6 +505,48 @@ added as an ECO on the routed 1.0 layouts of both revisions, so for the top:
   chain 3 at narrow (1,829), the other chains keeping their 1.0 lengths. A
   test program for 1.1 takes these lengths.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the 1.1 layouts of both revisions, as an ECO
+that moves, resizes and removes nothing, so that a later fix can be made in
+the metal layers only. The function, the registers and the timing paths are
+1.1's. For the top:
+
+- Nothing changes at the pins. The 1.2 LEF equals 1.1's word for word at
+  both revisions, because the spares take free sites inside the core and
+  their wires run below the whole-die obstruction. The LEF, the three
+  Liberty views and the spare table are committed under ``views/1.2/base/``
+  and ``views/1.2/narrow/``.
+- The spares stand in islands (``doc/floorplan.rst``, Spare cells): 31
+  general islands and 2 register-node islands at base (1,100 cells), 44 and
+  2 at narrow (1,516 cells). Every spare cell, tie and leaf is named
+  ``spare_<island>_<kind><n>``. The tables ``views/1.2/base/spares.csv``
+  and ``views/1.2/narrow/spares.csv`` give each one's cell, place, island,
+  nearest unit, the net that clocks it and the island's diodes. They are
+  written from the layout by ``spares/table.tcl``, and sign-off compares
+  them with a fresh copy at every run.
+- The spare flops are clocked now, each island's pair from its own leaf
+  buffer, so they load the clock tree and toggle. They are in no scan chain,
+  so the chain lengths are 1.1's.
+- Utilization is 50.49% at base and 55.49% at narrow (own script), inside
+  the windows, with 14,394 um2 and 19,795 um2 of spares.
+
+A fix made later in metal only works as follows:
+
+- Take the spares from the nearest island (the table), and disconnect the
+  tie inputs that the fix needs. A used spare flop keeps its clock from the
+  island's leaf, which has six loads of room, and a fix must never add a
+  tree buffer. It is stitched into a scan chain of its own clock or listed
+  in the chain listing, whose tracer (``eco/scan_chains.tcl``) and the
+  scan flush fail on a spare flop with an untied scan pin otherwise.
+- A register-node island carries 22 delay cells for its two flops, for the
+  hold of a ``reg_clk`` register bit.
+- Route only the changed nets, with antenna diode insertion off, and mend an
+  antenna by a layer change or by the island's diode. The base layers of
+  the 1.2 layout must then compare equal in sign-off's ``frozen`` check with
+  ``base_layers``.
+
 Open
 ----
 

@@ -108,3 +108,9 @@ built = "build/views/spares_$variant/ovar_dlr.lef"
 [[rebuilt]]
 committed = "views/1.2/$variant/ovar_dlr_*.lib"
 built = "build/views/spares_$variant/ovar_dlr_*.lib"
+
+# The spare table that the integration notes cite, against the one that
+# spares/table.tcl has just written from the same layout.
+[[rebuilt]]
+committed = "views/1.2/$variant/spares.csv"
+built = "build/spares/$variant/spares.csv"

@@ -53,14 +53,14 @@ spares-layout-base spares-layout-narrow: spares-layout-%:
 	flow/stage.sh spares-chains-$* spares-change-$* "eco/scan_chains.tcl" $(MAKE) eco-chains-$* CHAINS_PREFIX=spares_
 
 spares-signoff-base spares-signoff-narrow: spares-signoff-%:
-	flow/stage.sh spares-views-$* spares-change-$* "$(VIEWS_INPUTS)" \
-	  $(MAKE) views-$* FLOW_PREFIX=spares_ SIGNOFF_CONFIG=signoff/ovar_dlr_spares_$*.toml
+	flow/stage.sh spares-views-$* spares-change-$* "$(VIEWS_INPUTS) spares/table.tcl spares/units.tcl" \
+	  $(MAKE) views-$* spare-table-$* FLOW_PREFIX=spares_ SIGNOFF_CONFIG=signoff/ovar_dlr_spares_$*.toml
 	flow/stage.sh spares-signoff-$* "spares-views-$* spares-chains-$*" "$(SPARES_SIGNOFF_INPUTS) views/1.2/$*/*" \
 	  signoff run signoff/ovar_dlr_spares_$*.toml --record --out build/signoff/spares_$*
 
 spares-scripts: $(ECO_DESIGN)
 	$(MAKE) -k scripts-checks scan-flush-fails scan-flush-spare-fails eco-chains-fails scan-chains-spare-fails \
-	  spare-table-base spare-table-narrow spare-table-fails spare-readiness-base spare-readiness-narrow \
+	  spare-table-fails spare-readiness-base spare-readiness-narrow \
 	  $(FINAL_STAGE) FLOW_PREFIX=spares_ DESIGN_FILES="$(ECO_FILES)"
 
 # RELEASE BARS AND VIEWS AT A TOP

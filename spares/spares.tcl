@@ -24,10 +24,14 @@ proc load_count {net} {
 # so the tree's own wires barely change and the long wire is the leaf's. Of
 # the nets in reach, it takes the one that brings the spare flops closest to
 # the registers around the island, inside the skew and insertion limits.
-# Trunk, spine and rib nets are left out.
+# Trunk, spine and rib nets are left out, and so are the SRAMs' own clock
+# nets, whose weak drivers a long stub slowed by 0.4 ns (trial on 1.1 narrow).
+# The leaf's wire is not yet routed when the candidates are timed, and in
+# that trial routed wires of 250 to 290 um added between 15 and 170 ps, so a
+# candidate must keep the flops inside the window at either bound.
 set leaf_delay 0.13                         ;# ns, a buf_4 leaf at the slow corner
-set wire_delay 0.0002                       ;# ns per um of the leaf's wire, slow corner
-set branch_reach 300.0                      ;# um from the island to a pin of the net
+set wire_delay {0.00005 0.0006}             ;# ns per um of the leaf's wire, slow corner
+set branch_reach 200.0                      ;# um from the island to a pin of the net
 set neighbourhood 100.0                     ;# um, registers that set an island's target
 set skew_limit 0.6
 set insertion_limit 3.0
@@ -53,7 +57,7 @@ proc tree_nets {port} {
   }
   lmap net [lrange $nets 1 end] {
     set driver [[$net getFirstOutput] getInst]
-    if {[regexp {^clock_(trunk|spine|rib)_} [$driver getName]]} continue
+    if {[regexp {^clock_(trunk|spine|rib|sram)_} [$driver getName]]} continue
     set net
   }
 }
@@ -132,7 +136,7 @@ proc branch_candidates {domain x y} {
     if {[load_count $net] >= $::fanout_limit} continue
     lassign [nearest_pin $net $x $y] distance pin_x pin_y
     if {$distance > $::branch_reach} continue
-    set predicted [expr {[net_arrival $net] + $::leaf_delay + $::wire_delay * $distance}]
+    set predicted [expr {[net_arrival $net] + $::leaf_delay + [tcl::mathop::+ {*}$::wire_delay] / 2 * $distance}]
     lappend candidates [list [expr {abs($predicted - $target)}] $net $distance $pin_x $pin_y]
   }
   if {![llength $candidates]} { utl::error FLW 1221 "no $domain net with room within $::branch_reach um of ([format %.0f $x], [format %.0f $y])" }
@@ -190,8 +194,8 @@ foreach island $islands {
     }
   }
 
-  # Each candidate is timed in place, with the leaf's wire estimated from
-  # its length, and the one closest to the target inside the window is kept.
+  # Each candidate is timed in place, with the leaf's wire at both bounds,
+  # and the one closest to the target inside the window is kept.
   set domain [dict get $island domain]
   set leaf [odb::dbInst_create $block [$db findMaster [lindex $leaf_cells 1]] ${name}_leaf0]
   incr spare_count
@@ -208,14 +212,15 @@ foreach island $islands {
     lassign $candidate cost branch distance
     [$leaf findITerm A] connect $branch
     sta::worst_slack_cmd max
-    set arrivals [lmap flop $flops { expr {[late_arrival $flop CLK] + $wire_delay * $distance} }]
+    set arrivals [lmap flop $flops { late_arrival $flop CLK }]
     [$leaf findITerm A] disconnect
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
+    lassign $wire_delay wire_low wire_high
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] + $wire_low * $distance}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] + $wire_high * $distance}]
     if {$earliest < $low || $latest > $high} continue
-    set error [expr {abs($latest - $target)}]
+    set error [expr {abs(($earliest + $latest) / 2 - $target)}]
     if {$error < $kept_error} {
-      set kept [list {*}$candidate $latest]
+      set kept [list {*}$candidate $earliest $latest]
       set kept_error $error
     }
     if {$error < 0.03} break
@@ -226,7 +231,7 @@ foreach island $islands {
     }
     utl::error FLW 1230 [format "%s: no net within reach puts its flops inside %.3f to %.3f ns" $name $low $high]
   }
-  lassign $kept cost branch distance pin_x pin_y latest
+  lassign $kept cost branch distance pin_x pin_y earliest latest
   [$leaf findITerm A] connect $branch
   set found [find_place $leaf_cells $pin_x $pin_y 100.0 {}]
   if {![llength $found]} { utl::error FLW 1232 "$name: no room for the leaf beside [$branch getName]" }
@@ -236,8 +241,8 @@ foreach island $islands {
   $leaf setOrient [dict get $row_orient $y]
   $leaf setLocation [um $x] [um $y]
   $leaf setPlacementStatus PLACED
-  utl::info FLW 1225 [format "%s: leaf on %s (%d loads now) at (%.1f, %.1f), %.0f um from the island, flops at %.3f ns with the wire, target %.3f ns" \
-    $name [$branch getName] [load_count $branch] $x $y $distance $latest $target]
+  utl::info FLW 1225 [format "%s: leaf on %s (%d loads now) at (%.1f, %.1f), %.0f um from the island, flops at %.3f to %.3f ns with the wire, target %.3f ns" \
+    $name [$branch getName] [load_count $branch] $x $y $distance $earliest $latest $target]
 }
 utl::info FLW 1226 "$spare_count spare cells in [llength $islands] islands"
 
