@@ -280,11 +280,11 @@ xnor     ``sg13g2_xnor2_1``        1        1         (1,294)
 buf      ``sg13g2_buf_4``          1        1         a long wire (954)
 delay    ``sg13g2_dlygate4sd3_1``  2        22        the hold repair's cell (3,584)
 diode    ``sg13g2_antennanp``      1        1         the kit's diode, left open
-leaf     ``sg13g2_buf_4``          1        1         the spare clock leaf, see below
+leaf     ``sg13g2_buf_8``          1        1         the spare clock leaf, see below
 tiehi    ``sg13g2_tiehi``          1        1
 tielo    ``sg13g2_tielo``          6        8
 total                              32       54
-area                               415.5    756.6     um2, from the LEF
+area                               424.6    765.7     um2, from the LEF
 =======  ========================  =======  ========  =====================================
 
 Every input is tied, eight to a tie cell, because the cells' Liberty sets a
@@ -293,16 +293,22 @@ flops' clears and six gate inputs, and the tie-lows the flops' data, scan
 data and scan enable and the rest. Outputs stay open. The spare flops are in
 no scan chain.
 
-The leaf is an ``sg13g2_buf_4`` rather than the tree's ``sg13g2_buf_16``
-leaves, because it drives two flops now and at most eight later, and its
-small input loads the tree net that it hangs on little. The tree's nets that
-feed leaf buffers all carry eight loads, so the leaf hangs on whichever
-ungated net of its domain within 300 um of the island has room and brings
-the spare flops closest to the late arrival of the registers within 100 um,
-inside the limits of 3.0 ns and 0.6 ns with 50 ps to spare. Each candidate
-is timed in place, with the leaf's own wire estimated at 0.2 ps per um. The
-leaf stands beside that net, so the tree's wires barely change and the long
-wire is the leaf's own. Trunk, spine and rib nets are left out.
+The leaf is an ``sg13g2_buf_8``, the tree's branch buffer. It drives two
+flops now and at most eight later, over a wire of up to 200 um, and an
+``sg13g2_buf_4`` there left two spare clock pins at 167 ps at the typical
+corner, over the 150 ps limit (run s4).
+
+The tree's nets that feed leaf buffers all carry eight loads, so no leaf can
+hang exactly one level above the registers. A leaf hangs instead on
+whichever ungated net of its domain within 200 um of the island has room
+and brings the spare flops closest to the late arrival of the registers
+within 100 um, inside the limits of 3.0 ns and 0.6 ns with 50 ps to spare.
+Each candidate is timed in place, and its flops must stay inside that window
+with the leaf's wire charged at 0.05 and at 0.6 ps per um, the range that
+routed wires showed (run s1). The leaf stands beside that net, so the tree's
+wires barely change and the long wire is the leaf's own. Trunk, spine and rib
+nets are left out, and so are the SRAMs' clock nets, whose weak drivers a
+stub slowed by 0.4 ns.
 
 The area budget sets the count. Utilization leaves out physical-only cells
 (fill, decap and tap), as the floorplan check does, because they hold no
@@ -316,8 +322,8 @@ antenna diodes that the route adds:
 utilization before                 50.238%          55.107%
 budget                             14,589 um2       20,114 um2
 register-node islands              2                2
-general islands                    31               44
-spare cells                        1,100            1,516
+general islands                    30               43
+spare cells                        1,068            1,484
 =================================  ===============  ===============
 
 Islands are placed by ``spares/islands.tcl`` on the layout itself, which it

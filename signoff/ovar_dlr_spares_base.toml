@@ -4,7 +4,7 @@ name = "ovar_dlr_spares-base"
 [vars]
 variant = "base"
 
-# 1100 spare cells placed by the area rule, and up to 50 diodes from their route
+# 1068 spare cells placed by the area rule, and up to 50 diodes from their route
 [[goal]]
 figure = "cells_added"
-max = 1150
+max = 1118

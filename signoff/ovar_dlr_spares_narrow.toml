@@ -4,7 +4,7 @@ name = "ovar_dlr_spares-narrow"
 [vars]
 variant = "narrow"
 
-# 1516 spare cells placed by the area rule, and up to 50 diodes from their route
+# 1484 spare cells placed by the area rule, and up to 50 diodes from their route
 [[goal]]
 figure = "cells_added"
-max = 1566
+max = 1534

@@ -52,7 +52,7 @@ set general_cells {
   delay sg13g2_dlygate4sd3_1 2
   diode sg13g2_antennanp     1
 }
-set leaf_cells {leaf sg13g2_buf_4 1}
+set leaf_cells {leaf sg13g2_buf_8 1}
 set register_cells [string map {"sg13g2_dlygate4sd3_1 2" "sg13g2_dlygate4sd3_1 22"} $general_cells]
 
 # Every input but the diode's is tied, eight to a tie cell.

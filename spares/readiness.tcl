@@ -71,6 +71,7 @@ foreach library [[ord::get_db] getLibs] {
 stop_on_failures
 read_liberty $cell_liberty
 foreach path $sram_libraries { read_liberty $path }
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_spef $spef
 set wires "from sign-off's extraction $spef"
 

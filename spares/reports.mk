@@ -12,7 +12,7 @@ spares_report = mkdir -p $(dir $(2)) && \
 	$(3) openroad -exit -no_splash -threads 2 spares/$(1).tcl > $(2) 2>&1; \
 	status=$$?; grep -v "^\[INFO" $(2)
 
-.PHONY: spare-table-base spare-table-narrow spare-readiness-base spare-readiness-narrow spare-table-fails spare-table-commit
+.PHONY: spare-table-base spare-table-narrow spare-readiness-base spare-readiness-narrow spare-table-fails spare-readiness-fails spare-table-commit
 
 spare-table-base spare-table-narrow: spare-table-%:
 	@$(call spares_report,table,$(SPARES_REPORTS)/$*/table.log,SPARES_ODB=$(SPARES_ODB_$*) SPARES_TABLE=$(SPARES_REPORTS)/$*/spares.csv); \
@@ -34,3 +34,9 @@ spare-table-fails:
 # The tables that the integration notes cite, after a change of layout.
 spare-table-commit:
 	for variant in base narrow; do cp $(SPARES_REPORTS)/$$variant/spares.csv views/1.2/$$variant/spares.csv || exit 1; done
+
+spare-readiness-fails:
+	@$(call spares_report,readiness,$(SPARES_REPORTS)/fails/readiness.log,SPARES_ODB=$(SPARES_ODB_untouched) \
+	  SPARES_SPEF_DIR=$(CURDIR)/build/signoff/eco_base-views/parasitics SPARES_REPORT=$(SPARES_REPORTS)/fails/readiness.txt); \
+	test $$status -ne 0
+	grep -q "^FAIL the database holds no spare cells$$" $(SPARES_REPORTS)/fails/readiness.log

@@ -60,7 +60,7 @@ spares-signoff-base spares-signoff-narrow: spares-signoff-%:
 
 spares-scripts: $(ECO_DESIGN)
 	$(MAKE) -k scripts-checks scan-flush-fails scan-flush-spare-fails eco-chains-fails scan-chains-spare-fails \
-	  spare-table-fails spare-readiness-base spare-readiness-narrow \
+	  spare-table-fails spare-readiness-fails spare-readiness-base spare-readiness-narrow \
 	  $(FINAL_STAGE) FLOW_PREFIX=spares_ DESIGN_FILES="$(ECO_FILES)"
 
 # RELEASE BARS AND VIEWS AT A TOP

@@ -29,7 +29,7 @@ proc load_count {net} {
 # The leaf's wire is not yet routed when the candidates are timed, and in
 # that trial routed wires of 250 to 290 um added between 15 and 170 ps, so a
 # candidate must keep the flops inside the window at either bound.
-set leaf_delay 0.13                         ;# ns, a buf_4 leaf at the slow corner
+set leaf_delay 0.13                         ;# ns, a leaf at the slow corner
 set wire_delay {0.00005 0.0006}             ;# ns per um of the leaf's wire, slow corner
 set branch_reach 200.0                      ;# um from the island to a pin of the net
 set neighbourhood 100.0                     ;# um, registers that set an island's target
