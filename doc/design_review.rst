@@ -9,8 +9,9 @@ further faults (S1 to S6), the first placements and layouts two more (F1,
 F2) and the testbench one (T1). Closure of the routed layouts found six
 classes of sign-off miss, each traced to a cause in the flow (C1 to C6). The
 release 1.1 change (register 0x07, made as an ECO on the 1.0 layouts) had a
-reading of its own, which found five faults in its plan (E1 to E5). No
-requirement was eased.
+reading of its own, which found five faults in its plan (E1 to E5). The
+release 1.2 spare cells had one too, whose five findings are numbered S1 to
+S5 in a table of their own at the end. No requirement was eased.
 
 The testbench has ten runs (``test=workload``, ``forward``, ``filter``,
 ``dlr``, ``resets``, ``mailbox``, ``stall``, ``producer``, ``app`` and
@@ -505,3 +506,85 @@ model that covers each row, and says plainly what is not yet covered.
        fault still fails. The tracer reproduces the stitch's listing of the
        1.0 base layout and fails on a forked chain
        (``make eco-chains-fails``).
+
+Release 1.2 (spare cells)
+-------------------------
+
+These rows belong to the spare-cell plan of release 1.2 and are numbered
+apart from the specification's S rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - About 80 spare scan flops in no chain stop the 1.1 chain listing and
+       the scan flush, which count every flop with a scan data pin (13,050
+       in chains against some 13,130 in the layout), and their planted
+       fault looks for that very message.
+     - high
+     - Both scripts count ``spare_*`` flops apart, by name, and check that
+       their D, scan data and scan enable are on tie-low nets and the clear
+       on a tie-high net. A later fix stitches or lists each spare flop that
+       it uses.
+     - Runs s4 and s5: the chain listing (``make eco-chains-VARIANT
+       CHAINS_PREFIX=spares_``) and the scan flush pass on both 1.2
+       layouts, with the spare flops counted apart. The planted faults of
+       1.1 still fail, and so does a spare flop with its scan enable on
+       ``scan_en`` (``make scan-flush-spare-fails``,
+       ``scan-chains-spare-fails``).
+   * - S2
+     - An island is larger than planned from the LEF, so the half point of
+       utilization left at base holds far fewer islands than a 250 um reach
+       needs, and the utilization script counted decap cells that the
+       floorplan check left out.
+     - high
+     - The area budget sets the count and the reach is measured, not
+       promised. Utilization and the floorplan check both leave out fill,
+       decap and tap cells by their LEF class.
+     - Runs s4 and s5: utilization inside both windows with the spare
+       area stated (own script), and the largest register-to-island
+       distance in the 1.2 run record. ``make utilization-fails`` still
+       fails.
+   * - S3
+     - A spare flop used as a ``reg_clk`` register bit has three hold
+       endpoints against 1 ns of hold uncertainty, about 11 delay cells of
+       need, and the planned register-node island held 8 for two flops.
+     - medium
+     - Register-node islands carry 11 delay cells for each spare flop (22),
+       charged to the area budget.
+     - Readiness report (``make spare-readiness-VARIANT``) in the 1.2
+       run record: each register-node island's delay cells and their hold
+       delay at the fast corner against the need of its two flops.
+   * - S4
+     - A used spare flop clocked from "the nearest leaf" finds it full (leaves
+       are clusters of up to 8 under a fanout limit of 8), a metal-only fix
+       cannot add a tree buffer, and base skew has 43 ps left.
+     - high
+     - Each island has a spare leaf hung now on a tree net of its domain with
+       room, chosen by timing inside the skew window, and clocks its spare
+       flops now. The tree script measures the spare sinks and the largest
+       clock fanout, with a planted fault for the fanout.
+     - Own tree script on both 1.2 layouts with the spare sinks in (run
+       s4: 2.448 and 0.571 ns at base, 2.435 and 0.547 ns at narrow), and
+       ``make clock-tree-fails`` with the fanout fault. Sign-off's clock-pin
+       slew failed at base in s4 (167 ps on two spare pins), which the
+       ``sg13g2_buf_8`` leaf of s5 answers; its sign-off is that of the
+       one-command run.
+   * - S5
+     - The ECO route adds antenna diodes, so a later metal-only route that
+       adds one more fails a ``[frozen]`` check of the base layers, and
+       islands had no diode.
+     - medium
+     - Each island holds a diode. A metal-only route routes only the changed
+       nets with diode insertion off, and mends an antenna by a layer change
+       or an island diode. Diodes that the 1.2 route adds are part of 1.2.
+     - Sign-off's ``antenna`` passed on the s4 base and s1 narrow
+       layouts, whose routes added one diode and three. The spare table
+       gives each island's diode. A metal-only route itself is not tried
+       in 1.2.

@@ -354,9 +354,9 @@ reads for free sites, registers and unit regions:
   forwarding lookup compare, 53 cells at base and 400 at narrow).
 
 Most islands needed the larger boxes, because the free sites near the
-registers are split into short runs: at base 15 islands reached 53 um,
-9 reached 45 um, 8 reached 38 um and one kept 30 um, and at narrow 30, 6,
-8 and 2. The reach that the
+registers are split into short runs: at base 16 islands reached 53 um,
+8 reached 45 um, 7 reached 38 um and one kept 30 um, and at narrow 29, 7,
+7 and 2 (run s5). The reach that the
 islands give and each island's capacity are in the 1.2 run record.
 
 Power and routing

@@ -518,9 +518,9 @@ the metal layers only. The function, the registers and the timing paths are
   their wires run below the whole-die obstruction. The LEF, the three
   Liberty views and the spare table are committed under ``views/1.2/base/``
   and ``views/1.2/narrow/``.
-- The spares stand in islands (``doc/floorplan.rst``, Spare cells): 31
-  general islands and 2 register-node islands at base (1,100 cells), 44 and
-  2 at narrow (1,516 cells). Every spare cell, tie and leaf is named
+- The spares stand in islands (``doc/floorplan.rst``, Spare cells): 30
+  general islands and 2 register-node islands at base (1,068 cells), 43 and
+  2 at narrow (1,484 cells). Every spare cell, tie and leaf is named
   ``spare_<island>_<kind><n>``. The tables ``views/1.2/base/spares.csv``
   and ``views/1.2/narrow/spares.csv`` give each one's cell, place, island,
   nearest unit, the net that clocks it and the island's diodes. They are
@@ -529,8 +529,12 @@ the metal layers only. The function, the registers and the timing paths are
 - The spare flops are clocked now, each island's pair from its own leaf
   buffer, so they load the clock tree and toggle. They are in no scan chain,
   so the chain lengths are 1.1's.
-- Utilization is 50.49% at base and 55.49% at narrow (own script), inside
-  the windows, with 14,394 um2 and 19,795 um2 of spares.
+- Utilization is 50.49% at base with 14,268 um2 of spares (own script, run
+  s5), inside the window. The area rule leaves the narrow layout at about
+  55.49%.
+- Release 1.2 is not yet signed off. The committed 1.2 views and spare
+  tables are those of the stage run s4, whose islands and leaves differ
+  from the final layouts, and will be replaced with them.
 
 A fix made later in metal only works as follows:
 

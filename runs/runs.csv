@@ -81,3 +81,8 @@ r13,base,1.0 sign-off --release after the 1.1 stages (stopped: disk full),,,,,,,
 r13,narrow,1.0 sign-off --release after the 1.1 stages (stopped: disk full),,,,,,,,
 r13,base,1.0 sign-off --release after the 1.1 stages (SIGNOFF PASS),0.02,0.00,0.05,0,0,1564826,81686,50.2
 r13,narrow,1.0 sign-off --release after the 1.1 stages (SIGNOFF PASS),0.07,0.00,0.03,0,0,1567778,81958,55.0
+s1,base,1.2 spare ECO (buf_4 leaves); skew 0.573 ns; sign-off stopped by memory killer,,,,0,,1582823,82973,50.5
+s1,narrow,1.2 spare ECO (buf_4 leaves); skew 0.714 ns (FAIL); sign-off passed all that ended but frozen (except unmatched),,,,0,,1591289,83672,55.5
+s4,base,1.2 spare ECO (leaf in window at both wire bounds); sign-off clocks FAIL (spare clock-pin slew 167 ps); DRC stopped,,,,0,,1582823,82973,50.5
+s4,narrow,1.2 spare ECO (leaf in window at both wire bounds); skew 0.547 ns; sign-off stopped by memory killer,,,,0,,1591289,83672,55.5
+s5,base,1.2 spare ECO (buf_8 leaves); views extraction FAIL (one tie net open),,,,0,,1582692,82940,50.5

@@ -79,4 +79,79 @@ s4 charges the leaf's wire at 0.05 and at 0.6 ps per um, and keeps a
 candidate only if the flops stay inside the window at both bounds, within
 200 um. SRAM clock nets are left out. Every island found a net.
 
-S4_RESULTS
+In s4 every island placed its leaf within 200 um. The layout pictures mark
+the spare cells with a margin of 8 um (the small marks apart from the
+islands are the leaves, beside the nets that they hang on):
+
+.. image:: s4_base_spares.png
+
+.. image:: s4_narrow_spares.png
+ The routed figures, with
+sign-off's extraction (own scripts) and the base sign-off run:
+
+==========================================  ===============  ===============
+s4                                          base             narrow
+==========================================  ===============  ===============
+insertion delay, slow (1.1: 2.433, 2.374)   2.448 ns         2.435 ns
+skew, slow (1.1: 0.557, 0.433)              0.571 ns         0.547 ns
+largest clock-net fanout                    8                8
+utilization (1.1: 50.24%, 55.11%)           50.49%           55.49%
+spare area                                  14,394 um2       19,795 um2
+spare flops counted apart (chains, flush)   66               92
+largest reach, core_clk / reg_clk           485 / 1,253 um   385 / 1,087 um
+diodes added by the route                   1                3
+==========================================  ===============  ===============
+
+At base the latest sinks are now the two flops of the core reset
+synchronizer (2.448 ns, 2.433 in 1.1): an island's leaf hangs on their net,
+which carried two loads, and slows it by 15 ps. At narrow a spare flop is
+both the earliest and the latest sink (1.888 and 2.435 ns), inside the
+window. The base sign-off run passed every check that ended, ``frozen``
+(no start cell moved, resized or removed), equivalence, rtl, structure,
+crossings, slack, electrical, antenna, LVS and IR drop among them, but
+``clocks`` failed on the clock-pin slew of island g28's spare flops at the
+typical corner::
+
+    FAIL  clocks       14 of 16 items passed, 528 s
+            fail slew/func/typ_1p20V_25C: 166.81 ps (at most 150), spare_g28_flop1/CLK; 2 of 13116 pins over
+
+Its leaf, an ``sg13g2_buf_4``, drives 192 um of wire. Its DRC was stopped
+to free memory for run r14.
+
+Readiness (``make spare-readiness-VARIANT``, fast corner, on the s4
+layouts): every general island has two free delay cells that add 0.517 ns of
+hold delay driving a D pin and 30 um of wire, and each register-node island
+22 that add 5.74 ns against a need of 22 cells for its two flops. Every
+spare leaf's own clock net carries 2 of 8 loads.
+
+s5: an sg13g2_buf_8 leaf
+------------------------
+
+s5 makes the leaf an ``sg13g2_buf_8`` (424.6 and 765.7 um2 islands), so the
+area rule gives 30 general islands at base and 43 at narrow (1,068 and
+1,484 cells). At base it routed with no diode added and no start cell
+moved, at 50.49% utilization, 2.453 ns insertion delay and 0.577 ns skew
+(the reset synchronizer's net again, now 20 ps slower), and a reach of 502
+and 1,253 um. The chain listing passed with 64 spare flops apart.
+
+Sign-off's extraction of the s5 base layout (``make views-base
+FLOW_PREFIX=spares_``) then failed on one tie net::
+
+    FAIL  parasitics   0 of 3 items passed, 182 s
+            fail slow_1p08V_125C: 1 of 82116 loaded nets have no or partial parasitics (unrouted or open?): spare_g03_low2
+
+Its resistor network has two parts: the tie-low with island g03's
+``oai1`` and a branch that ends short, and ``oai0`` with ``aoi1``, joined to
+each other but not to the tie. The route reported no violation and no
+diagonal step. A step that finds nets whose wires do not join all their
+pins after the route, and routes them again, is still to be written, and
+s5 at narrow, its views and its sign-off were not run in this session.
+
+What failed or went unchecked
+-----------------------------
+
+- s4: clock-pin slew at base, and the DRC at both revisions.
+- s5: the open tie net at base; nothing at narrow beyond the route.
+- The decap fill trial (``make spares-decap-VARIANT``) was not run.
+- Three sign-off runs were stopped by the kernel's memory killer when two
+  ran beside a third or beside run r14 (one sign-off run peaks near 10 GB).

@@ -21,11 +21,15 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-There are two releases. Release 1.0 is commit b47d2a6, with the layouts of
-run r12. Release 1.1 adds register 0x07 (SUPERVISOR_PRECEDENCE), whose value
-every DLR beacon carries in word 6, as an ECO on the routed 1.0 layouts of
-both outlines (`eco/`, run records e1 and e2, and r13). The figures below
-name their runs. At the commit of this README:
+There are two releases and a third in progress. Release 1.0 is commit
+b47d2a6, with the layouts of run r12. Release 1.1 is commit 9d398e8, at
+which both 1.1 configurations passed `signoff run --release` on the layouts
+of run r13. It adds register 0x07 (SUPERVISOR_PRECEDENCE), whose value every
+DLR beacon carries in word 6, as an ECO on the routed 1.0 layouts of both
+outlines (`eco/`, run records e1 and e2, and r13). Release 1.2 puts spare
+cells into the 1.1 layouts for later metal-only fixes (`spares/`, below);
+it is not yet signed off. The figures below name their runs. At the commit
+of this README:
 
 | | release 1.0 | release 1.1 |
 |---|---|---|
@@ -207,13 +211,100 @@ Open in 1.1:
   1.0 hold path from +0.026 to +0.083 ns.
 - Thin margins carried over from 1.0: base setup +0.022 ns at the slow
   corner and base skew 0.557 ns against 0.6 ns.
-- The release runs and the views check at a top are not stages of `make
-  signoff`. For r13 they were run by hand in its build folder after it.
+- The release runs and the views check at a top were not stages of `make
+  signoff` in r13, and were run by hand in its build folder after it. They
+  are now the last stages of `make signoff` (below); run r14, the first to
+  include them, has not reached them yet.
 - A stage of `make signoff` that is cut partway starts again from its
   beginning. r13 was stopped between stages, so this was not tried on a long
   stage.
 - `eco/scan_chains.tcl` repeats the clock-root walk of `flow/scan_stitch.tcl`,
   which is an input of the 1.0 placement stage and is kept unchanged.
+
+Release 1.2 (in progress)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds spare cells to the 1.1 layouts of both outlines, as an ECO
+that moves, resizes and removes nothing (`spares/islands.tcl` and
+`spares/spares.tcl`, run by `flow/eco.tcl` on a copy of each 1.1 final
+database in `build/flow/spares_VARIANT`). The function is 1.1's. The islands,
+their mix, the area budget and the placement rules are in the floorplan
+notes (Spare cells), and the integration notes say what changes for the top.
+Each outline has its own configuration, `signoff/ovar_dlr_spares_base.toml`
+and `signoff/ovar_dlr_spares_narrow.toml`, with the locked limits and a
+`[frozen]` table whose start is the untouched 1.1 final database (ports,
+pins, outline, placement, logic, netlist and clock tree kept, `spare_*`
+excepted), and the goals `cells_moved`, `cells_removed` and `cells_resized`
+at most 0 and `cells_added` at most the spares placed plus 50.
+
+Figures of the 1.2 stage runs (run record s1 to s4; s5 is the same flow
+with the `sg13g2_buf_8` leaf, at commit 86e9235). The 1.1 figures are r13's.
+
+| target | limit | 1.1 base / narrow | s4 base / narrow | s5 base |
+|---|---|---|---|---|
+| general and register-node islands, spare cells | | | 31 + 2, 1,100 / 44 + 2, 1,516 | 30 + 2, 1,068 |
+| utilization (own script, physical-only cells left out) | 50% and 55%, within 0.5 | 50.24% / 55.11% | 50.49% / 55.49% | 50.49% |
+| start cells moved (legalization) | 0 | | 0 / 0 | 0 |
+| diodes added by the route | | | 1 / 3 | 0 |
+| insertion delay, slow (own script) | 3.0 ns | 2.433 / 2.374 ns | 2.448 / 2.435 ns | 2.453 ns |
+| skew, slow (own script) | 0.6 ns | 0.557 / 0.433 ns | 0.571 / 0.547 ns | 0.577 ns |
+| largest clock-net fanout (own script) | 8 | 8 / 8 | 8 / 8 | 8 |
+| clock-pin slew, typical (sign-off) | 150 ps | 74 / 109 ps | 167 ps at base (FAIL, two spare pins) | not run |
+| chain listing and scan flush, spare flops apart | every chain | 13,050 flops | pass, 66 / 92 spares | listing passes, 64 spares |
+| largest reach to an island, core_clk / reg_clk | measured | | 485 / 1,253 um at base, 385 / 1,087 um at narrow | 502 / 1,253 um |
+| 1.2 LEF against 1.1's | | | equal / equal | equal |
+| sign-off, other checks | | | base: every check that ended passed (frozen, equivalence, rtl, structure, crossings, LVS, slack, electrical, antenna, IR, power and more); DRC stopped | views extraction: one tie net open (`spare_g03_low2`) |
+
+Closed in 1.2, in stage runs s4 and s5 (run record s1 to s4):
+
+- The spare ECO, its islands, ties and clock leaves at both outlines, with
+  no start cell moved (0.0 um of displacement in every run).
+- The scan scripts count the spare flops apart and check their ties (review
+  row S1), utilization and the floorplan check share one rule for
+  physical-only cells (S2), register-node islands carry 22 delay cells
+  (S3), every island has its own leaf, chosen by timing, and the tree script
+  measures the spare sinks and the clock fanout (S4), and every island has a
+  diode (S5).
+- The spare table (`views/1.2/VARIANT/spares.csv`, written by
+  `spares/table.tcl`) is compared with a fresh copy by sign-off.
+- `make signoff` builds 1.2 after 1.1 and ends with `signoff run --release`
+  for 1.0, 1.1 and 1.2 at both outlines and the views check at a top on all
+  six sets of views.
+
+Open in 1.2:
+
+- No 1.2 layout is signed off yet. Run r14 is `make signoff` from a clean
+  clone at 1bbb5d4 with an empty build folder, stopped by hand once both
+  1.0 layouts were built and started again in a fresh clone at 86e9235
+  with the same build folder (every kept stage's input hashes checked
+  against the new clone). It was still running when this README was
+  written, in its 1.0 sign-off, and its 1.0 narrow sign-off stage had been
+  stopped by the memory killer, so a resumed run redoes that stage.
+- The s4 layouts failed sign-off's clock-pin slew at base (167 ps on two
+  spare flops, limit 150 ps), which the stronger leaf of s5 is meant to
+  mend. A full sign-off run of s4 at narrow and of s5 did not fit beside
+  r14 in the machine's memory: three sign-off runs were stopped by the
+  kernel's memory killer, one of them r14's 1.0 narrow sign-off.
+- On the s5 base layout, sign-off's extraction found one tie net
+  (`spare_g03_low2`) open: its wire reaches the tie-low and one gate, and
+  two more gates are joined to each other but not to that wire. The route
+  reported no violation. The flow needs a step that finds nets whose wires
+  do not join all their pins after the route and routes them again; until
+  then the 1.2 stages of r14 would fail at the views stage on this layout.
+- The base skew rises from 0.557 to 0.577 ns in s5, because one leaf hangs
+  on the net of the two core reset synchronizer flops, the latest sinks,
+  which it slows by 20 ps. The leaf's choice should leave out nets that
+  drive the latest sinks.
+- The decap trial in the 1.2 fill (`make spares-decap-VARIANT`, the kit's
+  decap cells ahead of the plain fill, then sign-off's DRC) has not been
+  run. The 1.2 layouts keep the plain fill, and `flow/config.mk` says that
+  the M1.b claim has no run record.
+- The register-node islands reach the ring's nine port registers at the
+  north pins only from about 1,100 to 1,250 um, because both
+  islands follow the 300 `reg_clk` registers by density, which puts them at
+  the register node.
+- The island boxes mostly grew from 30 to 45 or 53 um, because the free
+  sites near the registers come in short runs.
 
 Requirements that do not bind this block: the constraints set no
 `set_max_transition -clock_path`, so the clock-path slew rule has nothing to
@@ -248,8 +339,9 @@ floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
 took 14 minutes 42 seconds at commit 5a6ba90.
 
-`make signoff` builds and signs off release 1.0 and then release 1.1, as a
-chain of stages. Each stage keeps its databases in `build/` and, when it
+`make signoff` builds and signs off release 1.0, then release 1.1 and then
+release 1.2, and ends with the release runs and the views check, as a chain
+of stages. Each stage keeps its databases in `build/` and, when it
 finishes, a stamp of the content of its inputs (`flow/stage.sh`,
 `build/stamps/`). Started again, the command keeps every stage whose inputs
 are unchanged and continues from the last finished one, so a run cut by the
@@ -270,10 +362,19 @@ flush, reset check, narrow pins). The 1.1 stages (`eco/eco.mk`) follow:
 synthesis of the patched RTL, the ECO on a copy of each outline's 1.0 final
 database at 4 threads, finish and GDS, the chain listing, the views,
 `signoff run --record` with `signoff/ovar_dlr_eco.toml` and the own scripts
-on the 1.1 layouts. After a change of layout, `make views-commit` (for 1.1
-`make views-commit FLOW_PREFIX=eco_ VIEWS_COMMITTED=views/1.1`) must be
-committed before the sign-off stage, because sign-off compares the committed
-views with the rebuilt ones. The command runs outside CI.
+on the 1.1 layouts. The 1.2 stages (`spares/spares.mk`) follow: the spare
+ECO on a copy of each outline's 1.1 final database at 3 threads, finish and
+GDS, the chain listing, the views and the spare table, `signoff run
+--record` with the outline's 1.2 configuration, and the own scripts on the
+1.2 layouts with the spare table's and readiness report's fault cases. Last
+come `signoff run --release` for all six configurations, two at a time
+because one sign-off run takes up to 10 GB, and the views check at a top
+(`make views-checks`). After a change of layout, `make views-commit` (for
+1.1 `make views-commit FLOW_PREFIX=eco_ VIEWS_COMMITTED=views/1.1`, for 1.2
+`FLOW_PREFIX=spares_ VIEWS_COMMITTED=views/1.2` and `make
+spare-table-commit`) must be committed before the sign-off stage, because
+sign-off compares the committed views with the rebuilt ones. The command
+runs outside CI.
 
 Stage times of run r13 (clean clone, both outlines side by side), from
 `build/stamps/times.log`. The first start (layout stages) shared the machine
