@@ -53,7 +53,7 @@ spares-layout-base spares-layout-narrow: spares-layout-%:
 	flow/stage.sh spares-chains-$* spares-change-$* "eco/scan_chains.tcl" $(MAKE) eco-chains-$* CHAINS_PREFIX=spares_
 
 spares-signoff-base spares-signoff-narrow: spares-signoff-%:
-	flow/stage.sh spares-views-$* spares-change-$* "$(VIEWS_INPUTS) spares/table.tcl spares/units.tcl" \
+	flow/stage.sh spares-views-$* spares-change-$* "$(VIEWS_INPUTS) spares/table.tcl spares/units.tcl spares/cells.tcl" \
 	  $(MAKE) views-$* spare-table-$* FLOW_PREFIX=spares_ SIGNOFF_CONFIG=signoff/ovar_dlr_spares_$*.toml
 	flow/stage.sh spares-signoff-$* "spares-views-$* spares-chains-$*" "$(SPARES_SIGNOFF_INPUTS) views/1.2/$*/*" \
 	  signoff run signoff/ovar_dlr_spares_$*.toml --record --out build/signoff/spares_$*
