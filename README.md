@@ -337,7 +337,9 @@ for release 1.1 on the patched copy (`make eco-function`, with
 outline, then `signoff run --early` on the placed database and the
 floorplan check. Each own check also runs once on a
 planted fault and must fail there. On a clean clone with an empty HOME it
-took 14 minutes 42 seconds at commit 5a6ba90.
+took 14 minutes 42 seconds at commit 5a6ba90 on a quiet machine, and passed
+again at 2f89d1f in 60 minutes beside run r14's sign-off and the 1.2 stage
+runs (load average up to 40 on 15 cores).
 
 `make signoff` builds and signs off release 1.0, then release 1.1 and then
 release 1.2, and ends with the release runs and the views check, as a chain
