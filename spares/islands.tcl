@@ -107,26 +107,6 @@ utl::info FLW 1201 [format "utilization %.3f%%, budget %.0f um2: %d general isla
 if {$general_islands < 1} { utl::error FLW 1202 "the utilization window leaves no room for spare islands" }
 
 # REGISTERS, DOMAINS AND UNITS
-proc clock_source {net} {
-  set gated 0
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master]} {
-      set gated 1
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  list unknown $gated
-}
-
 source [file join [file dirname [info script]] units.tcl]
 
 set registers {}

@@ -57,29 +57,13 @@ read_spef $spef
 set wires "from sign-off's extraction $spef"
 
 # REGISTERS AND DOMAINS
-proc clock_port {net} {
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return unknown
-}
+source [file join [file dirname [info script]] units.tcl]
 
 set registers {}
 set domain_counts [dict create core_clk 0 reg_clk 0 unknown 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
-  set domain [clock_port [[$inst findITerm CLK] getNet]]
+  set domain [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
   if {$domain ni {core_clk reg_clk}} { set domain unknown }
   dict incr domain_counts $domain
   lappend registers [list {*}[centre $inst] $domain [$inst getName]]

@@ -3,7 +3,6 @@
 # folders of their own (build/flow/spares_VARIANT), on the 1.1 extraction.
 # The function is 1.1's, so the 1.1 synthesis and design JSON serve.
 spares_results = $(FLOW_BUILD)/spares_$(1)/$(FLOW_RESULTS)/$(1)
-SPARES_CONFIG = signoff/ovar_dlr_spares.toml
 SPARES_THREADS ?= 3
 SPARES_UTILIZATION_base = 50
 SPARES_UTILIZATION_narrow = 55

@@ -208,13 +208,13 @@ foreach island $islands {
   lassign [dict get $windows $domain] low high
   set kept {}
   set kept_error 1e12
+  lassign $wire_delay wire_low wire_high
   foreach candidate [lrange $candidates 0 11] {
     lassign $candidate cost branch distance
     [$leaf findITerm A] connect $branch
     sta::worst_slack_cmd max
     set arrivals [lmap flop $flops { late_arrival $flop CLK }]
     [$leaf findITerm A] disconnect
-    lassign $wire_delay wire_low wire_high
     set earliest [expr {[tcl::mathfunc::min {*}$arrivals] + $wire_low * $distance}]
     set latest [expr {[tcl::mathfunc::max {*}$arrivals] + $wire_high * $distance}]
     if {$earliest < $low || $latest > $high} continue

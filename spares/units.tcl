@@ -23,3 +23,24 @@ proc unit_of {name} {
   if {[regexp {^([a-z0-9_]+)\.} $name -> top]} { return $top }
   return ""
 }
+
+# The clock port behind a clock pin, and whether a clock gate lies on the way.
+proc clock_source {net} {
+  set gated 0
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  list unknown $gated
+}
