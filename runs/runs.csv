@@ -86,3 +86,9 @@ s1,narrow,1.2 spare ECO (buf_4 leaves); skew 0.714 ns (FAIL); sign-off passed al
 s4,base,1.2 spare ECO (leaf in window at both wire bounds); sign-off clocks FAIL (spare clock-pin slew 167 ps); DRC stopped,,,,0,,1582823,82973,50.5
 s4,narrow,1.2 spare ECO (leaf in window at both wire bounds); skew 0.547 ns; sign-off stopped by memory killer,,,,0,,1591289,83672,55.5
 s5,base,1.2 spare ECO (buf_8 leaves); views extraction FAIL (one tie net open),,,,0,,1582692,82940,50.5
+s2,base,1.2 spare plan with 0.2 ns late guard: no net in reach for island g22 (FLW-1230); stopped,,,,,,,,
+s2,narrow,1.2 spare plan with 0.2 ns late guard: no net in reach for island g23 (FLW-1230); stopped,,,,,,,,
+s3,base,1.2 spare plan with wire at 0.6 ps/um: early-side risk; stopped before routing,,,,,,,,
+s3,narrow,1.2 spare plan with wire at 0.6 ps/um: early-side risk; stopped before routing,,,,,,,,
+r14,base,make signoff from clean clone (1bbb5d4; restarted at 86e9235): 1.0 layout to GDS in 4 h 24 min; still running,,,,,,,,
+r14,narrow,make signoff from clean clone (1bbb5d4; restarted at 86e9235): 1.0 layout to GDS; 1.0 sign-off stopped by memory killer,,,,,,,,

@@ -237,8 +237,9 @@ pins, outline, placement, logic, netlist and clock tree kept, `spare_*`
 excepted), and the goals `cells_moved`, `cells_removed` and `cells_resized`
 at most 0 and `cells_added` at most the spares placed plus 50.
 
-Figures of the 1.2 stage runs (run record s1 to s4; s5 is the same flow
-with the `sg13g2_buf_8` leaf, at commit 86e9235). The 1.1 figures are r13's.
+Figures of the 1.2 stage runs (run record s1 to s4; s4 ran the spare
+scripts of commit 7322524, and s5 is the same flow with the `sg13g2_buf_8`
+leaf, at commit 86e9235). The 1.1 figures are r13's.
 
 | target | limit | 1.1 base / narrow | s4 base / narrow | s5 base |
 |---|---|---|---|---|
@@ -305,6 +306,11 @@ Open in 1.2:
   the register node.
 - The island boxes mostly grew from 30 to 45 or 53 um, because the free
   sites near the registers come in short runs.
+- `signoff/pending` lists none of the 1.2 misses above. They come from stage
+  runs by hand, not from a `--record` run of the 1.2 configurations, and the
+  pending file is an input of every sign-off stage of `make signoff`, so a
+  row now would make r14 run its 1.0 and 1.1 sign-off again, and again when
+  the row goes. The misses are listed here and in the run record instead.
 
 Requirements that do not bind this block: the constraints set no
 `set_max_transition -clock_path`, so the clock-path slew rule has nothing to
