@@ -17,7 +17,7 @@ stamps was checked against the new clone, and all matched, so every stage
 up to GDS was kept.
 
 The 1.0 narrow sign-off stage of the second start was stopped by the
-kernel's memory killer at 04:2x, while a view extraction and two spare ECO
+kernel's memory killer at 04:17, while a view extraction and two spare ECO
 stage runs shared the machine::
 
     flow/stage.sh: line 40: 12312 Killed                  "$@"
