@@ -11,6 +11,7 @@ module dlr_beacon #(
   input  logic        ring_normal,
   input  logic [8:0]  interval_us,
   input  logic [15:0] timeout_us,
+  input  logic [7:0]  precedence,
 
   output logic [31:0] out_data,
   output logic        out_last,
@@ -39,7 +40,7 @@ module dlr_beacon #(
       4'd3:    next_word = 32'h80E1_0201;
       4'd4:    next_word = {8'h01, SOURCE_PORT, 16'h0000};
       4'd5:    next_word = {16'h0000, held_sequence[31:16]};
-      4'd6:    next_word = {held_sequence[15:0], held_state, 8'h00};
+      4'd6:    next_word = {held_sequence[15:0], held_state, precedence};
       4'd7:    next_word = {23'd0, interval_us};
       4'd8:    next_word = {16'd0, timeout_us};
       default: next_word = 32'd0;

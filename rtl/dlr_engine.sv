@@ -7,6 +7,7 @@ module dlr_engine (
   input  logic        cfg_supervisor_en,
   input  logic [8:0]  cfg_interval_us,
   input  logic [15:0] cfg_timeout_us,
+  input  logic [7:0]  cfg_precedence,
 
   input  logic [1:0]  beacon_rx,
 
@@ -93,6 +94,7 @@ module dlr_engine (
     .ring_normal (ring_state),
     .interval_us (cfg_interval_us),
     .timeout_us  (cfg_timeout_us),
+    .precedence  (cfg_precedence),
     .out_data    (bcn0_data),
     .out_last    (bcn0_last),
     .out_valid   (bcn0_valid),
@@ -108,6 +110,7 @@ module dlr_engine (
     .ring_normal (ring_state),
     .interval_us (cfg_interval_us),
     .timeout_us  (cfg_timeout_us),
+    .precedence  (cfg_precedence),
     .out_data    (bcn1_data),
     .out_last    (bcn1_last),
     .out_valid   (bcn1_valid),

@@ -94,6 +94,7 @@ module ovar_dlr #(
   logic [8:0]  cfg_interval_us;
   logic [15:0] cfg_timeout_us;
   logic [7:0]  cfg_age_limit;
+  logic [7:0]  cfg_precedence;
   logic        ring_state;
   logic [1:0]  blocked;
   logic        flush_start;
@@ -799,6 +800,7 @@ module ovar_dlr #(
     .cfg_supervisor_en (cfg_supervisor_en),
     .cfg_interval_us   (cfg_interval_us),
     .cfg_timeout_us    (cfg_timeout_us),
+    .cfg_precedence    (cfg_precedence),
     .beacon_rx         (beacon_rx),
     .bcn0_data         (bcn0_up_data),
     .bcn0_keep         (bcn0_up_keep),
@@ -993,6 +995,7 @@ module ovar_dlr #(
     .cfg_interval_us   (cfg_interval_us),
     .cfg_timeout_us    (cfg_timeout_us),
     .cfg_age_limit     (cfg_age_limit),
+    .cfg_precedence    (cfg_precedence),
     .tbl_req_valid     (tbl_req_valid),
     .tbl_req_write     (tbl_req_write),
     .tbl_req_target    (tbl_req_target),

@@ -22,6 +22,7 @@ module reg_node #(
   output logic [8:0]  cfg_interval_us,
   output logic [15:0] cfg_timeout_us,
   output logic [7:0]  cfg_age_limit,
+  output logic [7:0]  cfg_precedence,
 
   output logic        tbl_req_valid,
   output logic        tbl_req_write,
@@ -56,6 +57,7 @@ module reg_node #(
   logic [8:0]  held_interval;
   logic [15:0] held_timeout;
   logic [7:0]  held_age;
+  logic [7:0]  held_precedence;
   logic        cfg_toggle;
   logic        mbx_write;
   logic [1:0]  mbx_target;
@@ -82,6 +84,7 @@ module reg_node #(
     .held_interval (held_interval),
     .held_timeout  (held_timeout),
     .held_age      (held_age),
+    .held_precedence (held_precedence),
     .cfg_toggle    (cfg_toggle),
     .mbx_write     (mbx_write),
     .mbx_target    (mbx_target),
@@ -104,6 +107,7 @@ module reg_node #(
     .held_interval     (held_interval),
     .held_timeout      (held_timeout),
     .held_age          (held_age),
+    .held_precedence   (held_precedence),
     .cfg_toggle        (cfg_toggle),
     .mbx_write         (mbx_write),
     .mbx_target        (mbx_target),
@@ -122,6 +126,7 @@ module reg_node #(
     .cfg_interval_us   (cfg_interval_us),
     .cfg_timeout_us    (cfg_timeout_us),
     .cfg_age_limit     (cfg_age_limit),
+    .cfg_precedence    (cfg_precedence),
     .tbl_req_valid     (tbl_req_valid),
     .tbl_req_write     (tbl_req_write),
     .tbl_req_target    (tbl_req_target),

@@ -8,6 +8,7 @@ module reg_node_core (
   input  logic [8:0]  held_interval,
   input  logic [15:0] held_timeout,
   input  logic [7:0]  held_age,
+  input  logic [7:0]  held_precedence,
   input  logic        cfg_toggle,
 
   input  logic        mbx_write,
@@ -29,6 +30,7 @@ module reg_node_core (
   output logic [8:0]  cfg_interval_us,
   output logic [15:0] cfg_timeout_us,
   output logic [7:0]  cfg_age_limit,
+  output logic [7:0]  cfg_precedence,
 
   output logic        tbl_req_valid,
   output logic        tbl_req_write,
@@ -115,6 +117,7 @@ module reg_node_core (
       cfg_interval_us <= 9'd400;
       cfg_timeout_us <= 16'd1960;
       cfg_age_limit <= 8'd20;
+      cfg_precedence <= 8'd0;
     end else if (!live) begin
       cfg_seen <= cfg_delayed;
     end else if (cfg_delayed != cfg_seen) begin
@@ -126,6 +129,7 @@ module reg_node_core (
       cfg_interval_us <= held_interval;
       cfg_timeout_us <= held_timeout;
       cfg_age_limit <= held_age;
+      cfg_precedence <= held_precedence;
     end
   end
 

@@ -16,6 +16,7 @@ module reg_node_ring #(
   output logic [8:0]  held_interval,
   output logic [15:0] held_timeout,
   output logic [7:0]  held_age,
+  output logic [7:0]  held_precedence,
   output logic        cfg_toggle,
 
   output logic        mbx_write,
@@ -38,6 +39,7 @@ module reg_node_ring #(
   localparam logic [7:0] ADDR_INTERVAL = 8'h04;
   localparam logic [7:0] ADDR_TIMEOUT  = 8'h05;
   localparam logic [7:0] ADDR_AGE      = 8'h06;
+  localparam logic [7:0] ADDR_PRECEDENCE = 8'h07;
   localparam logic [7:0] ADDR_MBX_CMD  = 8'h10;
   localparam logic [7:0] ADDR_MBX_ADDR = 8'h11;
   localparam logic [7:0] ADDR_WDATA_HI = 8'h12;
@@ -167,7 +169,7 @@ module reg_node_ring #(
   assign mbx_done = mbx_busy && core_alive_sync && (ack_delayed == req_toggle);
   assign mbx_abort = mbx_busy && !core_alive_sync;
   assign core_waiting = !core_alive_sync || (!mbx_busy && !core_ready);
-  assign config_write = write_commit && (reg_addr >= ADDR_CONTROL) && (reg_addr <= ADDR_AGE);
+  assign config_write = write_commit && (reg_addr >= ADDR_CONTROL) && (reg_addr <= ADDR_PRECEDENCE);
 
   always_ff @(posedge reg_clk or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
@@ -229,6 +231,7 @@ module reg_node_ring #(
       held_interval <= 9'd400;
       held_timeout <= 16'd1960;
       held_age <= 8'd20;
+      held_precedence <= 8'd0;
       mbx_write <= 1'b0;
       mbx_target <= 2'd0;
       mbx_addr <= '0;
@@ -243,6 +246,7 @@ module reg_node_ring #(
           ADDR_INTERVAL: held_interval <= packet_data[8:0];
           ADDR_TIMEOUT:  held_timeout <= packet_data[15:0];
           ADDR_AGE:      held_age <= packet_data[7:0];
+          ADDR_PRECEDENCE: held_precedence <= packet_data[7:0];
           default:       ;
         endcase
       end
@@ -275,6 +279,7 @@ module reg_node_ring #(
       ADDR_INTERVAL: read_value = {23'd0, held_interval};
       ADDR_TIMEOUT:  read_value = {16'd0, held_timeout};
       ADDR_AGE:      read_value = {24'd0, held_age};
+      ADDR_PRECEDENCE: read_value = {24'd0, held_precedence};
       ADDR_MBX_CMD:  read_value = {26'd0, mbx_target, 3'd0, mbx_write};
       ADDR_MBX_ADDR: read_value = {24'd0, mbx_addr};
       ADDR_WDATA_HI: read_value = mbx_wdata[63:32];

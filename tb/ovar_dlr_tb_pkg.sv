@@ -76,6 +76,7 @@ package ovar_dlr_tb_pkg;
   localparam logic [7:0] REG_BEACON_INTERVAL = 8'h04;
   localparam logic [7:0] REG_BEACON_TIMEOUT = 8'h05;
   localparam logic [7:0] REG_AGE_LIMIT = 8'h06;
+  localparam logic [7:0] REG_SUPERVISOR_PRECEDENCE = 8'h07;
   localparam logic [7:0] REG_MBX_CMD = 8'h10;
   localparam logic [7:0] REG_MBX_ADDR = 8'h11;
   localparam logic [7:0] REG_MBX_WDATA_HI = 8'h12;

@@ -642,9 +642,36 @@ module ref_model
   logic [31:0] beacon_sequence[2] = '{32'h0, 32'h0};
   bit beacon_sequence_known[2] = '{1'b0, 1'b0};
 
+  // SUPERVISOR PRECEDENCE
+  // Each beacon builder takes the core's value when it builds word 6. After a write, the one sequence ID under
+  // way may therefore carry the old value on one port and the new one on the other, and later IDs carry the new
+  // value on both.
+  logic [7:0] precedence = 8'h00;
+  logic [7:0] precedence_before = 8'h00;
+  longint precedence_start = -1;               // cycles in which a write may reach the core
+  longint precedence_end = -1;
+  longint precedence_loose = -1;               // the sequence ID that may carry either value
+  logic [7:0] beacon_precedence[2] = '{8'h00, 8'h00};
+
+  // A beacon sent on one port only is under way on the other
+  function automatic void precedence_write_start(logic [7:0] value, longint cycle);
+    precedence_before = precedence;
+    precedence = value;
+    precedence_start = cycle;
+    precedence_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    precedence_loose = -1;
+    if (beacon_sequence_known[0] && beacon_sequence_known[1] && beacon_sequence[0] != beacon_sequence[1])
+      precedence_loose = beacon_sequence[0] > beacon_sequence[1] ? beacon_sequence[0] : beacon_sequence[1];
+  endfunction
+
+  function automatic void precedence_write_end(longint cycle);
+    precedence_end = cycle;
+  endfunction
+
   function automatic void beacon_layout(int port, frame_t frame, longint cycle);
     logic [31:0] sequence_id;
     logic [7:0] state;
+    logic [7:0] precedence_seen;
     logic [31:0] layout[15];
     if (frame.size() != 15 || word_keep(frame[14]) != 4'b1111 || word_error(frame[14])) begin
       fail($sformatf("%s egress: beacon of %0d words at cycle %0d", source_name(port), frame.size(), cycle));
@@ -652,9 +679,10 @@ module ref_model
     end
     sequence_id = {word_data(frame[5])[15:0], word_data(frame[6])[31:16]};
     state = word_data(frame[6])[15:8];
+    precedence_seen = word_data(frame[6])[7:0];
     layout = '{32'h0121_6C00, {16'h0001, own_mac[47:32]}, own_mac[31:0], 32'h80E1_0201,
                {8'h01, 8'(port + 1), 16'h0000}, {16'h0000, sequence_id[31:16]},
-               {sequence_id[15:0], state, 8'h00}, 32'(beacon_interval), 32'(beacon_timeout),
+               {sequence_id[15:0], state, precedence_seen}, 32'(beacon_interval), 32'(beacon_timeout),
                32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     for (int w = 0; w < 15; w++)
       if (word_data(frame[w]) != layout[w]) begin
@@ -672,6 +700,14 @@ module ref_model
         && sequence_id != beacon_sequence[1 - port] + 1)
       fail($sformatf("%s egress: beacon sequence %0d while the other port sent %0d at cycle %0d", source_name(port),
                      sequence_id, beacon_sequence[1 - port], cycle));
+
+    // The first beacon that may have met a write names the loose sequence ID, if no port had named it yet
+    if (precedence_start >= 0 && cycle <= precedence_end && precedence_loose < 0)
+      precedence_loose = sequence_id;
+    if (precedence_seen != precedence && !(precedence_seen == precedence_before && precedence_loose == sequence_id))
+      fail($sformatf("%s egress: beacon %0d carries precedence %02h, expected %02h at cycle %0d", source_name(port),
+                     sequence_id, precedence_seen, precedence, cycle));
+    beacon_precedence[port] = precedence_seen;
     beacon_sequence[port] = sequence_id;
     beacon_sequence_known[port] = 1'b1;
   endfunction
@@ -832,6 +868,8 @@ module ref_model
       abort_required[p] = 1'b1;
     end
     blocked = 2'b00;
+    precedence_start = -1;
+    precedence_loose = -1;
     for (int i = 0; i < 64; i++) begin
       connection_valid[i] = 1'b0;
       frame_port[i] = -1;
