@@ -3,16 +3,13 @@ SIGNOFF_CONFIG = signoff/ovar_dlr.toml
 include flow/flow.mk
 include scripts/scripts.mk
 include scripts/views.mk
-include eco/eco.mk
-include spares/spares.mk
-include spares/reports.mk
 
-.PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow clean
+.PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow \
+	release release-base release-narrow views-checks clean
 
-# CI: the function checks of 1.0 and of the 1.1 patched copy beside the flow
-# through global placement
+# CI: the function checks beside the flow through global placement
 ci:
-	$(MAKE) -k -j3 function eco-function place-check
+	$(MAKE) -k -j2 function place-check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -32,17 +29,15 @@ model-faults:
 	$(MAKE) -C model model-faults
 
 clean:
-	rm -rf build/signoff build/flow build/stamps build/views build/views_top build/scripts build/eco build/spares
+	rm -rf build/signoff build/flow build/stamps build/views build/views_top build/scripts
 
 # SIGN-OFF (outside CI)
-# Release 1.0, then the 1.1 ECO on its final layouts (eco/eco.mk), the 1.2
-# spare cells on those (spares/spares.mk), and last the release bars and the
-# views check at a top for all three.
 # Both outlines from synthesis to GDS, then ECO rounds on sign-off's
 # extraction until its figures stop improving. The full sign-off runs once both
 # layouts are final, because the narrow revision is compared with the base's
 # final layout. The own scripts run whatever the verdict, and the target then
-# fails with the sign-off run that failed.
+# fails with the sign-off run that failed. Last come the release bars and the
+# views check at a top.
 #
 # Each stage keeps its databases and a stamp of its inputs' content
 # (flow/stage.sh), so make signoff started again continues from the last
@@ -56,8 +51,6 @@ signoff:
 	$(MAKE) -k -j2 layout-base layout-narrow
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) release || status=1; exit $$status
 
 # One stage a line, so that a failed stage stops the outline, whatever -j and -k.
@@ -78,3 +71,22 @@ signoff-base signoff-narrow: signoff-%:
 	flow/stage.sh views-$* gds-$* "$(VIEWS_INPUTS)" $(MAKE) views-$*
 	flow/stage.sh signoff-$* "views-$* gds-base" "$(SIGNOFF_INPUTS) views/$*/*" \
 	  signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*
+
+# RELEASE
+# Both configurations again with --release after their --record runs, two at
+# a time because one sign-off run takes up to 10 GB, then the views check at a
+# top on both outlines' views.
+release:
+	$(MAKE) -k -j2 release-base release-narrow; status=$$?; \
+	$(MAKE) views-checks || status=1; exit $$status
+
+release-base release-narrow: release-%:
+	flow/stage.sh release-$* signoff-$* "" \
+	  signoff run $(SIGNOFF_$*) -D variant=$* --release --out build/signoff/$*_release
+
+VIEWS_TOP_INPUTS = scripts/views_top.tcl scripts/views.mk tests/cases/views_top_damage.tcl \
+	tests/cases/views_top_damage.py tests/cases/views_top_supply_damage.tcl
+
+views-checks:
+	flow/stage.sh views-top "views-base views-narrow" "$(VIEWS_TOP_INPUTS)" \
+	  $(MAKE) -k views-top-base views-top-narrow views-top-fails views-top-supply-fails

@@ -287,16 +287,79 @@ module fwd_engine (
   assign allow0 = ~above0;
   assign allow1 = ~above1;
 
+  // WRITES SINCE THE SOURCE READ
+  // A port learns on the rows that its source lookup read four cycles
+  // earlier. The writes issued in the three slots between (other ports'
+  // learns, the flush walk and aged rows) are recorded against that port's
+  // rows, and the learn takes them in place of what was read.
+  logic [1:0] seen_set [3];
+  logic [1:0] seen_live [3];
+  logic [1:0] seen_hit [3];
+  logic [2:0] source_equal;        // pairs 0-1, 0-2 and 1-2
+  logic [1:0] write_set [3];
+  logic [3:0] writer_equal [3];      // by writing slot
+  logic [1:0] learn_set;
+  logic [1:0] learn_live;
+  logic [1:0] learn_hit;
+  logic       row_hit0;
+  logic       row_hit1;
+  logic       row_live0;
+  logic       row_live1;
+
+  always_ff @(posedge clk) begin
+    source_equal <= {req_src[1] == req_src[2], req_src[0] == req_src[2], req_src[0] == req_src[1]};
+  end
+
+  assign writer_equal[0] = {1'b0, source_equal[1], source_equal[0], 1'b0};
+  assign writer_equal[1] = {1'b0, source_equal[2], 1'b0, source_equal[0]};
+  assign writer_equal[2] = {1'b0, 1'b0, source_equal[2], source_equal[1]};
+
+  for (genvar p = 0; p < 3; p++) begin : g_seen
+    assign write_set[p] = {issue_we & issue_en1 & (issue_addr1 == src_addr1[p]),
+                           issue_we & issue_en0 & (issue_addr0 == src_addr0[p])};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seen_set[p] <= 2'b00;
+        seen_live[p] <= 2'b00;
+        seen_hit[p] <= 2'b00;
+      end else if (slot == 2'(p) && port_step == STEP_SRC) begin
+        seen_set[p] <= 2'b00;
+      end else if (slot != 2'(p)) begin
+        for (int way = 0; way < 2; way++) begin
+          if (write_set[p][way]) begin
+            seen_set[p][way] <= 1'b1;
+            seen_live[p][way] <= issue_wdata[63];
+            seen_hit[p][way] <= issue_wdata[63] & writer_equal[p][slot];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    case (slot)
+      2'd0: {learn_set, learn_live, learn_hit} = {seen_set[0], seen_live[0], seen_hit[0]};
+      2'd1: {learn_set, learn_live, learn_hit} = {seen_set[1], seen_live[1], seen_hit[1]};
+      default: {learn_set, learn_live, learn_hit} = {seen_set[2], seen_live[2], seen_hit[2]};
+    endcase
+  end
+
+  assign row_hit0 = learn_set[0] ? learn_hit[0] : match_hit0;
+  assign row_hit1 = learn_set[1] ? learn_hit[1] : match_hit1;
+  assign row_live0 = learn_set[0] ? learn_live[0] : match_live0;
+  assign row_live1 = learn_set[1] ? learn_live[1] : match_live1;
+
   // Learn way: the way that holds the address, then a free way, then way 0.
   always_comb begin
     learn_way = 1'b0;
-    if (match_hit0 && allow0) begin
+    if (row_hit0 && allow0) begin
       learn_way = 1'b0;
-    end else if (match_hit1 && allow1) begin
+    end else if (row_hit1 && allow1) begin
       learn_way = 1'b1;
-    end else if (!match_live0 && allow0) begin
+    end else if (!row_live0 && allow0) begin
       learn_way = 1'b0;
-    end else if (!match_live1 && allow1) begin
+    end else if (!row_live1 && allow1) begin
       learn_way = 1'b1;
     end else if (!allow0) begin
       learn_way = 1'b1;

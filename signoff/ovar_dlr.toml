@@ -66,17 +66,17 @@ reason = "the register side's reset state, which the core takes through a sync_2
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core.rsp_rdata", "u_regs.u_core.rsp_error"]
-reason = "mailbox response, held by the core from before its acknowledge toggle until the next request, and taken on the synchronized toggle"
+reason = "mailbox response, loaded by the core at the edge that toggles its acknowledge and taken on the synchronized toggle. It has no reset, so it holds until the core answers the next request, through a core reset too"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_ring.mbx_write", "u_regs.u_ring.mbx_wdata", "u_regs.u_ring.mbx_addr", "u_regs.u_ring.mbx_target"]
-reason = "mailbox request, held by the register side while its request toggle is in flight, and taken on the synchronized toggle"
+reason = "mailbox request, held by the register side while its request toggle is in flight and sampled on the synchronized toggle. A register reset clears it without warning, so the core issues a sampled request only after three more cycles in which the synchronized register-side reset state stayed inactive"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_ring.held_timeout", "u_regs.u_ring.held_mac", "u_regs.u_ring.held_interval", "u_regs.u_ring.held_control", "u_regs.u_ring.held_age"]
-reason = "static configuration, held while the configuration toggle is in flight and taken on the synchronized toggle"
+from = ["u_regs.u_ring.held_timeout", "u_regs.u_ring.held_mac", "u_regs.u_ring.held_interval", "u_regs.u_ring.held_control", "u_regs.u_ring.held_age", "u_regs.u_ring.held_precedence"]
+reason = "static configuration, held while the configuration toggle is in flight and staged on the synchronized toggle. A register reset clears it without warning, so the core uses the staged values only after three more cycles in which the synchronized register-side reset state stayed inactive"
 
 # HAND-OFF VIEWS
 # The committed LEF and Liberty views against those that make views-VARIANT
