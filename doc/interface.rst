@@ -84,7 +84,7 @@ These rules hold for the six frame streams and, without ``keep`` and
 - Byte order is big-endian: byte 4k of a frame is bits [31:24] of word k.
 - ``keep`` is ``4'b1111`` on every word but the last. On the last word it is
   one of ``1000``, ``1100``, ``1110`` and ``1111``.
-- The shortest frame is 15 words (60 bytes) and the longest 379 words
+- The shortest frame is 15 words (60 bytes) and the longest 380 words
   (1,514 bytes plus a 4-byte VLAN tag, 1,518 bytes). A received frame shorter
   than 15 words may be dropped or forwarded, and a frame that follows one may
   lose its forwarding lookup and be dropped.
@@ -165,7 +165,9 @@ byte  content
 - A write takes effect after byte 6 has been received. A packet that ends
   before byte 6 is not executed.
 - After a register ring reset the node passes bytes unchanged until it has
-  seen one idle cycle, and only then looks for a packet.
+  seen one idle cycle, and only then looks for a packet. Counting from the
+  first ``reg_clk`` edge that samples ``reg_rst_n`` high, that idle cycle
+  must be sampled at edge 3 or later.
 
 Registers
 ---------
@@ -205,7 +207,7 @@ core domain as held data. Every write to one of these addresses flips the
 configuration toggle (``cfg_toggle``), and the core then takes all of them
 together, so in 1.1 a write of 0x07 alone reaches the core. In 1.0 a write of
 0x07 flips nothing. A write is in use in the core at most one ``reg_clk``
-period plus five ``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge
+period plus eight ``core_clk`` periods (110 ns) after the ``reg_clk`` edge
 that samples byte 6 of its packet. Interval values outside 100 to 400 are not
 supported and are used as written. The core takes the whole configuration
 again after either reset, as the specification gives under Resets, and
@@ -248,9 +250,9 @@ transfer.
   then MBX_CMD. The write to MBX_CMD sets busy.
 - When the transfer ends, busy clears and error shows the outcome. MBX_RDATA_HI
   and MBX_RDATA_LO are loaded at the end of every transfer that the core
-  answers, and hold the entry after a read without error. After a write or an
-  error their value is not defined. A transfer ended by a core reset leaves
-  them as they were.
+  answers. They hold the entry after a read without error, and their value is
+  not defined after a write or after a read that the core answers with
+  error.
 - For targets 0 and 3, busy clears at most 16 ``reg_clk`` cycles after byte 6
   of the MBX_CMD packet. For targets 1 and 2 the core also waits until the
   producer has finished the connection that it is sending, which lasts as long
@@ -259,9 +261,13 @@ transfer.
 - While busy is set, writes to MBX_CMD, MBX_ADDR, MBX_WDATA_HI and
   MBX_WDATA_LO are ignored, so a transfer uses the values that they held when
   MBX_CMD was written.
-- Error is set for a request while the core is not ready or that meets a core
-  reset, an address outside the table, and a write to target 3. A write that
-  meets a core reset may or may not have been executed.
+- Error is set for a request while the core is not ready, an address outside
+  the table, and a write to target 3.
+- A transfer that meets a core reset either ends with error and leaves
+  MBX_RDATA_HI and MBX_RDATA_LO as they were, or ends as it would without the
+  reset, when the register side saw the core's answer before the reset. A read
+  of an address in the table then ends without error with the entry. A write
+  that ends with error may or may not have been executed.
 - Core not ready (bit 2) is set while the core is in reset as seen in the
   ``reg_clk`` domain, and while the handshake has not yet been resynchronized
   after a reset of either side. A write to MBX_CMD while it is set ends at
@@ -277,16 +283,18 @@ target  table              address         entry
                            CONN_COUNT - 1  watchdog timeout in us, [63] valid.
                                            Read adds [62] fresh, [61] expired,
                                            [60] pending, [59:56] zero.
-1       header templates   0 to 255        [31:0] template word (layout below)
-2       producer state     index, 0 to     [63:48] CIP sequence count, [47:24]
-                           CONN_COUNT - 1  next due time in us (read only, a
-                                           write sets it to the time of the
-                                           write), [23:0] RPI in us (0 disables
-                                           the connection)
+1       header templates   0 to 255        [31:0] template word (layout below).
+                                           A read gives [63:32] zero.
+2       producer state     index, 0 to     [63:48] CIP sequence count of the
+                           CONN_COUNT - 1  next frame, [47:24] next due time in
+                                           us (read only, a write sets it to
+                                           the time of the write), [23:0] RPI
+                                           in us (0 disables the connection)
 3       core status        0 to 4          read only, [31:0]: 0 ring state (1
                                            normal, 0 fault), 1 blocked ports
                                            [1:0], 2 forwarding flush count,
-                                           3 filter drops, 4 output bank drops
+                                           3 filter drops, 4 output bank drops.
+                                           [63:32] reads as zero.
 ======  =================  ==============  ==========================================
 
 - The connection ID is the ID word as received, byte 48 of the frame in
@@ -314,9 +322,10 @@ target  table              address         entry
   destination MAC (both ring ports when unknown or group, none when it is
   behind the host), leaving out blocked and stalled ports. The CIP sequence
   count and the encapsulation sequence number advance by one only when a
-  frame was sent. The next due time becomes the old one plus the RPI, or the
-  time plus the RPI when the time has already reached the old one plus the
-  RPI.
+  frame was sent, and a copy that a stall abandons counts as sent. The next
+  due time becomes the old one plus the RPI, or, when the time has already
+  reached the old one plus the RPI, the time at which the row was found due
+  plus the RPI.
 - The counters of target 3 are 32 bits, count up from 0 after a core reset and
   wrap. The flush count counts flushes started by ring state changes. Filter
   drops count class 1 frames that the filter refused (no match, sequence not
@@ -405,7 +414,9 @@ bits     header field
 [15:0]   length in 64-bit words of the data that follows
 =======  ============================================================
 
-Other header bits are zero in a response and ignored in a command.
+Other header bits are zero in a response and ignored in a command. In the
+cycle counts below, a word offered N cycles after a transfer at a clock edge
+is first sampled valid at the Nth edge after it.
 
 - Write. The header is followed by the data words, with ``app_in_last`` on the
   last word. The block takes the data from the words up to ``app_in_last`` and
@@ -428,17 +439,19 @@ Other header bits are zero in a response and ignored in a command.
   table write of its index, until the next good frame), or of an index of
   ``CONN_COUNT`` or above, answers a header with status 1 and length 0,
   followed by the trailer word.
-- Commands are decoded one at a time, in order. The block passes one read at
-  a time to the output buffer, which takes it in the cycle after the earlier
-  response's trailer has left the buffer. Until then the read waits inside
-  the block and the commands after it are still taken, so a write may be
-  taken while an earlier read's response is still being sent. A read that
-  arrives while another read is waiting is held in the input register, and
-  at most one more word is accepted until the waiting read has been passed
-  on. With ``app_out_ready`` held high, the header of a read that waited is
-  offered 5 cycles after the earlier response's trailer was accepted, and
-  words after a read held in the input register are accepted again from 3
-  cycles after that trailer.
+- Commands are decoded one at a time, in order. The block passes one read at a
+  time to the output buffer, which takes it in the cycle after the earlier
+  response's trailer has left the buffer. Until then the read waits inside the
+  block and the commands after it are still taken, so a write may be taken
+  while an earlier read's response is still being sent. ``app_out`` holds two
+  response words after the buffer, so a two-word response (status 1) leaves
+  the buffer while ``app_out_ready`` is low, and the next waiting read is then
+  passed on. A read that arrives while another read is waiting is held in the
+  input register, and at most one more word is accepted until the waiting read
+  has been passed on. With ``app_out_ready`` held high, the header of a read
+  that waited is offered 5 cycles after the earlier response's trailer was
+  accepted, and words after a read held in the input register are accepted
+  again from 3 cycles after that trailer.
 - If the connection's previous write is still waiting to swap, because the
   producer is sending from its front bank, a write to it is held inside the
   block. Once up to four of its data words have been taken, ``app_in_ready``

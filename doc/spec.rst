@@ -258,8 +258,15 @@ slots are still in use waits for them.
 Every learn step writes {valid, port, learn time, MAC} for a unicast source,
 so the learn time is refreshed by every frame. The row goes into the way that
 holds the MAC, or else into a way whose row is invalid (way 0 first), or else
-into way 0 (way 1 while a flush walk has not yet cleared way 0's row). Group
-sources are not learned.
+into way 0. A row that a running flush walk has not yet cleared is never taken
+as the way that holds the MAC or as the invalid way, so the learn goes into the
+other way, and it is dropped when neither row has been cleared. Group sources
+are not learned.
+
+The learn decides on the rows as its source lookup read them, updated by every
+write issued into those rows since that read: other ports' learns, the flush
+walk and aged rows. A row that another port has just learned therefore counts
+as valid, and as holding the MAC when that port learned the same MAC.
 
 Maintenance slots serve, in order: a producer lookup, the flush walk and the
 age walk.
@@ -347,7 +354,8 @@ the secondary port. It also makes ``tick_us``, a one-cycle pulse after 133,
 With ``cfg_supervisor_en`` set it starts a beacon on both ring ports every
 ``cfg_interval_us`` ticks. The sequence ID starts at 0 after a core reset,
 rises by one per interval and is the same on both ports. A beacon that finds
-the previous one on its port still waiting is dropped for that port.
+the previous one on its port still waiting or being sent is dropped for that
+port.
 
 =====  =======================  ================================================
 word   bytes                    beacon content
@@ -387,7 +395,9 @@ live.
   ports are unblocked and the flush starts, so ``flush_start`` also pulses
   when the supervisor is disabled while the ring is normal.
 - After reset, and while the supervisor is disabled, the ring state is fault,
-  no port is blocked and no beacon is sent.
+  no port is blocked and no beacon is sent. Disabling the supervisor also
+  makes both ports not live, so once it is enabled again the ring goes to
+  normal only when its own beacons have come back on both ports.
 
 ``ring_state`` is 1 for normal and 0 for fault. ``blocked``, ``ring_state``
 and ``flush_start`` change 3 cycles after the ``tick_us`` pulse that brings a
@@ -438,11 +448,17 @@ Decision
 A frame is accepted when all of these hold:
 
 - the filter is enabled and the ID matches a valid entry,
-- no accepted frame of that connection is in flight (from its decision to its
-  last word, even if it later ends bad), checked at the sequence check, so the
-  same frame on the other ring port during a ring transition is refused,
+- no accepted frame of that connection is in flight, checked at the sequence
+  check, so the same frame on the other ring port during a ring transition is
+  refused,
 - the entry is fresh, or the sequence number advances: (seq - last) modulo
   2^32 lies in 1 to 2^31 - 1, both taken as numbers after the byte reversal.
+
+An accepted frame is in flight from its decision until its last word leaves
+the ring port's delay line, even if it ends bad, and the filter sees that end
+(``flt_end_valid``) one cycle later. The last word leaves the delay line at
+most 14 cycles after the pin accepted it, unless a word of an earlier frame
+ahead of it in the delay line waits for a queue lane or the flood token.
 
 The previous number is taken from a commit of the connection that still waits
 for the SRAM (the newer one when both ring ports have one), and otherwise from
@@ -519,6 +535,8 @@ the number of bank words of the front frame.
   front length. If the application is reading that connection and has not yet
   issued its last bank read, the swap waits until it has. A bad last word
   leaves the front bank as it was.
+- A good class 1 frame of 15 words (16 tagged) has no payload word. It commits
+  its sequence number in the filter and leaves the front bank as it was.
 - A frame is dropped whole and counted as an output bank drop when its
   payload exceeds the slot (more than 2 x ``SLOT_WORDS`` words), or when, at
   its first payload word, a complete frame of its connection still waits to
@@ -588,17 +606,18 @@ next due time, as a signed 24-bit number, is not negative. For a due row it:
 
 The CIP sequence count and the encapsulation sequence number advance by one
 only when a copy was sent. The next due time becomes the due time plus the
-RPI, or the time plus the RPI when the time has reached the due time plus the
-RPI, so that a late producer never sends a burst. With ``cfg_producer_en`` low
-a due row is written back with its next due time advanced and nothing is
-sent. Both copies are built from the same pinned bank, the same prefetched
-fields and the same sequence numbers, so they are identical. The produced
-frame's layout is given in the interface document.
+RPI, or, when the time has reached the due time plus the RPI, the time at
+which the row was found due plus the RPI, so that a late producer never sends
+a burst. With ``cfg_producer_en`` low a due row is written back with its next
+due time advanced and nothing is sent. Both copies are built from the same
+pinned bank, the same prefetched fields and the same sequence numbers, so they
+are identical. The produced frame's layout is given in the interface document.
 
 A copy whose ring port stalls while it is sent is abandoned (design rule 2),
 the next copy goes on, and the pin is released after the last copy, so that a
 hung egress never holds the producer or ``app_in`` for longer than one frame.
-The egress ends the cut copy with the abort word.
+The egress ends the cut copy with the abort word. An abandoned copy counts as
+sent, so both sequence numbers advance.
 
 When only one connection is due, each copy's first word leaves at most 1,000
 cycles after the due time, even under full transit load. That allows for the
@@ -634,18 +653,22 @@ SUPERVISOR_PRECEDENCE (0x07),  ``held_precedence``   ``cfg_precedence``
 
 The register side (``u_regs.u_ring``) flips ``cfg_toggle`` on every write to
 an address of 0x01 to 0x06 in 1.0 and of 0x01 to 0x07 in 1.1, whatever the
-value written. The core side (``u_regs.u_core``) loads every ``cfg_*``
-register from the held registers when the synchronized toggle changes, so a
-write of any one address, 0x07 alone included in 1.1, sends the whole
-configuration. Two writes are at least one packet apart, so the held
-registers do not change while their toggle is in flight, and the crossing is
-a qualified one. ``held_precedence`` joins it in 1.1. In 1.0 address 0x07 has
-no register, reads as zero and does not flip ``cfg_toggle``.
+value written. The core side (``u_regs.u_core``) copies the held registers
+into a stage when the synchronized toggle changes and loads every ``cfg_*``
+register from that stage three cycles later, if the register side stayed out
+of reset (Resets). A write of any one address, 0x07 alone included in 1.1,
+therefore sends the whole configuration. Two writes are at least one packet
+apart, so the held registers do not change while their toggle is in flight,
+and the crossing is a qualified one. ``held_precedence`` joins it in 1.1. In
+1.0 address 0x07 has no register, reads as zero and does not flip
+``cfg_toggle``.
 
 The mailbox uses a toggle handshake: the register side holds the request and
-flips its toggle, and the core side raises ``tbl_req_valid`` to the addressed
-unit, which answers with one ``tbl_resp_valid`` pulse. One request is outstanding at a time. The core holds
-the response data and flips its own toggle back.
+flips its toggle. The core side samples the request, checks it for three
+cycles in the same way as the configuration, and raises ``tbl_req_valid`` to
+the addressed unit, which answers with one ``tbl_resp_valid`` pulse. One
+request is outstanding at a time. The core holds the response data and flips
+its own toggle back.
 
 Each domain's reset state is synchronized into the other domain, and each
 toggle passes one synchronizer stage more than the reset state that goes with
@@ -783,7 +806,7 @@ test that covers it.
 1. Flood token. A frame with more than one destination needs the flood token
    before its first word enters a queue, and gives it back after its last word.
    There is one token in the block, granted round robin. Unicast frames never
-   wait for it. Reason: a frame can be longer than a queue (379 words against
+   wait for it. Reason: a frame can be longer than a queue (380 words against
    256), so three flooded frames entering on three ports could each hold one
    egress while waiting for another, and every port would hang.
 2. Stalled egress. An egress that has a word to send and accepts none for
@@ -827,6 +850,10 @@ two ring ports into the filter in one cycle   ring port 0 first, ring port 1 adm
                                               cycles later, both within budget
 two valid entries with the same ID            the lowest index wins
 two ports learning the same MAC               each in its own slot, the later slot wins
+two ports learning two addresses of one row   each learns in its own slot and is placed by
+                                              the learn rule as if the learns came one
+                                              after the other in slot order, so the later
+                                              slot wins a full row
 two multi-destination frames                  round robin on the flood token, the other
                                               frame waits in its delay line
 ring payload writes and application reads     writes first, a read waits at most
@@ -876,11 +903,15 @@ configuration write and a beacon under way    words 6 (1.1), 7 and 8 take the va
                                               engine)
 beacon, producer and queued frames at one     beacon, producer, transit, local
 egress boundary
-mailbox request under a core reset            ends with error, a write may or may not be done,
-                                              nothing is repeated
-mailbox request under a register reset        the core finishes a request it has taken, the
-                                              register side forgets it, nothing is repeated
-                                              or created
+mailbox request under a core reset            ends with error and leaves the MBX_RDATA
+                                              registers as they were, a write may or may
+                                              not be done. If the register side sees the
+                                              answer before the reset, it ends as without
+                                              the reset. Nothing is repeated.
+mailbox request under a register reset        the core finishes a request it has taken and
+                                              takes none whose sample the reset reached
+                                              within three cycles, the register side
+                                              forgets it, nothing is repeated or created
 ============================================  ================================================
 
 Errors
@@ -894,6 +925,11 @@ buffer act only at the last word: the pending record commits and the banks
 swap only when it is good. A frame whose words are cut by a stall or a reset
 is ended with the abort word, never merged with the next frame.
 
+A frame that arrives at an ingress ended by the abort word is dropped if it
+ends before its decision. Otherwise it leaves as its words so far and the
+abort word, which is a bad last word like any other. In a class 1 frame the
+abort word counts as a payload word for the slot limit.
+
 Resets
 ------
 
@@ -902,8 +938,11 @@ released right after a clock edge (two stages, with ``scan_mode`` selecting
 the pin directly). Registers that drive a top output or an SRAM control pin
 (``*_valid`` and ``*_ready`` outputs, ``MEN``, ``WEN``, ``REN``) are cleared
 through their D input by the synchronized reset. Every other control register
-is cleared through its asynchronous clear by the synchronized reset. Wide data
-registers may have no reset, but no control output is unknown after reset.
+is cleared through its asynchronous clear by the synchronized reset, except
+the mailbox response in the core domain (``rsp_rdata`` and ``rsp_error``).
+It has no reset, so that a core reset cannot change it while the register
+side takes it. Wide data registers may have no reset, but no control output
+is unknown after reset.
 
 A core reset alone:
 
@@ -915,10 +954,10 @@ A core reset alone:
   microsecond times and the beacon sequence ID at 0, and starts a flush walk
   (not counted),
 - loads the reset configuration into the core (supervisor, filter and
-  producer disabled, and in 1.1 ``cfg_precedence`` 0) until the register
-  side sends the configuration again,
-  at most 12 ``core_clk`` plus 4 ``reg_clk`` periods (290 ns) after
-  ``core_rst_n`` rises,
+  producer disabled, and in 1.1 ``cfg_precedence`` 0) until the core takes
+  the held configuration again, which is at the latest when the register side
+  sends it again, at most 15 ``core_clk`` plus 4 ``reg_clk`` periods
+  (312.5 ns) after ``core_rst_n`` rises,
 - keeps SRAM contents. Header templates and producer state rows are used as
   they are. Because the time restarts at 0, a kept state row's next due time
   is stale, so software writes every state row again after a core reset. The
@@ -937,6 +976,13 @@ keeps its tables and its configuration while the register side is in reset,
 finishes a table request that it has taken without answering it, and then
 takes the reset configuration, so the supervisor, filter and producer are
 disabled until software writes them again.
+
+A configuration write or a mailbox request that meets a register ring reset
+is used by the core only if the core sampled its values complete. The core
+samples the held configuration or the request, and uses them three
+``core_clk`` cycles later only if it has not seen the register side in reset
+in the meantime. When the reset reaches the core within those three cycles,
+the core keeps its configuration and takes no request.
 
 Register 0x07 of release 1.1 follows these rules like the rest of the
 configuration:
