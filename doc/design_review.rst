@@ -187,7 +187,7 @@ model that covers each row, and says plainly what is not yet covered.
        the macro script's zone and stack assertions, and in r03 also the early
        sign-off checks (``signoff run --early``) on both.
    * - D1
-     - Three broadcasts of 379 words enter on three ports. Each holds one
+     - Three broadcasts of 380 words enter on three ports. Each holds one
        egress queue while waiting for another, and all ports hang.
      - high
      - One flood token for frames with more than one destination, granted

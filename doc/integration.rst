@@ -363,8 +363,8 @@ ingress discards words up to and including the first word with
 0xF000_0000_0000_0000 with ``app_out_last``, and ``app_in`` discards words up
 to its first ``app_in_last``. The connection table, the forwarding table and
 the counters are empty, and the ring is in fault with no port blocked. The
-register side sends the configuration again at most 290 ns after
-``core_rst_n`` rises. After a register ring reset the node passes bytes
+core uses the configuration that the register side sends again at most
+312.5 ns after ``core_rst_n`` rises. After a register ring reset the node passes bytes
 unchanged until it has seen one idle cycle, and the core takes the reset
 configuration, so the supervisor, the filter and the producer stay disabled
 until software writes them again (Ovar-DLR interface, Reset at the ports).
