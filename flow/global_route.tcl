@@ -16,3 +16,23 @@ if {$::env(FLOW_VARIANT) eq "narrow"} {
 # capacitance are repaired here with a fifth in hand.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# INCREMENTAL ROUTE FALLBACK
+# OpenROAD can stop an incremental global route with GRT-0183 (heap underflow
+# in its 3D maze router). The base outline met it on an ordinary signal net
+# after the repair at global route in run r15, so an incremental route that
+# stops with it is done again as a full global route.
+if {[info procs ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {![catch {uplevel 1 [list ::global_route_stock {*}$args]} message options]} {
+      return $message
+    }
+    if {"-end_incremental" ni $args || ![string match "*GRT-0183*" $message]} {
+      return -options $options $message
+    }
+    puts "global_route -end_incremental stopped with GRT-0183, so every net is routed again"
+    set full [lsearch -all -inline -not -exact $args -end_incremental]
+    uplevel 1 [list ::global_route_stock {*}$full {*}$::env(GLOBAL_ROUTE_ARGS)]
+  }
+}
