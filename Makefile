@@ -48,6 +48,7 @@ SIGNOFF_narrow = signoff/ovar_dlr_narrow.toml
 
 signoff:
 	flow/stage.sh synth "" "$(SYNTH_INPUTS)" $(MAKE) synth-fresh
+	$(MAKE) $(SRAM_LIBS)
 	$(MAKE) -k -j2 layout-base layout-narrow
 	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; \
