@@ -7,9 +7,11 @@ ports. Everything but the register ring runs on ``core_clk``. This document
 gives what is seen at these ports and registers. How the block produces it is
 in the Ovar-DLR specification.
 
-Releases 1.0 and 1.1 have the same ports. They differ only in register 0x07
-and in the byte of every beacon that it fills, and the text names the release
-wherever the two differ.
+Releases 1.0, 1.1 and 1.3 have the same ports. Release 1.0 lacks register
+0x07 and the byte of every beacon that it fills, and the text names the
+release wherever it differs. What the text says of 1.1 holds for 1.3, which
+has the function of 1.1 with the two repairs that the integration notes list
+under Release 1.3.
 
 Top ports
 ---------

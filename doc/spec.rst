@@ -24,10 +24,14 @@ goes into its commit and the run records.
 
 That RTL is release 1.0. Release 1.1 adds one register, SUPERVISOR_PRECEDENCE
 (0x07), whose value every beacon carries, because a ring with a backup
-supervisor needs that byte set by software. It is made as an ECO on the
-routed 1.0 layouts of both outlines, with the same pins and outline, and the
-1.0 RTL and layouts stay as they are. Where the two releases differ, this
-specification names the release. Everything else holds for both.
+supervisor needs that byte set by software. It was made as an ECO on the
+routed 1.0 layouts of both outlines, with the same pins and outline. Release
+1.3 has the function of 1.1 and mends two faults of its RTL: a learn that
+lost the address another port had just learned into the same row, and a
+reset of one side of the register node that corrupted what the other side
+was taking. It is laid out anew at both outlines, with the same pins and
+outline. This specification describes 1.3. Where 1.0 differs, it names the
+release, and what it says of 1.1 holds for 1.3 as well.
 
 Clocks, level and parameters
 ----------------------------
