@@ -228,6 +228,18 @@ module ovar_dlr_tb;
     read_t read;
 
     header_t header;
+    while (ring0_source.sources.size() != 0) begin
+      header = ring0_source.sources.pop_front();
+      model.source(PORT_RING0, header.words, header.first_cycle, header.source_cycle, header.after_reset);
+    end
+    while (ring1_source.sources.size() != 0) begin
+      header = ring1_source.sources.pop_front();
+      model.source(PORT_RING1, header.words, header.first_cycle, header.source_cycle, header.after_reset);
+    end
+    while (host_source.sources.size() != 0) begin
+      header = host_source.sources.pop_front();
+      model.source(PORT_HOST, header.words, header.first_cycle, header.source_cycle, header.after_reset);
+    end
     while (ring0_source.headers.size() != 0) begin
       header = ring0_source.headers.pop_front();
       model.header(PORT_RING0, header.words, header.first_cycle, header.after_reset);
@@ -802,7 +814,98 @@ module ovar_dlr_tb;
     ring0_sink.ready_percent = 100;
     ring1_sink.ready_percent = 100;
     host_sink.ready_percent = 100;
+    row_learns();
     finish_test();
+  endtask
+
+  // TWO ADDRESSES OF ONE ROW
+  // An address and its partner (low bytes xor 03:03) have the same way 0 row and different way 1 rows. Each case
+  // takes the next address of the pattern whose rows no learned address holds, so the table is empty there.
+  localparam logic [47:0] ROW_BASE = 48'hDC_60_90_43_51_D0;
+  localparam logic [47:0] ROW_PARTNER = 48'h00_00_00_00_03_03;
+  localparam logic [47:0] SAME_ROWS_LOW = 48'h00_00_00_00_FF_FF;   // keeps h0 and h1
+  localparam logic [47:0] SAME_ROWS_HIGH = 48'h00_00_FF_FF_00_00;  // keeps h0 and h1
+  int row_candidate = 0;
+  longint ingress_first[3] = '{-1, -1, -1};    // first word of the last frame on each ingress
+
+  function automatic logic [47:0] fresh_row_address();
+    logic [47:0] address;
+    do begin
+      address = ROW_BASE ^ {8'h00, 8'(row_candidate), 32'h0};
+      row_candidate++;
+    end while (!(model.rows_empty(address) && model.rows_empty(address ^ ROW_PARTNER)) && row_candidate < 256);
+    if (row_candidate >= 256)
+      report_error("no address of the row pattern has empty rows");
+    return address;
+  endfunction
+
+  // Two broadcasts whose first words are accepted spacing cycles apart, the first in a cycle of the given phase
+  // of the four-cycle slot schedule
+  task automatic learn_close(int first, logic [47:0] first_source, int second, logic [47:0] second_source,
+                             int spacing, int phase);
+    while (core_cycle % 4 != phase)
+      @(posedge core_clk);
+    push_frame(first, random_frame(BROADCAST_MAC, first_source, 16, 16, 0));
+    wait_core(spacing);
+    push_frame(second, random_frame(BROADCAST_MAC, second_source, 16, 16, 0));
+    drain(3000);
+    if (ingress_first[second] - ingress_first[first] != spacing)
+      report_error($sformatf("%s and %s learning frames began %0d cycles apart, meant %0d", source_name(first),
+                             source_name(second), ingress_first[second] - ingress_first[first], spacing));
+  endtask
+
+  task automatic send_to(int port, logic [47:0] destination);
+    push_frame(port, random_frame(destination, station(16 + port), 20, 20, 0));
+  endtask
+
+  // Both addresses stay learned, whichever slot comes first
+  task automatic row_pair_case(int first, int second, int spacing, int phase);
+    logic [47:0] address = fresh_row_address();
+    logic [47:0] partner = address ^ ROW_PARTNER;
+    int third = 3 - first - second;
+    int errors_before = error_count;
+    learn_close(first, address, second, partner, spacing, phase);
+    send_to(third, address);
+    send_to(third, partner);
+    drain(3000);
+    if (error_count != errors_before)
+      report_error($sformatf("%012h from %s and %012h from %s, %0d cycles apart in phase %0d: each must reach its own port alone",
+                             address, source_name(first), partner, source_name(second), spacing, phase));
+  endtask
+
+  // Full row: the later slot's address takes way 0, which had lost its first entry to the earlier one
+  task automatic full_row_case(int first, int second, int phase);
+    logic [47:0] way0_entry = fresh_row_address();
+    logic [47:0] way1_entry = way0_entry ^ ROW_PARTNER;
+    logic [47:0] earlier = way1_entry ^ SAME_ROWS_LOW;
+    logic [47:0] later = way1_entry ^ SAME_ROWS_HIGH;
+    int third = 3 - first - second;
+    int errors_before = error_count;
+    send_alone(first, random_frame(BROADCAST_MAC, way0_entry, 16, 16, 0));
+    send_alone(second, random_frame(BROADCAST_MAC, way1_entry, 16, 16, 0));
+
+    // three cycles apart, so that the slot order is that of the ports' requests
+    learn_close(first, earlier, second, later, 3, phase);
+    send_to(third, way0_entry);
+    send_to(third, way1_entry);
+    send_to(third, earlier);
+    send_to(third, later);
+    drain(3000);
+    if (error_count != errors_before)
+      report_error($sformatf("full row of %012h and %012h: %012h from %s, then %012h from %s in phase %0d",
+                             way0_entry, way1_entry, earlier, source_name(first), later, source_name(second), phase));
+  endtask
+
+  task automatic row_learns();
+    int pairs[3][2] = '{'{PORT_RING0, PORT_RING1}, '{PORT_RING1, PORT_HOST}, '{PORT_HOST, PORT_RING0}};
+    for (int p = 0; p < 3; p++)
+      send_alone(p, random_frame(BROADCAST_MAC, station(16 + p), 20, 20, 0));
+    foreach (pairs[k])
+      for (int spacing = 0; spacing < 3; spacing++)
+        for (int phase = 0; phase < 4; phase++)
+          row_pair_case(pairs[k][0], pairs[k][1], spacing, phase);
+    foreach (pairs[k])
+      full_row_case(pairs[k][0], pairs[k][1], k);
   endtask
 
   // Host egress takes its two lanes in turn when both hold frames
@@ -1070,6 +1173,7 @@ module ovar_dlr_tb;
     if (trace)
       $display("in  %s %0d..%0d after_reset %0d %s", source_name(port), sent.first_cycle, sent.last_cycle,
                sent.after_reset, frame_text(sent.words));
+    ingress_first[port] = sent.first_cycle;
     if (port != PORT_HOST && frame_ethertype(sent.words) == ETHERTYPE_DLR && frame_source(sent.words) == own_mac)
       beacon_in_cycle[port] = sent.last_cycle;
     if (frame_ethertype(sent.words) == PROBE_TYPE && sent.words.size() > 4)

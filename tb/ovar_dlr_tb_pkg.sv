@@ -17,6 +17,7 @@ package ovar_dlr_tb_pkg;
   typedef struct {
     frame_t words;                             // the first five words, or the whole of a shorter frame
     longint first_cycle;
+    longint source_cycle;                      // word 2 accepted
     int after_reset;
   } header_t;
 

@@ -31,6 +31,36 @@ module ref_model
   bit stale[logic [47:0]];                     // learned before a reset or flush; lookups may still hit
   int learned_previous[logic [47:0]];          // port before the last move, -1 for none
   longint learn_unsure_until = -1;             // learning may be dropped while a flush walk runs
+  longint evicted_cycle[logic [47:0]];         // when the address lost its row to another
+
+  // FORWARDING WAYS
+  // A world is one content that the learns so far may have left in a group of rows, keyed by way * 256 + row.
+  // Two ports whose sources complete at most two cycles apart may learn in either slot order, and a learn in a
+  // flush walk, a ring transition or after a short frame may be dropped, so such learns fork the worlds. Rows
+  // join one group once a learn reads them together.
+  typedef logic [63:0] rows_t[int];            // [63] valid, [49:48] port, [47:0] MAC
+
+  typedef struct {
+    logic [47:0] mac;
+    int port;
+    longint cycle;                             // word 2 accepted
+    bit maybe;                                 // the learn may be dropped
+    bit walk;                                  // in a flush walk, which may also send it to way 1
+  } learn_t;
+
+  class row_group;
+    int rows[$];
+    rows_t settled[$];                         // after the learns whose order is known
+    rows_t current[$];                         // after the open learns too
+  endclass
+
+  localparam int ORDER_SLACK = 2;              // source cycles within which the slot order is open
+  localparam int WORLD_LIMIT = 64;
+  row_group groups[int];
+  int group_of[int];                           // by row
+  int group_count = 0;
+  learn_t open_learns[$];                      // oldest first
+  bit ways_lost = 1'b0;                        // too many worlds: every learn is unsure until the next flush
 
   // EXPECTED FRAMES, keyed by egress * 8 + source
   expected_t expected[int][$];
@@ -108,6 +138,7 @@ module ref_model
     end
     for (int i = 0; i < 256; i++)
       template_word[i] = 32'h0;
+    clear_ways();
   end
 
   function automatic void fail(string text);
@@ -151,6 +182,290 @@ module ref_model
       stale.delete(mac);
   endfunction
 
+  // Hashes h0 and h1 of the memory map
+  function automatic logic [7:0] rotate(logic [7:0] value, int count);
+    return 8'((value << count) | (value >> (8 - count)));
+  endfunction
+
+  function automatic int row_way0(logic [47:0] mac);
+    return int'(mac[47:40] ^ mac[39:32] ^ mac[31:24] ^ mac[23:16] ^ mac[15:8] ^ mac[7:0]);
+  endfunction
+
+  function automatic int row_way1(logic [47:0] mac);
+    return 256 + int'(rotate(mac[7:0], 7) ^ rotate(mac[15:8], 6) ^ rotate(mac[23:16], 5) ^ rotate(mac[31:24], 4)
+                      ^ rotate(mac[39:32], 3) ^ rotate(mac[47:40], 2));
+  endfunction
+
+  function automatic bit row_live(rows_t world, int row);
+    return world.exists(row) && world[row][63];
+  endfunction
+
+  // The way that holds the MAC, else an invalid row (way 0 first), else way 0
+  function automatic rows_t placed(rows_t world, learn_t entry);
+    int row0 = row_way0(entry.mac);
+    int row1 = row_way1(entry.mac);
+    int row = row0;
+    if (!(row_live(world, row0) && world[row0][47:0] == entry.mac)) begin
+      if (row_live(world, row1) && world[row1][47:0] == entry.mac)
+        row = row1;
+      else if (row_live(world, row0) && !row_live(world, row1))
+        row = row1;
+    end
+    world[row] = {1'b1, 13'h0, 2'(entry.port), entry.mac};
+    return world;
+  endfunction
+
+  function automatic int world_port(rows_t world, logic [47:0] mac);
+    int row0 = row_way0(mac);
+    int row1 = row_way1(mac);
+    if (row_live(world, row0) && world[row0][47:0] == mac)
+      return int'(world[row0][49:48]);
+    if (row_live(world, row1) && world[row1][47:0] == mac)
+      return int'(world[row1][49:48]);
+    return -1;
+  endfunction
+
+  function automatic bit same_world(rows_t first, rows_t second);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[row])
+      if (!second.exists(row) || second[row] != first[row])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void add_world(ref rows_t set[$], input rows_t world);
+    foreach (set[i])
+      if (same_world(set[i], world))
+        return;
+    set.push_back(world);
+  endfunction
+
+  function automatic bit must_precede(learn_t first, learn_t second);
+    if (first.port == second.port)
+      return first.cycle < second.cycle;
+    return first.cycle + ORDER_SLACK < second.cycle;
+  endfunction
+
+  function automatic bit share_row(learn_t first, learn_t second);
+    return row_way0(first.mac) == row_way0(second.mac) || row_way1(first.mac) == row_way1(second.mac);
+  endfunction
+
+  // Every slot order of the remaining learns. A learn that shares no row with the others commutes with them, so
+  // it is only tried first.
+  function automatic void explore(rows_t world, learn_t remaining[$], ref rows_t result[$]);
+    learn_t rest[$];
+    if (remaining.size() == 0) begin
+      add_world(result, world);
+      return;
+    end
+    foreach (remaining[i]) begin
+      bit ready = 1'b1;
+      bit alone = 1'b1;
+      foreach (remaining[j])
+        if (j != i) begin
+          if (must_precede(remaining[j], remaining[i]))
+            ready = 1'b0;
+          if (share_row(remaining[j], remaining[i]))
+            alone = 1'b0;
+        end
+      if (ready) begin
+        rest = remaining;
+        rest.delete(i);
+        explore(placed(world, remaining[i]), rest, result);
+        if (remaining[i].maybe)
+          explore(world, rest, result);
+        if (remaining[i].walk) begin
+          rows_t moved = world;
+          moved[row_way1(remaining[i].mac)] = {1'b1, 13'h0, 2'(remaining[i].port), remaining[i].mac};
+          explore(moved, rest, result);
+        end
+        if (alone || result.size() > WORLD_LIMIT)
+          return;
+      end
+    end
+  endfunction
+
+  function automatic bit group_known(int row);
+    return group_of.exists(row) && groups.exists(group_of[row]);
+  endfunction
+
+  // The group of both rows of an address, made or merged as needed
+  function automatic int join_rows(logic [47:0] mac);
+    int rows[2];
+    int found[$];
+    rows_t empty;
+    row_group merged = new();
+    rows[0] = row_way0(mac);
+    rows[1] = row_way1(mac);
+    foreach (rows[r])
+      if (group_known(rows[r]) && !(group_of[rows[r]] inside {found}))
+        found.push_back(group_of[rows[r]]);
+    if (found.size() == 1 && group_known(rows[0]) && group_known(rows[1]))
+      return found[0];
+
+    merged.settled.push_back(empty);
+    foreach (found[g]) begin
+      row_group part = groups[found[g]];
+      rows_t product[$];
+      foreach (merged.settled[i])
+        foreach (part.settled[j]) begin
+          rows_t world = merged.settled[i];
+          rows_t addition = part.settled[j];
+          foreach (addition[row])
+            world[row] = addition[row];
+          product.push_back(world);
+        end
+      merged.settled = product;
+      foreach (part.rows[i])
+        merged.rows.push_back(part.rows[i]);
+      groups.delete(found[g]);
+    end
+    foreach (rows[r])
+      if (!(rows[r] inside {merged.rows}))
+        merged.rows.push_back(rows[r]);
+    merged.current = merged.settled;
+    groups[group_count] = merged;
+    foreach (merged.rows[i])
+      group_of[merged.rows[i]] = group_count;
+    group_count++;
+    return group_count - 1;
+  endfunction
+
+  // Port of the address in every world of its group, -1 where it has no row, -2 where the worlds differ
+  function automatic int address_port(logic [47:0] mac);
+    int row = row_way0(mac);
+    int port;
+    row_group group;
+    if (!group_known(row))
+      return -1;
+    group = groups[group_of[row]];
+    port = world_port(group.current[0], mac);
+    foreach (group.current[w])
+      if (world_port(group.current[w], mac) != port)
+        return -2;
+    return port;
+  endfunction
+
+  // Lookups follow the worlds: an address in some worlds only may hit or miss, one in none has lost its row
+  function automatic void settle_address(logic [47:0] mac, longint cycle);
+    int port = address_port(mac);
+    if (ways_lost || port == -2)
+      stale[mac] = 1'b1;
+    else if (port == -1 && learned_port.exists(mac)) begin
+      learned_previous[mac] = learned_port[mac];
+      evicted_cycle[mac] = cycle;
+      learned_port.delete(mac);
+    end
+  endfunction
+
+  function automatic void note_group(ref logic [47:0] addresses[$], input row_group group);
+    foreach (group.current[w])
+      foreach (group.rows[r])
+        if (row_live(group.current[w], group.rows[r]))
+          addresses.push_back(group.current[w][group.rows[r]][47:0]);
+  endfunction
+
+  // Learns close while no later source can come before them, and the rest are tried in every slot order
+  function automatic void update_ways(longint newest);
+    learn_t closing[$];
+    int touched[$];
+    logic [47:0] addresses[$];
+    int count = open_learns.size();
+    while (count > 0 && !(open_learns[count - 1].cycle + ORDER_SLACK < newest
+                          && (count == open_learns.size()
+                              || open_learns[count].cycle > open_learns[count - 1].cycle + ORDER_SLACK)))
+      count--;
+    for (int i = 0; i < count; i++)
+      closing.push_back(open_learns.pop_front());
+    foreach (closing[i])
+      if (!(group_of[row_way0(closing[i].mac)] inside {touched}))
+        touched.push_back(group_of[row_way0(closing[i].mac)]);
+    foreach (open_learns[i])
+      if (!(group_of[row_way0(open_learns[i].mac)] inside {touched}))
+        touched.push_back(group_of[row_way0(open_learns[i].mac)]);
+
+    foreach (touched[t]) begin
+      row_group group = groups[touched[t]];
+      learn_t closed_here[$];
+      learn_t open_here[$];
+      rows_t next[$];
+      note_group(addresses, group);
+      foreach (closing[i])
+        if (group_of[row_way0(closing[i].mac)] == touched[t])
+          closed_here.push_back(closing[i]);
+      foreach (open_learns[i])
+        if (group_of[row_way0(open_learns[i].mac)] == touched[t])
+          open_here.push_back(open_learns[i]);
+      if (closed_here.size() != 0) begin
+        foreach (group.settled[w])
+          explore(group.settled[w], closed_here, next);
+        group.settled = next;
+        next = {};
+      end
+      foreach (group.settled[w])
+        explore(group.settled[w], open_here, next);
+      group.current = next;
+      if (group.current.size() > WORLD_LIMIT || group.settled.size() > WORLD_LIMIT)
+        ways_lost = 1'b1;
+      note_group(addresses, group);
+    end
+    foreach (closing[i])
+      addresses.push_back(closing[i].mac);
+    foreach (open_learns[i])
+      addresses.push_back(open_learns[i].mac);
+
+    if (ways_lost) begin
+      $display("note: forwarding model lost the table order at cycle %0d, learns are unsure until a flush", newest);
+      clear_ways();
+      ways_lost = 1'b1;
+      foreach (learned_port[mac])
+        stale[mac] = 1'b1;
+    end
+    foreach (addresses[i])
+      settle_address(addresses[i], newest);
+  endfunction
+
+  function automatic void clear_ways();
+    groups.delete();
+    group_of.delete();
+    open_learns = {};
+    ways_lost = 1'b0;
+  endfunction
+
+  // Source address complete at word 2: the learn joins the ways in slot order
+  function automatic void source(int port, frame_t words, longint first_cycle, longint cycle, int after_reset);
+    logic [47:0] mac = frame_source(words);
+    bit uncertain = first_cycle <= uncertain_until;
+    learn_t entry;
+    if (ways_lost || after_reset == 2 || is_multicast(mac) || (port != PORT_HOST && blocked[port] && !uncertain))
+      return;
+    entry.mac = mac;
+    entry.port = port;
+    entry.cycle = cycle;
+    entry.walk = first_cycle <= learn_unsure_until;
+    entry.maybe = uncertain || after_reset == 1 || word_last(words[2]) || entry.walk
+               || first_cycle <= short_end_cycle[port] + 16;
+    void'(join_rows(mac));
+    open_learns.push_back(entry);
+    update_ways(cycle);
+  endfunction
+
+  // True when no world has a live entry in either row of the address
+  function automatic bit rows_empty(logic [47:0] mac);
+    int rows[2];
+    rows[0] = row_way0(mac);
+    rows[1] = row_way1(mac);
+    if (ways_lost)
+      return 1'b0;
+    foreach (rows[r])
+      if (group_known(rows[r]))
+        foreach (groups[group_of[rows[r]]].current[w])
+          if (row_live(groups[group_of[rows[r]]].current[w], rows[r]))
+            return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Forwarding decision at word 4: learning, blocking and the destination mask
   function automatic void header(int port, frame_t words, longint cycle, int after_reset);
     decision_t decision;
@@ -185,6 +500,7 @@ module ref_model
         learned_port.delete(source);
     end else begin
       learn(port, source, cycle);
+      settle_address(source, cycle);
     end
 
     for (int e = 0; e < 3; e++)
@@ -195,9 +511,14 @@ module ref_model
                                                         || !blocked[learned_port[destination]]))
       unicast[learned_port[destination]] = 1'b1;
 
-    // A recent move may not be seen yet, so the old entry's answer is allowed too
+    // A recent move or a lost row may not be seen yet, so the old entry's answer is allowed too
     if (is_multicast(destination) || (!known && !stale.exists(destination))) begin
       decision.sure = flood;
+      if (!is_multicast(destination) && evicted_cycle.exists(destination) && learned_previous[destination] >= 0
+          && evicted_cycle[destination] + learn_slack >= cycle) begin
+        decision.sure = flood & (3'b001 << learned_previous[destination]);
+        decision.maybe = flood & ~decision.sure;
+      end
     end else if (stale.exists(destination)) begin
       decision.maybe = flood | unicast;
     end else if (learned_cycle[destination] + learn_slack >= cycle) begin
@@ -853,6 +1174,8 @@ module ref_model
       stale[mac] = 1'b1;
     learned_port.delete();
     learned_cycle.delete();
+    evicted_cycle.delete();
+    clear_ways();
   endfunction
 
   function automatic void core_reset();

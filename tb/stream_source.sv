@@ -16,6 +16,7 @@ module stream_source
   frame_t pending[$];
   sent_t completed[$];
   header_t headers[$];
+  header_t sources[$];                         // the first three words, as the source address completes
   int gap_percent = 0;
   bit insist_ready = 0;                        // ready must stay high while a word is offered
   longint cycle = 0;
@@ -83,6 +84,14 @@ module stream_source
         current_id = cycle;
       current.push_back(word);
       accepted_words++;
+      if (current.size() == 3) begin
+        header_t header;
+        header.words = current;
+        header.first_cycle = current_first;
+        header.source_cycle = cycle;
+        header.after_reset = (reset_state == 1) ? 1 : (reset_state == 2) ? 2 : 0;
+        sources.push_back(header);
+      end
       if (current.size() == 5 || (last && current.size() < 5)) begin
         header_t header;
         header.words = current;
