@@ -2017,7 +2017,68 @@ module ovar_dlr_tb;
         report_error($sformatf("connection 5 reads %016h after the register reset", entry));
     end
     expect_entry_invalid(3, "after the swallowed write");
+    mailbox_read_resets();
     finish_test();
+  endtask
+
+  // MAILBOX READ UNDER A CORE RESET
+  // Template 201 holds one word and template 202 another. A read of 202 meets a core reset of the minimum length
+  // that starts offset_ns after the reg_clk edge that samples byte 0 of its MBX_CMD packet. It ends with error and
+  // leaves the word of 201 in MBX_RDATA, or without error with the word of 202.
+  localparam logic [31:0] TEMPLATE_OLD = 32'hA5C3_0201;
+  localparam logic [31:0] TEMPLATE_NEW = 32'h3C5A_0202;
+  int read_reset_errors = 0;
+  int read_reset_entries = 0;
+
+  task automatic mailbox_read_reset_case(real offset_ns);
+    logic [63:0] entry;
+    logic [31:0] status;
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [63:0] expected;
+    int polls = 0;
+    mailbox_retry(1'b0, TARGET_TEMPLATES, 201, 64'h0, entry);
+    if (entry != {32'h0, TEMPLATE_OLD})
+      report_error($sformatf("template 201 reads %016h before a read under a core reset", entry));
+    regs.write(REG_MBX_ADDR, 32'd202);
+    fork
+      regs.write(REG_MBX_CMD, 32'h10);
+      begin
+        do
+          @(posedge reg_clk);
+        while (!reg_in_valid);
+        #(offset_ns);
+        core_reset_pulse(CORE_RESET_MIN_NS);
+      end
+    join
+    do begin
+      regs.read(REG_MBX_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 20);
+    regs.read(REG_MBX_RDATA_HI, high);
+    regs.read(REG_MBX_RDATA_LO, low);
+    expected = {32'h0, status[1] ? TEMPLATE_OLD : TEMPLATE_NEW};
+    if (status[0] || {high, low} != expected)
+      report_error($sformatf("read of template 202 with a core reset %0.1f ns after MBX_CMD byte 0: MBX_STATUS %0h, MBX_RDATA %08h_%08h, expected %016h",
+                             offset_ns, status, high, low, expected));
+    if (status[1])
+      read_reset_errors++;
+    else
+      read_reset_entries++;
+    wait_app_abort();
+  endtask
+
+  // Steps of 5 ns put the reset in each of three phases of the 7.5 ns core clock
+  task automatic mailbox_read_resets();
+    set_template(201, TEMPLATE_OLD);
+    set_template(202, TEMPLATE_NEW);
+    for (real offset = 420.0; offset <= 660.0; offset += 5.0)
+      mailbox_read_reset_case(offset);
+    $display("reads under a core reset: %0d ended with error, %0d with the entry", read_reset_errors,
+             read_reset_entries);
+    if (read_reset_errors == 0 || read_reset_entries == 0)
+      report_error($sformatf("reads under a core reset: %0d ended with error and %0d with the entry, both are due",
+                             read_reset_errors, read_reset_entries));
   endtask
 
   // PRODUCER
