@@ -54,6 +54,7 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 set pins_before [dict create]
 foreach net [routed_signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
 
+source $::env(FLOW_DIR)/grt_fallback.tcl
 global_route -start_incremental
 
 # REPAIR, CLOCK LEAVES OR A FUNCTIONAL CHANGE
