@@ -11,7 +11,9 @@ classes of sign-off miss, each traced to a cause in the flow (C1 to C6). The
 release 1.1 change (register 0x07, made as an ECO on the 1.0 layouts) had a
 reading of its own, which found five faults in its plan (E1 to E5). The
 release 1.2 spare cells had one too, whose five findings are numbered S1 to
-S5 in a table of their own at the end. No requirement was eased.
+S5 in a table of their own, and two faults found at the ports of the 1.1
+RTL, mended in release 1.3, are M1 and M2 at the end. No requirement was
+eased.
 
 The testbench has ten runs (``test=workload``, ``forward``, ``filter``,
 ``dlr``, ``resets``, ``mailbox``, ``stall``, ``producer``, ``app`` and
@@ -588,3 +590,52 @@ apart from the specification's S rows above.
        layouts, whose routes added one diode and three. The spare table
        gives each island's diode. A metal-only route itself is not tried
        in 1.2.
+
+Release 1.3 (RTL repairs)
+-------------------------
+
+Both faults were found at the block's ports with the 1.1 RTL. Each has a
+directed case in the testbench that fails on the 1.1 RTL and passes on 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Two ports learn two addresses whose way 0 rows are the same (source
+       A = dc:60:90:43:51:d0 on one port and B = A xor 03:03 on another,
+       0 to 2 cycles later). The later learn decides on the rows that its
+       source lookup read one slot round earlier, finds way 0 invalid and
+       writes over A, so frames to A are flooded.
+     - high
+     - Each port records the writes issued into its two source rows between
+       its source read and its learn (other ports' learns, the flush walk
+       and aged rows), and the learn-way choice uses them in place of the
+       rows read. A registered comparison of the ports' source addresses
+       marks a row that another port has just learned for the same MAC.
+     - ``test=forward``: every pair of ports at spacings 0, 1 and 2 and
+       in each of the four slot phases, each address then sent a frame from
+       the third port that must reach only its learned port, and the
+       full-row case of the ordering rule.
+   * - M2
+     - A core reset of 165 ns that starts 200 to 285 ns after byte 6 of an
+       MBX_CMD read clears ``rsp_rdata`` and ``rsp_error`` while the
+       register side takes them, so the read ends with error and
+       MBX_RDATA reads 0, neither the old value nor the entry. The
+       configuration and the mailbox request have the same pattern under a
+       register reset, which clears them while the core samples them.
+     - high
+     - The response has no reset. The core stages the configuration and
+       checks a sampled request, and uses either only after three more
+       cycles in which the synchronized register-side reset state stayed
+       inactive. The crossing entries of the sign-off configuration say so.
+     - ``test=mailbox``: a read of template 202 after one of 201 meets a
+       core reset whose start is swept across the window, and every case
+       must end with error and the word of 201 or without error and the
+       word of 202. The register-reset side of the repair has no directed
+       case.
