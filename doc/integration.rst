@@ -471,85 +471,46 @@ Liberty view gets a first comment line that names it as generated. The
 committed views are those of r12, and sign-off's ``rebuilt`` check found
 them equal to the views built from the r12 layouts at both revisions.
 
-Release 1.1
------------
+Releases
+--------
+
+=======  ========  ==============================================================
+release  commit    content
+=======  ========  ==============================================================
+1.0      b47d2a6   the first release, run r12
+1.1      9d398e8   register 0x07, SUPERVISOR_PRECEDENCE, as an ECO on the 1.0
+                   layouts, run r13
+1.3      «C13»     the function of 1.1 with two repairs, laid out anew, run r15
+=======  ========  ==============================================================
 
 Release 1.1 adds register 0x07, SUPERVISOR_PRECEDENCE (read and write, reset
 0), whose 8-bit value every DLR beacon carries in bits 7 to 0 of word 6,
 where 1.0 sends 0x00 (Ovar-DLR interface, Registers and Supervisor precedence
-in beacons). Software that never writes 0x07 sees no change. The register is
-added as an ECO on the routed 1.0 layouts of both revisions, so for the top:
+in beacons). Software that never writes 0x07 sees no change. Release 1.2, the
+1.1 layouts with spare cells for metal-only fixes, was not signed off and is
+not released.
 
-- Nothing changes at the pins. The ECO keeps the ports, their positions and
-  layers and the outline of 1.0, which the 1.1 sign-off checks against the
-  1.0 layout of each revision, so the pin tables above hold for both
-  releases.
-- The 1.1 LEF equals 1.0's word for word at both revisions (same outline,
-  pins, supply straps and whole-die obstructions), because the new cells sit
-  in free rows inside the core and route below the obstruction. A top
-  floorplan made with 1.0 holds for 1.1.
-- The LEF and the three Liberty views of 1.1 are committed under
-  ``views/1.1/base/`` and ``views/1.1/narrow/``, beside the 1.0 views under
-  ``views/base/`` and ``views/narrow/``. The constraints of both modes and
-  the port budgets are unchanged. A top that takes 1.1 times the block with
-  the 1.1 views (or the 1.1 netlist and SPEF), whose figures come from the
-  1.1 layouts and are not those of the tables above.
-- The register side gains ``held_precedence`` (8 flops on ``reg_clk``) and
-  the core ``cfg_precedence`` (8 flops on ``core_clk``). The clock-domain
-  crossing list gains ``u_regs.u_ring.held_precedence`` among the static
-  configuration that is taken on the synchronized configuration toggle.
-  No other crossing is added.
-- The 16 new flops are scan flops on chains of their own clock, so 1.1 has
-  13,050 scan flops. ``held_precedence`` adds 8 flops to chain 7 (300), and
-  ``cfg_precedence`` 8 to one core chain, chain 2 at base (1,828) and
-  chain 3 at narrow (1,829), the other chains keeping their 1.0 lengths. A
-  test program for 1.1 takes these lengths.
+Release 1.3 mends two faults that 1.0 and 1.1 share:
 
-Release 1.2
------------
+- Two ports that learn two addresses of one forwarding row within a few
+  cycles of each other can lose the first address, whose frames are then
+  flooded until it is learned again. In 1.3 each learn takes the writes
+  issued into its rows since its lookup read them (Ovar-DLR specification,
+  Forwarding engine and Ordering).
+- A core reset at the end of a mailbox read can end the read with error and
+  MBX_RDATA = 0, or without error and partly cleared data. A register ring
+  reset while the core takes a configuration write or a mailbox request can
+  make the core use partly cleared values. In 1.3 such a read ends with
+  error and MBX_RDATA as it was, or without error and the entry, and the
+  core uses a configuration or a request only if it was taken whole
+  (Ovar-DLR specification, Resets, and Ovar-DLR interface, Mailbox).
 
-Release 1.2 adds spare cells to the 1.1 layouts of both revisions, as an ECO
-that moves, resizes and removes nothing, so that a later fix can be made in
-the metal layers only. The function, the registers and the timing paths are
-1.1's. For the top:
-
-- Nothing changes at the pins. The 1.2 LEF equals 1.1's word for word at
-  both revisions, because the spares take free sites inside the core and
-  their wires run below the whole-die obstruction. The LEF, the three
-  Liberty views and the spare table are committed under ``views/1.2/base/``
-  and ``views/1.2/narrow/``.
-- The spares stand in islands (``doc/floorplan.rst``, Spare cells): 30
-  general islands and 2 register-node islands at base (1,068 cells), 43 and
-  2 at narrow (1,484 cells). Every spare cell, tie and leaf is named
-  ``spare_<island>_<kind><n>``. The tables ``views/1.2/base/spares.csv``
-  and ``views/1.2/narrow/spares.csv`` give each one's cell, place, island,
-  nearest unit, the net that clocks it and the island's diodes. They are
-  written from the layout by ``spares/table.tcl``, and sign-off compares
-  them with a fresh copy at every run.
-- The spare flops are clocked now, each island's pair from its own leaf
-  buffer, so they load the clock tree and toggle. They are in no scan chain,
-  so the chain lengths are 1.1's.
-- Utilization is 50.49% at base with 14,268 um2 of spares (own script, run
-  s5), inside the window. The area rule leaves the narrow layout at about
-  55.49%.
-- Release 1.2 is not yet signed off. The committed 1.2 views and spare
-  tables are those of the stage run s4, whose islands and leaves differ
-  from the final layouts, and will be replaced with them.
-
-A fix made later in metal only works as follows:
-
-- Take the spares from the nearest island (the table), and disconnect the
-  tie inputs that the fix needs. A used spare flop keeps its clock from the
-  island's leaf, which has six loads of room, and a fix must never add a
-  tree buffer. It is stitched into a scan chain of its own clock or listed
-  in the chain listing, whose tracer (``eco/scan_chains.tcl``) and the
-  scan flush fail on a spare flop with an untied scan pin otherwise.
-- A register-node island carries 22 delay cells for its two flops, for the
-  hold of a ``reg_clk`` register bit.
-- Route only the changed nets, with antenna diode insertion off, and mend an
-  antenna by a layer change or by the island's diode. The base layers of
-  the 1.2 layout must then compare equal in sign-off's ``frozen`` check with
-  ``base_layers``.
+For the top, 1.3 has the ports, pin positions, layers and outline of 1.0 and
+1.1, and the constraints of both modes and the port budgets are unchanged. It
+is a new layout, so its timing views, netlist and SPEF are new, and a top
+that takes 1.3 times the block with them. The figures of this document are
+those of 1.3. The configuration is in use up to three ``core_clk`` cycles
+later after a register write than in 1.1 (Ovar-DLR interface, Registers).
 
 Open
 ----
