@@ -1411,6 +1411,7 @@ module ovar_dlr_tb;
         report_error($sformatf("%s beacons %0d to %0d cycles apart for %0d us", source_name(p),
                                model.beacon_shortest[p], model.beacon_longest[p], interval_us));
     dlr_precedence(interval_us, timeout_us);
+    precedence_register_resets();
     finish_test();
   endtask
 
@@ -1505,6 +1506,111 @@ module ovar_dlr_tb;
     write_config(32'h1, interval_us, timeout_us);
     expect_precedence(8'h00, "after a register reset");
     drain(3000);
+  endtask
+
+  // PRECEDENCE UNDER A REGISTER RESET
+  // A 0x07 write whose crossing meets a register reset, which falls at offset_ns from the edge that samples byte 6
+  localparam logic [7:0] PRECEDENCE_OLD = 8'h5A;
+  localparam logic [7:0] PRECEDENCE_NEW = 8'hA5;
+  localparam int SHORT_INTERVAL_US = 1;
+  int precedence_kept = 0;
+  int precedence_taken = 0;
+
+  // The interval is below the supported range and is used as written, so a beacon comes every tick
+  task automatic short_interval_config(bit timeout_write);
+    regs.write(REG_MAC_HI, {16'h0, own_mac[47:32]});
+    regs.write(REG_MAC_LO, own_mac[31:0]);
+    regs.write(REG_BEACON_INTERVAL, SHORT_INTERVAL_US);
+    if (timeout_write)
+      regs.write(REG_BEACON_TIMEOUT, 32'd1960);
+    write_precedence({24'h0, PRECEDENCE_OLD});
+  endtask
+
+  task automatic supervisor_on();
+    regs.write(REG_CONTROL, 32'h1);
+    model.supervisor_enable = 1'b1;
+    wait_beacons(1, 1000);
+  endtask
+
+  task automatic precedence_reset_case(real offset_ns, int phase, bit timeout_write);
+    int interval_cycles = SHORT_INTERVAL_US * 400 / 3;
+    longint seen[2];
+    longint previous[2];
+    logic [7:0] kept;
+    longint deadline;
+    longint released;
+
+    // byte 6 in each of the three phases of the core clock
+    while (reg_cycle % 3 != phase)
+      @(posedge reg_clk);
+    model.precedence_write_start(PRECEDENCE_NEW, core_cycle);
+    model.precedence_either = 1'b1;
+    regs.queue_packet('{REG_NODE_ID, 8'h01, REG_SUPERVISOR_PRECEDENCE, 8'h00, 8'h00, 8'h00, PRECEDENCE_NEW});
+    do
+      @(posedge reg_clk);
+    while (!reg_in_valid);
+    #(6.0 * reg_period + offset_ns);
+    reg_rst_n = 1'b0;
+    model.supervisor_enable = 1'b0;
+
+    // The next beacon on each port is built after the reset has reached both sides
+    wait_core(40);
+    seen = '{model.beacons_seen[0], model.beacons_seen[1]};
+    previous = '{model.beacon_cycle[0], model.beacon_cycle[1]};
+    deadline = core_cycle + 2 * interval_cycles;
+    while (core_cycle < deadline && (model.beacons_seen[0] == seen[0] || model.beacons_seen[1] == seen[1]))
+      @(posedge core_clk);
+    for (int p = 0; p < 2; p++)
+      if (model.beacons_seen[p] == seen[p])
+        report_error($sformatf("%s sent no beacon in %0d cycles of a register reset at %0.0f ns from byte 6 of a 0x07 write",
+                               source_name(p), 2 * interval_cycles, offset_ns));
+      else if (model.beacon_cycle[p] - previous[p] < interval_cycles - 3
+               || model.beacon_cycle[p] - previous[p] > interval_cycles + 3)
+        report_error($sformatf("%s beacons %0d cycles apart across a register reset, interval %0d us", source_name(p),
+                               model.beacon_cycle[p] - previous[p], SHORT_INTERVAL_US));
+    kept = model.beacon_precedence[0];
+    if (model.beacon_precedence[1] != kept)
+      report_error($sformatf("ring ports carry precedence %02h and %02h in a register reset at %0.0f ns from byte 6",
+                             kept, model.beacon_precedence[1], offset_ns));
+    if (kept == PRECEDENCE_NEW)
+      precedence_taken++;
+    else
+      precedence_kept++;
+
+    // Only a beacon under way when the core takes the reset configuration may carry 0
+    reg_rst_n = 1'b1;
+    released = core_cycle;
+    model.precedence = kept;
+    model.precedence_either = 1'b0;
+    model.precedence_write_start(8'h00, released);
+    model.precedence_write_end(released + 200);
+    wait_reg(4);
+    short_interval_config(timeout_write);
+    while (core_cycle < released + 200 + interval_cycles + 20)
+      @(posedge core_clk);
+    for (int p = 0; p < 2; p++)
+      if (model.beacon_cycle[p] > released + 200)
+        report_error($sformatf("%s beacon at cycle %0d, %0d cycles after a register reset ended", source_name(p),
+                               model.beacon_cycle[p], model.beacon_cycle[p] - released));
+    supervisor_on();
+  endtask
+
+  // An extra TIMEOUT write on every other case flips cfg_toggle once more, so that the write under test moves
+  // the toggle both ways
+  task automatic precedence_register_resets();
+    regs.write(REG_CONTROL, 32'h0);
+    wait_core(300);
+    loop_beacons = 1'b0;
+    model.beacon_interval = SHORT_INTERVAL_US;
+    model.beacon_timeout = 1960;
+    short_interval_config(1'b1);
+    supervisor_on();
+    for (int k = 0; k < 61; k++)
+      precedence_reset_case(-99.0 + 2.0 * k, k % 3, k % 2);
+    $display("0x07 writes under a register reset: %0d kept %02h, %0d took %02h", precedence_kept, PRECEDENCE_OLD,
+             precedence_taken, PRECEDENCE_NEW);
+    if (precedence_kept == 0 || precedence_taken == 0)
+      report_error("0x07 writes under a register reset: the sweep did not reach both outcomes");
   endtask
 
   // STALLED EGRESS

@@ -972,6 +972,7 @@ module ref_model
   longint precedence_start = -1;               // cycles in which a write may reach the core
   longint precedence_end = -1;
   longint precedence_loose = -1;               // the sequence ID that may carry either value
+  bit precedence_either = 1'b0;                // every sequence ID may carry either value
   logic [7:0] beacon_precedence[2] = '{8'h00, 8'h00};
 
   // A beacon sent on one port only is under way on the other
@@ -1025,7 +1026,8 @@ module ref_model
     // The first beacon that may have met a write names the loose sequence ID, if no port had named it yet
     if (precedence_start >= 0 && cycle <= precedence_end && precedence_loose < 0)
       precedence_loose = sequence_id;
-    if (precedence_seen != precedence && !(precedence_seen == precedence_before && precedence_loose == sequence_id))
+    if (precedence_seen != precedence
+        && !(precedence_seen == precedence_before && (precedence_loose == sequence_id || precedence_either)))
       fail($sformatf("%s egress: beacon %0d carries precedence %02h, expected %02h at cycle %0d", source_name(port),
                      sequence_id, precedence_seen, precedence, cycle));
     beacon_precedence[port] = precedence_seen;
