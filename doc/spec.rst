@@ -1045,12 +1045,10 @@ shift    1                1                  both 40 ns (25 MHz)
 =======  ===============  =================  =====================================
 
 - Every flop is a scan flop. There are eight chains, stitched by location
-  after global placement: seven ``core_clk`` chains of 1,818 to 1,823 flops
-  and one ``reg_clk`` chain of 292 flops (13,034 flops in all, run r12). No
-  chain ends on a synchronizer's first stage. Release 1.1 adds 16 flops,
-  ``held_precedence`` on the ``reg_clk`` chain and ``cfg_precedence`` on the
-  ``core_clk`` chains, each inserted between whole segments of the 1.0
-  chains.
+  after global placement: seven ``core_clk`` chains of 1,838 and 1,839 flops
+  and one ``reg_clk`` chain of 300 flops (13,169 flops in all, run r15, at
+  both outlines). No chain ends on a synchronizer's first stage. Release 1.0
+  has 13,034 flops in chains of 1,818 to 1,823 and 292 (run r12).
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.
 - Clock gates (``clock_gate``) sit on each CAM entry (ID, timeout and valid)
