@@ -54,7 +54,6 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 set pins_before [dict create]
 foreach net [routed_signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
 
-source $::env(FLOW_DIR)/grt_fallback.tcl
 global_route -start_incremental
 
 # REPAIR, CLOCK LEAVES OR A FUNCTIONAL CHANGE
@@ -129,6 +128,10 @@ foreach net [routed_signal_nets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
   odb::dbWire_destroy $wire
+  # A round run again after GRT-0183 routes these clock nets without their rule
+  if {[info exists ::env(ECO_PLAIN_NETS)] && [$net getName] in $::env(ECO_PLAIN_NETS)} {
+    $net setNonDefaultRule NULL
+  }
   incr wide
 }
 utl::info FLW 983 "$rerouted nets routed again, $diagonal more for a diagonal step and $wide with a non-default rule"

@@ -43,6 +43,22 @@ undo() {
   make finish-$variant
 }
 
+# The ECO of one round. OpenROAD's incremental global route can stop with
+# GRT-0183 just after it has given up the non-default rule of a congested
+# clock net (GRT-0273), as the narrow outline did in run r15. The round is
+# then run once more with those nets routed without the rule from the start.
+eco() {
+  local spef=$PWD/build/signoff/$variant-eco$(($1 - 1))/parasitics
+  local eco_log=build/flow/$variant/logs/ihp-sg13g2/ovar_dlr/$variant/5_4_eco_$1.log
+  make eco-$variant ECO_ROUND=$1 ECO_SPEF_DIR=$spef && return 0
+  grep -q "GRT-0183" $eco_log || return 1
+  local nets=$(grep -o "Disabled NDR (to reduce congestion) for net: [^ ]*" $eco_log | awk '{print $NF}' | sort -u | tr '\n' ' ')
+  [ -n "$nets" ] || return 1
+  echo "$variant round $1: GRT-0183, run again with no non-default rule on $nets" | tee -a $log
+  cp $eco_log $eco_log.grt0183
+  make eco-$variant ECO_ROUND=$1 ECO_SPEF_DIR=$spef ECO_PLAIN_NETS="$nets"
+}
+
 mkdir -p build/signoff
 first=${ECO_FIRST_ROUND:-1}
 if [ "$first" -eq 1 ]; then
@@ -74,8 +90,7 @@ for round in $(seq $first $rounds); do
   fi
 
   cp $results/5_route.odb $results/5_route.before_eco$round.odb
-  make eco-$variant ECO_ROUND=$round ECO_SPEF_DIR=$PWD/build/signoff/$variant-eco$((round - 1))/parasitics \
-    && make finish-$variant && sign_off $round || {
+  eco $round && make finish-$variant && sign_off $round || {
     echo "$variant round $round: ECO, finish or sign-off failed, round undone" | tee -a $log
     undo $round
     exit 1

@@ -84,7 +84,7 @@ PLACE_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl 
 	flow/scan_stitch.tcl flow/place.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/setrc.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree_trunk.tcl flow/clock_tree_balance.tcl
 GRT_INPUTS = flow/global_route.tcl
-ECO_INPUTS = flow/eco.tcl flow/grt_fallback.tcl flow/eco_repair.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
+ECO_INPUTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
 CLOCK_INPUTS = flow/eco_clock.sh flow/eco_clock.tcl flow/clock_leaves.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_netlist.tcl
 # runs/signoff.csv is what a sign-off stage records, not one of its inputs.
