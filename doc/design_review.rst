@@ -626,16 +626,20 @@ directed case in the testbench that fails on the 1.1 RTL and passes on 1.3.
      - A core reset of 165 ns that starts 200 to 285 ns after byte 6 of an
        MBX_CMD read clears ``rsp_rdata`` and ``rsp_error`` while the
        register side takes them, so the read ends with error and
-       MBX_RDATA reads 0, neither the old value nor the entry. The
-       configuration and the mailbox request have the same pattern under a
-       register reset, which clears them while the core samples them.
+       MBX_RDATA reads 0, neither the old value nor the entry.
      - high
-     - The response has no reset. The core stages the configuration and
-       checks a sampled request, and uses either only after three more
-       cycles in which the synchronized register-side reset state stayed
-       inactive. The crossing entries of the sign-off configuration say so.
+     - The response has no reset. The other held buses of the register node,
+       the configuration and the mailbox request, are cleared by a register
+       reset only right after a ``reg_clk`` edge, at least 50 ns after their
+       toggle, while the core takes them within 37.5 ns, and a reset at the
+       toggle's own edge reaches the core as a reset state one stage ahead
+       of the toggle. They need no change, and the crossing entries of the
+       sign-off configuration give that reason.
      - ``test=mailbox``: a read of template 202 after one of 201 meets a
-       core reset whose start is swept across the window, and every case
-       must end with error and the word of 201 or without error and the
-       word of 202. The register-reset side of the repair has no directed
-       case.
+       core reset whose start is swept from 420 to 660 ns in 5 ns steps
+       (49 cases), and every case must end with error and the word of 201
+       or without error and the word of 202. It fails at 19 offsets on the
+       1.1 RTL. ``test=dlr``: a write of 0x07 under a register reset at 61
+       offsets around byte 6, during which beacons must go on with the old
+       or the new precedence. It passes on the 1.1 RTL as well, as the
+       reasoning expects, and fails on it with a 25 ns ``reg_clk``.

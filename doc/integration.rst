@@ -364,7 +364,7 @@ ingress discards words up to and including the first word with
 to its first ``app_in_last``. The connection table, the forwarding table and
 the counters are empty, and the ring is in fault with no port blocked. The
 core uses the configuration that the register side sends again at most
-312.5 ns after ``core_rst_n`` rises. After a register ring reset the node passes bytes
+290 ns after ``core_rst_n`` rises. After a register ring reset the node passes bytes
 unchanged until it has seen one idle cycle, and the core takes the reset
 configuration, so the supervisor, the filter and the producer stay disabled
 until software writes them again (Ovar-DLR interface, Reset at the ports).
@@ -498,19 +498,15 @@ Release 1.3 mends two faults that 1.0 and 1.1 share:
   issued into its rows since its lookup read them (Ovar-DLR specification,
   Forwarding engine and Ordering).
 - A core reset at the end of a mailbox read can end the read with error and
-  MBX_RDATA = 0, or without error and partly cleared data. A register ring
-  reset while the core takes a configuration write or a mailbox request can
-  make the core use partly cleared values. In 1.3 such a read ends with
-  error and MBX_RDATA as it was, or without error and the entry, and the
-  core uses a configuration or a request only if it was taken whole
-  (Ovar-DLR specification, Resets, and Ovar-DLR interface, Mailbox).
+  MBX_RDATA = 0, or without error and partly cleared data. In 1.3 such a
+  read ends with error and MBX_RDATA as it was, or without error and the
+  entry (Ovar-DLR specification, Resets, and Ovar-DLR interface, Mailbox).
 
 For the top, 1.3 has the ports, pin positions, layers and outline of 1.0 and
 1.1, and the constraints of both modes and the port budgets are unchanged. It
 is a new layout, so its timing views, netlist and SPEF are new, and a top
 that takes 1.3 times the block with them. The figures of this document are
-those of 1.3. The configuration is in use up to three ``core_clk`` cycles
-later after a register write than in 1.1 (Ovar-DLR interface, Registers).
+those of 1.3.
 
 Open
 ----

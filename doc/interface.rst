@@ -209,7 +209,7 @@ core domain as held data. Every write to one of these addresses flips the
 configuration toggle (``cfg_toggle``), and the core then takes all of them
 together, so in 1.1 a write of 0x07 alone reaches the core. In 1.0 a write of
 0x07 flips nothing. A write is in use in the core at most one ``reg_clk``
-period plus eight ``core_clk`` periods (110 ns) after the ``reg_clk`` edge
+period plus five ``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge
 that samples byte 6 of its packet. Interval values outside 100 to 400 are not
 supported and are used as written. The core takes the whole configuration
 again after either reset, as the specification gives under Resets, and

@@ -28,8 +28,8 @@ supervisor needs that byte set by software. It was made as an ECO on the
 routed 1.0 layouts of both outlines, with the same pins and outline. Release
 1.3 has the function of 1.1 and mends two faults of its RTL: a learn that
 lost the address another port had just learned into the same row, and a
-reset of one side of the register node that corrupted what the other side
-was taking. It is laid out anew at both outlines, with the same pins and
+core reset at the end of a mailbox read that corrupted the response while
+the register side was taking it. It is laid out anew at both outlines, with the same pins and
 outline. This specification describes 1.3. Where 1.0 differs, it names the
 release, and what it says of 1.1 holds for 1.3 as well.
 
@@ -657,22 +657,19 @@ SUPERVISOR_PRECEDENCE (0x07),  ``held_precedence``   ``cfg_precedence``
 
 The register side (``u_regs.u_ring``) flips ``cfg_toggle`` on every write to
 an address of 0x01 to 0x06 in 1.0 and of 0x01 to 0x07 in 1.1, whatever the
-value written. The core side (``u_regs.u_core``) copies the held registers
-into a stage when the synchronized toggle changes and loads every ``cfg_*``
-register from that stage three cycles later, if the register side stayed out
-of reset (Resets). A write of any one address, 0x07 alone included in 1.1,
-therefore sends the whole configuration. Two writes are at least one packet
-apart, so the held registers do not change while their toggle is in flight,
-and the crossing is a qualified one. ``held_precedence`` joins it in 1.1. In
-1.0 address 0x07 has no register, reads as zero and does not flip
-``cfg_toggle``.
+value written. The core side (``u_regs.u_core``) loads every ``cfg_*``
+register from the held registers when the synchronized toggle changes, so a
+write of any one address, 0x07 alone included in 1.1, sends the whole
+configuration. Two writes are at least one packet apart, so the held
+registers do not change while their toggle is in flight, and the crossing is
+a qualified one. ``held_precedence`` joins it in 1.1. In 1.0 address 0x07 has
+no register, reads as zero and does not flip ``cfg_toggle``.
 
 The mailbox uses a toggle handshake: the register side holds the request and
-flips its toggle. The core side samples the request, checks it for three
-cycles in the same way as the configuration, and raises ``tbl_req_valid`` to
-the addressed unit, which answers with one ``tbl_resp_valid`` pulse. One
-request is outstanding at a time. The core holds the response data and flips
-its own toggle back.
+flips its toggle, and the core side raises ``tbl_req_valid`` to the addressed
+unit, which answers with one ``tbl_resp_valid`` pulse. One request is
+outstanding at a time. The core holds the response data, which has no reset,
+and flips its own toggle back.
 
 Each domain's reset state is synchronized into the other domain, and each
 toggle passes one synchronizer stage more than the reset state that goes with
@@ -912,10 +909,9 @@ mailbox request under a core reset            ends with error and leaves the MBX
                                               not be done. If the register side sees the
                                               answer before the reset, it ends as without
                                               the reset. Nothing is repeated.
-mailbox request under a register reset        the core finishes a request it has taken and
-                                              takes none whose sample the reset reached
-                                              within three cycles, the register side
-                                              forgets it, nothing is repeated or created
+mailbox request under a register reset        the core finishes a request it has taken, the
+                                              register side forgets it, nothing is repeated
+                                              or created
 ============================================  ================================================
 
 Errors
@@ -960,8 +956,8 @@ A core reset alone:
 - loads the reset configuration into the core (supervisor, filter and
   producer disabled, and in 1.1 ``cfg_precedence`` 0) until the core takes
   the held configuration again, which is at the latest when the register side
-  sends it again, at most 15 ``core_clk`` plus 4 ``reg_clk`` periods
-  (312.5 ns) after ``core_rst_n`` rises,
+  sends it again, at most 12 ``core_clk`` plus 4 ``reg_clk`` periods
+  (290 ns) after ``core_rst_n`` rises,
 - keeps SRAM contents. Header templates and producer state rows are used as
   they are. Because the time restarts at 0, a kept state row's next due time
   is stale, so software writes every state row again after a core reset. The
@@ -981,12 +977,13 @@ finishes a table request that it has taken without answering it, and then
 takes the reset configuration, so the supervisor, filter and producer are
 disabled until software writes them again.
 
-A configuration write or a mailbox request that meets a register ring reset
-is used by the core only if the core sampled its values complete. The core
-samples the held configuration or the request, and uses them three
-``core_clk`` cycles later only if it has not seen the register side in reset
-in the meantime. When the reset reaches the core within those three cycles,
-the core keeps its configuration and takes no request.
+A register ring reset never changes the held configuration or a mailbox
+request while the core takes it. The register side's reset clears them right
+after a ``reg_clk`` edge, and the core takes them at most five ``core_clk``
+periods (37.5 ns) after the edge that flips their toggle, within one
+``reg_clk`` period. A reset at the toggle's own edge reaches the core as the
+register side's reset state one synchronizer stage ahead of the toggle, so
+the core takes nothing.
 
 Register 0x07 of release 1.1 follows these rules like the rest of the
 configuration:

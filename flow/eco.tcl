@@ -54,6 +54,14 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 set pins_before [dict create]
 foreach net [routed_signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
 
+# A round run again after GRT-0183 (flow/eco_rounds.sh) halves the layer
+# adjustments, which leaves the incremental route more room, and routes the
+# clock nets that the router named without their rule.
+if {[info exists ::env(ECO_PLAIN_NETS)]} {
+  foreach {layer adjustment} {Metal2 0.33 Metal3 0.25 Metal4 0.08 Metal5 0.08} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -start_incremental
 
 # REPAIR, CLOCK LEAVES OR A FUNCTIONAL CHANGE
@@ -128,7 +136,6 @@ foreach net [routed_signal_nets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
   odb::dbWire_destroy $wire
-  # A round run again after GRT-0183 routes these clock nets without their rule
   if {[info exists ::env(ECO_PLAIN_NETS)] && [$net getName] in $::env(ECO_PLAIN_NETS)} {
     $net setNonDefaultRule NULL
   }

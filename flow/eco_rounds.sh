@@ -46,17 +46,26 @@ undo() {
 # The ECO of one round. OpenROAD's incremental global route can stop with
 # GRT-0183 just after it has given up the non-default rule of a congested
 # clock net (GRT-0273), as the narrow outline did in run r15. The round is
-# then run once more with those nets routed without the rule from the start.
+# then run again, at most twice, with every net so named routed without the
+# rule from the start and with lower layer adjustments (flow/eco.tcl).
 eco() {
   local spef=$PWD/build/signoff/$variant-eco$(($1 - 1))/parasitics
   local eco_log=build/flow/$variant/logs/ihp-sg13g2/ovar_dlr/$variant/5_4_eco_$1.log
-  make eco-$variant ECO_ROUND=$1 ECO_SPEF_DIR=$spef && return 0
-  grep -q "GRT-0183" $eco_log || return 1
-  local nets=$(grep -o "Disabled NDR (to reduce congestion) for net: [^ ]*" $eco_log | awk '{print $NF}' | sort -u | tr '\n' ' ')
-  [ -n "$nets" ] || return 1
-  echo "$variant round $1: GRT-0183, run again with no non-default rule on $nets" | tee -a $log
-  cp $eco_log $eco_log.grt0183
-  make eco-$variant ECO_ROUND=$1 ECO_SPEF_DIR=$spef ECO_PLAIN_NETS="$nets"
+  local nets=""
+  for attempt in 1 2 3; do
+    if [ -z "$nets" ]; then
+      make eco-$variant ECO_ROUND=$1 ECO_SPEF_DIR=$spef && return 0
+    else
+      make eco-$variant ECO_ROUND=$1 ECO_SPEF_DIR=$spef ECO_PLAIN_NETS="$nets" && return 0
+    fi
+    grep -q "GRT-0183" $eco_log || return 1
+    cp $eco_log $eco_log.attempt$attempt
+    nets=$( (echo $nets | tr ' ' '\n'; grep -o "Disabled NDR (to reduce congestion) for net: [^ ]*" $eco_log | awk '{print $NF}') \
+      | grep . | sort -u | tr '\n' ' ')
+    [ -n "$nets" ] || return 1
+    echo "$variant round $1: GRT-0183, run again with no non-default rule on $nets" | tee -a $log
+  done
+  return 1
 }
 
 mkdir -p build/signoff

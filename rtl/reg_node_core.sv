@@ -105,35 +105,11 @@ module reg_node_core (
   end
 
   // CONFIGURATION CAPTURE
-  // A register reset clears the held values at once, and the core sees it
-  // two cycles later. The values are therefore staged and used only after
-  // three more cycles in which the register side stayed out of reset.
-  logic        cfg_seen;
-  logic        cfg_staged;
-  logic [1:0]  cfg_wait;
-  logic [2:0]  stage_control;
-  logic [47:0] stage_mac;
-  logic [8:0]  stage_interval;
-  logic [15:0] stage_timeout;
-  logic [7:0]  stage_age;
-  logic [7:0]  stage_precedence;
-
-  always_ff @(posedge clk) begin
-    if (live && cfg_delayed != cfg_seen) begin
-      stage_control <= held_control;
-      stage_mac <= held_mac;
-      stage_interval <= held_interval;
-      stage_timeout <= held_timeout;
-      stage_age <= held_age;
-      stage_precedence <= held_precedence;
-    end
-  end
+  logic cfg_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_seen <= 1'b0;
-      cfg_staged <= 1'b0;
-      cfg_wait <= 2'd0;
       cfg_supervisor_en <= 1'b0;
       cfg_filter_en <= 1'b0;
       cfg_producer_en <= 1'b0;
@@ -144,39 +120,28 @@ module reg_node_core (
       cfg_precedence <= 8'd0;
     end else if (!live) begin
       cfg_seen <= cfg_delayed;
-      cfg_staged <= 1'b0;
     end else if (cfg_delayed != cfg_seen) begin
       cfg_seen <= cfg_delayed;
-      cfg_staged <= 1'b1;
-      cfg_wait <= 2'd0;
-    end else if (cfg_staged) begin
-      if (cfg_wait == 2'd2) begin
-        cfg_staged <= 1'b0;
-        cfg_supervisor_en <= stage_control[0];
-        cfg_filter_en <= stage_control[1];
-        cfg_producer_en <= stage_control[2];
-        cfg_mac <= stage_mac;
-        cfg_interval_us <= stage_interval;
-        cfg_timeout_us <= stage_timeout;
-        cfg_age_limit <= stage_age;
-        cfg_precedence <= stage_precedence;
-      end else begin
-        cfg_wait <= cfg_wait + 2'd1;
-      end
+      cfg_supervisor_en <= held_control[0];
+      cfg_filter_en <= held_control[1];
+      cfg_producer_en <= held_control[2];
+      cfg_mac <= held_mac;
+      cfg_interval_us <= held_interval;
+      cfg_timeout_us <= held_timeout;
+      cfg_age_limit <= held_age;
+      cfg_precedence <= held_precedence;
     end
   end
 
   // MAILBOX EXECUTION
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     MBX_IDLE,
-    MBX_CHECK,
     MBX_ISSUE,
     MBX_WAIT,
     MBX_LOCAL
   } mbx_state_t;
 
   mbx_state_t mbx_state;
-  logic [1:0] check_wait;
   logic       req_seen;
   logic       resync;
   logic [63:0] status_value;
@@ -196,13 +161,10 @@ module reg_node_core (
   end
 
   // While the register side is in reset, or was during this transfer, the
-  // toggle copies follow the request toggle instead of answering it. A
-  // request is sampled and then checked like the configuration, because a
-  // register reset clears its fields without warning.
+  // toggle copies follow the request toggle instead of answering it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbx_state <= MBX_IDLE;
-      check_wait <= 2'd0;
       req_seen <= 1'b0;
       ack_toggle <= 1'b0;
       resync <= 1'b1;
@@ -225,20 +187,12 @@ module reg_node_core (
             tbl_req_write <= mbx_write;
             tbl_req_target <= mbx_target;
             tbl_req_addr <= mbx_addr;
-            check_wait <= 2'd0;
-            mbx_state <= MBX_CHECK;
-          end
-        end
-        MBX_CHECK: begin
-          if (!live) begin
-            mbx_state <= MBX_IDLE;
-          end else if (check_wait != 2'd2) begin
-            check_wait <= check_wait + 2'd1;
-          end else if (tbl_req_target == 2'd3) begin
-            mbx_state <= MBX_LOCAL;
-          end else begin
-            tbl_req_valid <= 1'b1;
-            mbx_state <= MBX_ISSUE;
+            if (mbx_target == 2'd3) begin
+              mbx_state <= MBX_LOCAL;
+            end else begin
+              tbl_req_valid <= 1'b1;
+              mbx_state <= MBX_ISSUE;
+            end
           end
         end
         MBX_ISSUE: begin

@@ -71,12 +71,12 @@ reason = "mailbox response, loaded by the core at the edge that toggles its ackn
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_ring.mbx_write", "u_regs.u_ring.mbx_wdata", "u_regs.u_ring.mbx_addr", "u_regs.u_ring.mbx_target"]
-reason = "mailbox request, held by the register side while its request toggle is in flight and sampled on the synchronized toggle. A register reset clears it without warning, so the core issues a sampled request only after three more cycles in which the synchronized register-side reset state stayed inactive"
+reason = "mailbox request, held by the register side while its request toggle is in flight and taken on the synchronized toggle at most five core_clk periods (37.5 ns) after the toggle's reg_clk edge. A register reset clears it only right after a reg_clk edge, so either a full period (50 ns) after the toggle, when it has been taken, or at the toggle's own edge, when the register side's reset state reaches the core one stage ahead of the toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_ring.held_timeout", "u_regs.u_ring.held_mac", "u_regs.u_ring.held_interval", "u_regs.u_ring.held_control", "u_regs.u_ring.held_age", "u_regs.u_ring.held_precedence"]
-reason = "static configuration, held while the configuration toggle is in flight and staged on the synchronized toggle. A register reset clears it without warning, so the core uses the staged values only after three more cycles in which the synchronized register-side reset state stayed inactive"
+reason = "static configuration, held while the configuration toggle is in flight and taken on the synchronized toggle at most five core_clk periods (37.5 ns) after the toggle's reg_clk edge. A register reset clears it only right after a reg_clk edge, so either a full period (50 ns) after the toggle, when it has been taken, or at the toggle's own edge, when the register side's reset state reaches the core one stage ahead of the toggle"
 
 # HAND-OFF VIEWS
 # The committed LEF and Liberty views against those that make views-VARIANT
