@@ -21,8 +21,8 @@ views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
 
 Every measured figure below is of release 1.0 and comes from run r12, which
 built the final layouts of both revisions at the outline below, and each
-table names the run. What release 1.1 changes for the top is given under
-Release 1.1. At narrow, r12 added one ECO stage after the timing ECO that
+table names the run. What releases 1.1 and 1.3 change for the top is given
+under Releases. At narrow, r12 added one ECO stage after the timing ECO that
 moved three clock leaf buffers (see Clock). The views of r12 are the ones
 committed under ``views/base/`` and ``views/narrow/`` and checked with the
 make targets named here. Both revisions
@@ -480,7 +480,7 @@ release  commit    content
 1.0      b47d2a6   the first release, run r12
 1.1      9d398e8   register 0x07, SUPERVISOR_PRECEDENCE, as an ECO on the 1.0
                    layouts, run r13
-1.3      «C13»     the function of 1.1 with two repairs, laid out anew, run r15
+1.3      none yet  the function of 1.1 with two repairs, laid out anew (in progress)
 =======  ========  ==============================================================
 
 Release 1.1 adds register 0x07, SUPERVISOR_PRECEDENCE (read and write, reset
@@ -502,11 +502,12 @@ Release 1.3 mends two faults that 1.0 and 1.1 share:
   read ends with error and MBX_RDATA as it was, or without error and the
   entry (Ovar-DLR specification, Resets, and Ovar-DLR interface, Mailbox).
 
-For the top, 1.3 has the ports, pin positions, layers and outline of 1.0 and
-1.1, and the constraints of both modes and the port budgets are unchanged. It
-is a new layout, so its timing views, netlist and SPEF are new, and a top
-that takes 1.3 times the block with them. The figures of this document are
-those of 1.3.
+For the top, 1.3 keeps the ports, pin positions, layers and outline of 1.0
+and 1.1, and the constraints of both modes and the port budgets. Its first
+layout (run r15) gave a LEF equal to 1.0's at base. It is a new layout, so
+its timing views, netlist and SPEF are new, and a top that takes 1.3 times
+the block with them. No 1.3 layout is signed off yet, and the figures of
+this document remain those of release 1.0 (run r12).
 
 Open
 ----

@@ -90,5 +90,14 @@ s2,base,1.2 spare plan with 0.2 ns late guard: no net in reach for island g22 (F
 s2,narrow,1.2 spare plan with 0.2 ns late guard: no net in reach for island g23 (FLW-1230); stopped,,,,,,,,
 s3,base,1.2 spare plan with wire at 0.6 ps/um: early-side risk; stopped before routing,,,,,,,,
 s3,narrow,1.2 spare plan with wire at 0.6 ps/um: early-side risk; stopped before routing,,,,,,,,
-r14,base,make signoff from clean clone (1bbb5d4; restarted at 86e9235): 1.0 layout to GDS in 4 h 24 min; still running,,,,,,,,
-r14,narrow,make signoff from clean clone (1bbb5d4; restarted at 86e9235): 1.0 layout to GDS; 1.0 sign-off stopped by memory killer,,,,,,,,
+r14,base,make signoff from clean clone (1bbb5d4; restarted at 86e9235): 1.0 layout to GDS in 4 h 24 min; stopped when the machine was replaced (build folder lost),,,,,,,,
+r14,narrow,make signoff from clean clone (1bbb5d4; restarted at 86e9235): 1.0 layout to GDS; 1.0 sign-off stopped by memory killer; build folder lost with the machine,,,,,,,,
+r15,base,global route (GRT-0183 after repair; stopped),,,,,,,,
+r15,base,global route with full-route fallback (flow estimate),0.10,0.00,0.10,0,,,,
+r15,base,routed before the ECO (sign-off extraction),-0.20,,0.00,0,0,,,
+r15,narrow,routed before the ECO (sign-off extraction),-0.64,,0.04,0,0,,,
+r15,narrow,ECO round 1 (GRT-0183 in the incremental route; undone),,,,,,,,
+r15,narrow,ECO round 1 with two clock nets plain (sign-off extraction; worse; undone),-1.43,,0.09,0,,,,
+r15,base,after ECO round 1 (sign-off extraction),0.04,,0.07,0,0,1584982,82559,50.53
+r15,base,sign-off by hand on 1.0's committed views (29 passed; rebuilt failed),0.04,0.00,0.07,0,0,1584982,82559,50.53
+r15,narrow,final after round 0 (setup missed; utilization own script),-0.64,,0.04,0,0,1581759,82880,55.31
