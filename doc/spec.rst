@@ -1042,9 +1042,9 @@ shift    1                1                  both 40 ns (25 MHz)
 =======  ===============  =================  =====================================
 
 - Every flop is a scan flop. There are eight chains, stitched by location
-  after global placement: seven ``core_clk`` chains of 1,838 and 1,839 flops
-  and one ``reg_clk`` chain of 300 flops (13,169 flops in all, run r15, at
-  both outlines). No chain ends on a synchronizer's first stage. Release 1.0
+  after global placement: seven ``core_clk`` chains of 1,824 and 1,825 flops
+  and one ``reg_clk`` chain of 300 flops (13,071 flops in all, placement of
+  run r16, at both outlines). No chain ends on a synchronizer's first stage. Release 1.0
   has 13,034 flops in chains of 1,818 to 1,823 and 292 (run r12).
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.

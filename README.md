@@ -76,9 +76,9 @@ Closed for 1.3:
 - The RTL repairs and their directed cases, with the testbench's reference
   model placing learns in the two ways in slot order.
 - The specification and interface state the rules that the repairs
-  deliver, and the figures and outcomes that their review found missing
-  (frame length, in-flight bound, mailbox fields, producer timing, beacon
-  and learn rules, register ring start-up).
+  deliver, and the figures and outcomes that were wrong or missing (frame
+  length, in-flight bound, mailbox fields, producer timing, beacon and
+  learn rules, register ring start-up).
 - The flow survives OpenROAD's GRT-0183: the global-route stage routes
   every net again after a failed incremental route (`flow/global_route.tcl`),
   and an ECO round that stops with it runs again with the clock nets that
@@ -102,8 +102,8 @@ Open for 1.3:
   already in the rows that the source read sees. No proof was run.
 - The full-row cases of `test=forward` pass on the 1.1 RTL too, so they
   guard the ordering rule and not the repair.
-- The testbench's longest frame is 379 words, while the interface now gives
-  the longest legal frame as 380 words (1,518 bytes).
+- The testbench's longest frame is 379 words, while the interface gives the
+  longest legal frame as 380 words (1,518 bytes).
 - `test=resets` fails with `+seed` 2, 3 and 4 ("reset meant for word N comes
   at word M"), on the 1.1 bench as well. The bench's runs use their fixed
   seeds.
