@@ -1273,11 +1273,19 @@ module ovar_dlr_tb;
       report_error($sformatf("connection %0d reads %016h %s, expected invalid", index, entry, when));
   endtask
 
+  // MBX_STATUS once busy has cleared, or after 20 reads
+  task automatic mailbox_done(output logic [31:0] status);
+    int polls = 0;
+    do begin
+      regs.read(REG_MBX_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 20);
+  endtask
+
   // A connection table write of entry 3 cut by a core reset offset core cycles after MBX_CMD byte 6
   task automatic mailbox_reset_case(int offset, bit error_due, bit read_after, bit prepared = 1'b0);
     logic [31:0] status;
     logic [63:0] entry;
-    int polls = 0;
     if (!prepared) begin
       regs.write(REG_MBX_ADDR, 32'd3);
       regs.write(REG_MBX_WDATA_HI, {1'b1, 7'h0, 24'd5000});
@@ -1292,10 +1300,7 @@ module ovar_dlr_tb;
         core_reset_pulse(CORE_RESET_MIN_NS);
       end
     join
-    do begin
-      regs.read(REG_MBX_STATUS, status);
-      polls++;
-    end while (status[0] && polls < 20);
+    mailbox_done(status);
     if (status[0] || (error_due && !status[1]))
       report_error($sformatf("core reset %0d cycles into a table write: MBX_STATUS %0h", offset, status));
     regs.high_known = 1'b0;
@@ -2142,7 +2147,6 @@ module ovar_dlr_tb;
     logic [31:0] high;
     logic [31:0] low;
     logic [63:0] expected;
-    int polls = 0;
     mailbox_retry(1'b0, TARGET_TEMPLATES, 201, 64'h0, entry);
     if (entry != {32'h0, TEMPLATE_OLD})
       report_error($sformatf("template 201 reads %016h before a read under a core reset", entry));
@@ -2157,10 +2161,7 @@ module ovar_dlr_tb;
         core_reset_pulse(CORE_RESET_MIN_NS);
       end
     join
-    do begin
-      regs.read(REG_MBX_STATUS, status);
-      polls++;
-    end while (status[0] && polls < 20);
+    mailbox_done(status);
     regs.read(REG_MBX_RDATA_HI, high);
     regs.read(REG_MBX_RDATA_LO, low);
     expected = {32'h0, status[1] ? TEMPLATE_OLD : TEMPLATE_NEW};
