@@ -101,3 +101,8 @@ r15,narrow,ECO round 1 with two clock nets plain (sign-off extraction; worse; un
 r15,base,after ECO round 1 (sign-off extraction),0.04,,0.07,0,0,1584982,82559,50.53
 r15,base,sign-off by hand on 1.0's committed views (29 passed; rebuilt failed),0.04,0.00,0.07,0,0,1584982,82559,50.53
 r15,narrow,final after round 0 (setup missed; utilization own script),-0.64,,0.04,0,0,1581759,82880,55.31
+r16,base,routed before the ECO (sign-off extraction),-0.47,,0.05,0,0,,,
+r16,base,after ECO round 1 (sign-off extraction),-0.04,,0.10,0,0,,,
+r16,narrow,routed before the ECO (sign-off extraction),-0.46,,0.06,0,0,,,
+r16,narrow,ECO round 1 (GRT-0183; run again with clknet_0_u_regs.u_ring.bank_clk plain and halved adjustments),,,,,,,,
+r16,narrow,after ECO round 1 (sign-off extraction),0.05,,0.06,0,0,,,
