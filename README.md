@@ -58,7 +58,7 @@ At the commit of this README:
 | mailbox repair | in `rtl/`, directed case fails on the 1.1 RTL (19 of 49 offsets) and passes | `test=mailbox` |
 | held configuration and mailbox request under a register reset | no change needed at the specified clocks; crossing reasons say why | `test=dlr` register-reset case, passes on the 1.1 RTL and on 1.3; fails on 1.1 only with a 25 ns `reg_clk` |
 | function checks (bench, coverage, mutants) | pass: lines 99.15%, branches 98.22%, mutants 28 of 30 and 20 of 20 in control logic, 26.3 s of simulation for the ten runs | `make ci` on a clean clone at a093cf5 |
-| layout of both outlines | r16 running from a093cf5 | run record r15 for the first attempt |
+| layout of both outlines | r16 from a093cf5, still running: narrow closed in ECO round 1 (setup +0.045 ns, hold +0.060 ns), base stopped at -0.036 ns after round 1 (round 2 read -0.078 ns and was undone) | runs table, r16 rows; run record r15 for the first attempt |
 | `signoff run --record` and `--release`, own scripts | not run on a 1.3 layout | |
 | `signoff/pending` | empty | |
 
@@ -91,10 +91,17 @@ Open for 1.3:
 
 - Layout and sign-off of both outlines (r16), the views, the own scripts,
   the release runs and the views check at a top. The committed views are
-  still 1.0's and must be replaced by `make views-commit` before r16's
+  still 1.0's and must be replaced by `make views-commit` before the
   sign-off stage.
-- The ECO retry with plain clock nets and halved adjustments was tried in
-  its two parts on r15's narrow layout, never as a whole.
+- Base setup in r16: the one failing path after the ECO rounds is the
+  forwarding engine's lookup compare, `u_fwd.capture_who[1]` to
+  `u_fwd.match_hit0` (-0.036 ns), the path that was thinnest in 1.0
+  (+0.020 ns). The new comparison of the three ports' source addresses
+  loads the same `req_src` wires that the compare's key mux reads, which we
+  take to be the cause. This is not yet shown from the path's report.
+- The ECO retry with plain clock nets and halved adjustments served r16's
+  narrow round 1 (GRT-0183, then `clknet_0_u_regs.u_ring.bank_clk` plain).
+  It is one data point.
 - Two mutants of the fixed draw survive. One is the ageing write-back of 1.0
   (it needs simulated seconds). The other inverts `port_step == STEP_SRC`
   in the new forwarding logic, which by our reading changes nothing: the
