@@ -169,7 +169,8 @@ the flow through placement of the base outline, then `signoff run --early`
 on the placed database and the floorplan check. Each own check also runs
 once on a planted fault and must fail there. On a clean clone with an
 empty HOME it passed in 12 minutes 8 seconds at commit a093cf5, beside the
-placement of run r16.
+placement of run r16, and in 12 minutes 26 seconds at 1d80fe3, beside its
+ECO rounds.
 
 `make signoff` builds and signs off both outlines and ends with the release
 runs and the views check, as a chain of stages. Each stage keeps its
