@@ -29,9 +29,10 @@ routed 1.0 layouts of both outlines, with the same pins and outline. Release
 1.3 has the function of 1.1 and mends two faults of its RTL: a learn that
 lost the address another port had just learned into the same row, and a
 core reset at the end of a mailbox read that corrupted the response while
-the register side was taking it. It is laid out anew at both outlines, with the same pins and
-outline. This specification describes 1.3. Where 1.0 differs, it names the
-release, and what it says of 1.1 holds for 1.3 as well.
+the register side was taking it. It is laid out anew at both outlines, with
+the same pins and outline. This specification describes 1.3. Where 1.0
+differs, it names the release, and what it says of 1.1 holds for 1.3 as
+well.
 
 Clocks, level and parameters
 ----------------------------
@@ -1044,8 +1045,9 @@ shift    1                1                  both 40 ns (25 MHz)
 - Every flop is a scan flop. There are eight chains, stitched by location
   after global placement: seven ``core_clk`` chains of 1,824 and 1,825 flops
   and one ``reg_clk`` chain of 300 flops (13,071 flops in all, placement of
-  run r16, at both outlines). No chain ends on a synchronizer's first stage. Release 1.0
-  has 13,034 flops in chains of 1,818 to 1,823 and 292 (run r12).
+  run r16, at both outlines). No chain ends on a synchronizer's first stage.
+  Release 1.0 has 13,034 flops in chains of 1,818 to 1,823 and 292 (run
+  r12).
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
   flops directly in test.
 - Clock gates (``clock_gate``) sit on each CAM entry (ID, timeout and valid)
