@@ -29,7 +29,7 @@ commit b47d2a6, run r12).
 
 Release 1.3, in progress, has the function of 1.1 and mends two faults of
 its RTL. It is a new layout of both outlines from one synthesis, run r16,
-which had not ended when this README was written. No 1.3 layout is signed
+whose layouts were built but not yet signed off. No 1.3 layout is signed
 off yet. The repairs are in `rtl/`, which now holds the 1.1 RTL with
 register 0x07 folded in:
 
@@ -58,9 +58,10 @@ At the commit of this README:
 | mailbox repair | in `rtl/`, directed case fails on the 1.1 RTL (19 of 49 offsets) and passes | `test=mailbox` |
 | held configuration and mailbox request under a register reset | no change needed at the specified clocks; crossing reasons say why | `test=dlr` register-reset case, passes on the 1.1 RTL and on 1.3; fails on 1.1 only with a 25 ns `reg_clk` |
 | function checks (bench, coverage, mutants) | pass: lines 99.15%, branches 98.22%, mutants 28 of 30 and 20 of 20 in control logic, 26.3 s of simulation for the ten runs | `make ci` on a clean clone at a093cf5 |
-| layout of both outlines | r16 from a093cf5, still running: narrow closed in ECO round 1 (setup +0.045 ns, hold +0.060 ns), base stopped at -0.036 ns after round 1 (round 2 read -0.078 ns and was undone) | runs table, r16 rows; run record r15 for the first attempt |
+| layout of both outlines | r16 from a093cf5, stopped before its sign-off stages: narrow closed in ECO round 1 (setup +0.045 ns, hold +0.060 ns), base stopped at -0.036 ns after round 1 (round 2 read -0.078 ns and was undone), in `signoff/pending` | run record r16; r15 for the first attempt |
+| utilization (own script) | base 50.34%, narrow 55.20%, both inside their windows | r16 final layouts |
 | `signoff run --record` and `--release`, own scripts | not run on a 1.3 layout | |
-| `signoff/pending` | empty | |
+| `signoff/pending` | base setup at the slow corner (-0.036 ns, r16) | |
 
 Run r15 laid out an earlier form of the repair, which also staged the
 configuration and checked a sampled mailbox request against a register
