@@ -5,7 +5,7 @@ include scripts/scripts.mk
 include scripts/views.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow \
-	release release-base release-narrow views-checks clean
+	release release-base release-narrow views-checks final-views final-views-base final-views-narrow clean
 
 # CI: the function checks beside the flow through global placement
 ci:
@@ -33,11 +33,13 @@ clean:
 
 # SIGN-OFF (outside CI)
 # Both outlines from synthesis to GDS, then ECO rounds on sign-off's
-# extraction until its figures stop improving. The full sign-off runs once both
-# layouts are final, because the narrow revision is compared with the base's
-# final layout. The own scripts run whatever the verdict, and the target then
-# fails with the sign-off run that failed. Last come the release bars and the
-# views check at a top.
+# extraction until its figures stop improving, a round for clock leaves near
+# the slew limit and a last round for a layout that still misses setup
+# (flow/eco_fix.sh). The full sign-off runs once both layouts are final,
+# because the narrow revision is compared with the base's final layout. The
+# own scripts run whatever the verdict, and the target then fails with the
+# sign-off run that failed. Last come the release bars and the views check at
+# a top.
 #
 # Each stage keeps its databases and a stamp of its inputs' content
 # (flow/stage.sh), so make signoff started again continues from the last
@@ -63,13 +65,22 @@ layout-base layout-narrow: layout-%:
 	flow/stage.sh finish-$* route-$* "" $(MAKE) finish-stage-$*
 	flow/stage.sh eco-rounds-$* finish-$* "$(ECO_INPUTS)" $(MAKE) eco-rounds-stage-$*
 	flow/stage.sh eco-clock-$* eco-rounds-$* "$(CLOCK_INPUTS)" $(MAKE) eco-clock-stage-$*
-	flow/stage.sh gds-$* eco-clock-$* "" $(MAKE) gds-$*
+	flow/stage.sh eco-fix-$* eco-clock-$* "$(FIX_INPUTS)" $(MAKE) eco-fix-stage-$*
+	flow/stage.sh gds-$* eco-fix-$* "" $(MAKE) gds-$*
 
 # The views are built first, so that sign-off compares them with the
-# committed ones (make views-commit after a change of layout). The narrow
-# revision's pins are compared with the base's final layout.
-signoff-base signoff-narrow: signoff-%:
+# committed ones. After a change of layout, make final-views builds both
+# layouts and their views, and make views-commit copies the views into the
+# tree, ahead of make signoff. The narrow revision's pins are compared with
+# the base's final layout.
+final-views:
+	$(MAKE) -k -j2 layout-base layout-narrow
+	$(MAKE) -k -j2 final-views-base final-views-narrow
+
+final-views-base final-views-narrow: final-views-%:
 	flow/stage.sh views-$* gds-$* "$(VIEWS_INPUTS)" $(MAKE) views-$*
+
+signoff-base signoff-narrow: signoff-%: final-views-%
 	flow/stage.sh signoff-$* "views-$* gds-base" "$(SIGNOFF_INPUTS) views/$*/*" \
 	  signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*
 

@@ -12,7 +12,8 @@ BASE_NETLIST = $(FLOW_BUILD)/base/$(FLOW_RESULTS)/base/1_2_yosys.v
 
 .PHONY: check-constraints-matched timing-base timing-narrow synth floorplan-base floorplan-narrow place-base place-narrow place check-floorplan check-floorplan-fails clean-flow \
 	cts-base cts-narrow grt-base grt-narrow route-base route-narrow \
-	eco-base eco-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow eco-clock-base eco-clock-narrow
+	eco-base eco-narrow views finish-base finish-narrow gds-base gds-narrow eco-rounds-base eco-rounds-narrow eco-clock-base eco-clock-narrow \
+	eco-fix-base eco-fix-narrow
 
 # SRAM VIEWS
 SRAM_LIB_DIR = $(FLOW_BUILD)/sram_libs
@@ -74,6 +75,9 @@ eco-rounds-base eco-rounds-narrow: eco-rounds-%:
 eco-clock-base eco-clock-narrow: eco-clock-%:
 	flow/eco_clock.sh $*
 
+eco-fix-base eco-fix-narrow: eco-fix-%:
+	flow/eco_fix.sh $*
+
 # STAGES OF MAKE SIGNOFF
 # The input files of each stage, for its stamp (flow/stage.sh). A stage's
 # stamp also holds those of the stages before it, so each list names only what
@@ -86,6 +90,7 @@ CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree_trunk.tcl flow/c
 GRT_INPUTS = flow/global_route.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
 CLOCK_INPUTS = flow/eco_clock.sh flow/eco_clock.tcl flow/clock_leaves.tcl
+FIX_INPUTS = flow/eco_fix.sh flow/eco_fix.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_netlist.tcl
 # runs/signoff.csv is what a sign-off stage records, not one of its inputs.
 SIGNOFF_INPUTS = signoff/ovar_dlr.toml signoff/ovar_dlr_narrow.toml signoff/ovar_dlr.limits.toml signoff/pending \
@@ -94,7 +99,8 @@ SIGNOFF_INPUTS = signoff/ovar_dlr.toml signoff/ovar_dlr_narrow.toml signoff/ovar
 variant_results = $(FLOW_BUILD)/$(1)/$(FLOW_RESULTS)/$(1)
 
 .PHONY: synth-fresh place-fresh-base place-fresh-narrow finish-stage-base finish-stage-narrow \
-	eco-rounds-stage-base eco-rounds-stage-narrow eco-clock-stage-base eco-clock-stage-narrow
+	eco-rounds-stage-base eco-rounds-stage-narrow eco-clock-stage-base eco-clock-stage-narrow \
+	eco-fix-stage-base eco-fix-stage-narrow
 
 # A stage that runs again starts from the stage before, so what it left
 # behind is removed first and ORFS finds nothing up to date.
@@ -132,6 +138,18 @@ eco-clock-stage-base eco-clock-stage-narrow: eco-clock-stage-%:
 	fi
 	rm -rf $(call variant_results,$*)/5_route.before_clock.odb build/signoff/$*-clock*
 	flow/eco_clock.sh $*
+	cp $(call variant_results,$*)/5_route.odb $(call variant_results,$*)/5_route.clock.odb
+
+# A layout that the clock-leaf stage left before this file kept no copy, and
+# its routed database is then the stage's result.
+eco-fix-stage-base eco-fix-stage-narrow: eco-fix-stage-%:
+	[ -f $(call variant_results,$*)/5_route.clock.odb ] || \
+	  cp $(call variant_results,$*)/5_route.odb $(call variant_results,$*)/5_route.clock.odb
+	if [ -f $(call variant_results,$*)/5_route.before_fix.odb ]; then \
+	  cp $(call variant_results,$*)/5_route.clock.odb $(call variant_results,$*)/5_route.odb && $(MAKE) finish-$*; \
+	fi
+	rm -rf $(call variant_results,$*)/5_route.before_fix.odb build/signoff/$*-fix*
+	flow/eco_fix.sh $*
 
 # A name in the constraints that matches nothing only warns in the flow, so its
 # logs are searched for those warnings.

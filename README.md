@@ -187,16 +187,21 @@ synthesis, placement, the clock tree, global and detailed routing, the
 finish stage, the ECO rounds (`flow/eco_rounds.sh` with `flow/eco.tcl`, on
 sign-off's extraction until its figures stop improving, at most three), the
 clock-leaf stage (`flow/eco_clock.sh`, which moves leaf buffers whose clock
-pins reach 130 ps at the typical corner), GDS, the hand-off views,
+pins reach 130 ps at the typical corner), the fix stage (`flow/eco_fix.sh`
+with `flow/eco_fix.tcl`, only on a layout that still misses setup: on the
+paths within 0.3 ns of failing, an inverter or buffer that a one-drive gate
+reaches as its only load over more than 50 fF of wire goes next to that gate
+at drive 8), GDS, the hand-off views,
 `signoff run --record` (the narrow revision through
 `signoff/ovar_dlr_narrow.toml`, which keeps the base's west, east and south
 pins), the own scripts (utilization, insertion delay and skew, scan flush,
 reset check, narrow pins), `signoff run --release` for both outlines, two
 at a time because one sign-off run takes up to 10 GB, and the views check
 at a top (`make views-checks`). After a change of layout, `make
-views-commit` must be committed before the sign-off stage, because sign-off
-compares the committed views with the rebuilt ones. The command runs
-outside CI.
+final-views` builds both layouts and their views, and what `make
+views-commit` then copies must be committed before the sign-off stage,
+because sign-off compares the committed views with the rebuilt ones. The
+command runs outside CI.
 
 `runs/signoff.csv` is written by `signoff run --record` (r12, both outlines)
 and holds the figures that the check `record` compares later runs with.
@@ -212,7 +217,8 @@ sign-off timing.
 
 Other targets: `make place-base`, `make cts-base`, `make grt-base`,
 `make route-base`, `make finish-base`, `make eco-rounds-base`,
-`make eco-clock-base`, `make gds-base` (and the same for narrow), `make timing-base`,
+`make eco-clock-base`, `make eco-fix-base`, `make gds-base` (and the same
+for narrow), `make timing-base`,
 `make check-floorplan`, `make reset-xcheck`, `make compare-pins`,
 `make scan-flush`, `make clock-tree`, `make utilization`,
 `make pin-table-base`, `make picture-base`, `make model`. The targets of
