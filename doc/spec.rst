@@ -84,9 +84,9 @@ output goes straight into a register clocked like the SRAM. Clock gates are
 ``reset_sync``.
 
 The block is about 80,000 placed cells, 2.5 times the planned 32,000. The
-routed base layout of run r12 holds 81,686 cells (1.565 mm2 of cell area,
-fill excluded), among them 13,034 scan flops and the clock tree, repair and
-antenna cells. ``CONN_COUNT`` is 24, the lowest legal value, and the
+routed base layout of release 1.3 (run r16) holds 82,174 cells (1.574 mm2
+of cell area, fill excluded), among them 13,071 scan flops and the clock
+tree, repair and antenna cells. ``CONN_COUNT`` is 24, the lowest legal value, and the
 outline follows the measured cell area (Ovar-DLR floorplan and clocking).
 
 Frame classes
