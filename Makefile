@@ -52,7 +52,7 @@ signoff:
 	flow/stage.sh synth "" "$(SYNTH_INPUTS)" $(MAKE) synth-fresh
 	$(MAKE) $(SRAM_LIBS)
 	$(MAKE) -k -j2 layout-base layout-narrow
-	$(MAKE) -k -j2 signoff-base signoff-narrow; status=$$?; \
+	$(MAKE) -k signoff-base signoff-narrow; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; \
 	$(MAKE) release || status=1; exit $$status
 
@@ -85,11 +85,13 @@ signoff-base signoff-narrow: signoff-%: final-views-%
 	  signoff run $(SIGNOFF_$*) -D variant=$* --record --out build/signoff/$*
 
 # RELEASE
-# Both configurations again with --release after their --record runs, two at
-# a time because one sign-off run takes up to 10 GB, then the views check at a
-# top on both outlines' views.
+# Both configurations again with --release after their --record runs, then
+# the views check at a top on both outlines' views. Sign-off runs go one at a
+# time: with its DRC running, one run holds up to 9 GB in its own process and
+# about 13 GB in its DRC processes, and in r16 two runs side by side ran the
+# machine out of its 47 GB, which killed the narrow run.
 release:
-	$(MAKE) -k -j2 release-base release-narrow; status=$$?; \
+	$(MAKE) -k release-base release-narrow; status=$$?; \
 	$(MAKE) views-checks || status=1; exit $$status
 
 release-base release-narrow: release-%:
