@@ -6,8 +6,8 @@ and every fault they could show with a concrete failing case was fixed in the
 plan (R1 to R13). A second reading found five hazards that became the design
 rules of the specification (D1 to D5). Writing the specification turned up
 further faults (S1 to S6), the first placements and layouts two more (F1,
-F2) and the testbench one (T1). Closure of the routed layouts found six
-classes of sign-off miss, each traced to a cause in the flow (C1 to C6). The
+F2) and the testbench one (T1). Closure of the routed layouts found seven
+classes of sign-off miss, each traced to a cause in the flow (C1 to C7). The
 release 1.1 change (register 0x07, made as an ECO on the 1.0 layouts) had a
 reading of its own, which found five faults in its plan (E1 to E5). The
 release 1.2 spare cells had one too, whose five findings are numbered S1 to
@@ -441,6 +441,24 @@ model that covers each row, and says plainly what is not yet covered.
      - Run r12: at narrow the three leaves moved and 5 nets were routed
        again, and the clock-pin slew fell to 109.1 ps with setup unchanged
        (+0.072 ns) and hold +0.026 ns. At base nothing was listed (74.1 ps).
+   * - C7
+     - In r16 the ECO rounds left base setup at -0.036 ns on the forwarding
+       engine's lookup compare. On the path a one-drive gate of the key mux
+       (a22oi_1) reached its only load, an inverter 320 um away, over 90 fF
+       and took 0.94 ns; the ECO's timing repair could not buffer the
+       inverter's net (RSZ-0075), and a second round made setup worse.
+     - high
+     - A last ECO stage (``flow/eco_fix.sh`` with ``flow/eco_fix.tcl``) runs
+       only on a layout that still misses setup on sign-off's extraction. On
+       the paths within 0.3 ns of failing, an inverter or buffer that a
+       one-drive gate reaches as its only load over more than 50 fF goes next
+       to that gate at drive 8, so that the strong cell drives the long
+       wire. The round is undone unless sign-off's slack, electrical and
+       clock groups then pass.
+     - Run record r16: two such loads moved at base (an inv_4 and a buf_2),
+       4 signal nets routed again, setup -0.036 to +0.0215 ns and hold
+       +0.0584 ns, then SIGNOFF PASS at base. Narrow met setup (+0.045 ns)
+       and was left as it was.
    * - E1
      - An ECO that routes again only the nets with a new pin leaves the clock
        trunk and ribs (which carry a width and spacing rule) and nets with a

@@ -19,25 +19,25 @@ views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
   ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``),
 - ``func.sdc`` and ``shift.sdc``, the constraints of the two modes.
 
-Every measured figure below is of release 1.0 and comes from run r12, which
+Every measured figure below is of release 1.3 and comes from run r16, which
 built the final layouts of both revisions at the outline below, and each
 table names the run. What releases 1.1 and 1.3 change for the top is given
-under Releases. At narrow, r12 added one ECO stage after the timing ECO that
-moved three clock leaf buffers (see Clock). The views of r12 are the ones
-committed under ``views/base/`` and ``views/narrow/`` and checked with the
-make targets named here. Both revisions
-pass sign-off in full, and both pass ``signoff run --release`` on the same
-layouts:
+under Releases. At base, r16 ended with a fix stage that moved an inverter
+and a buffer of the forwarding engine next to their drivers (see Open). The
+views of r16 are the ones committed under ``views/base/`` and
+``views/narrow/`` and checked with the make targets named here. Both
+revisions pass sign-off in full, and both pass ``signoff run --release`` on
+the same layouts:
 
 ====================================  =====  ===============================  ===============================
-figure (r12, full sign-off)           limit  base                             narrow
+figure (r16, full sign-off)           limit  base                             narrow
 ====================================  =====  ===============================  ===============================
 verdict                                      PASS                             PASS
 release verdict                              PASS                             PASS
-setup, func, slow / typical / fast    0      +0.020 / +1.803 / +2.567 ns      +0.072 / +1.829 / +2.569 ns
-hold, func, slow / typical / fast     0      +0.244 / +0.167 / +0.100 ns      +0.239 / +0.129 / +0.026 ns
-setup, shift, slow / typical / fast   0      +20.072 / +24.021 / +26.175 ns   +19.753 / +23.945 / +26.224 ns
-hold, shift, slow / typical / fast    0      +0.170 / +0.113 / +0.054 ns      +0.239 / +0.129 / +0.026 ns
+setup, func, slow / typical / fast    0      +0.022 / +1.828 / +2.597 ns      +0.045 / +1.785 / +2.557 ns
+hold, func, slow / typical / fast     0      +0.241 / +0.146 / +0.058 ns      +0.223 / +0.118 / +0.060 ns
+setup, shift, slow / typical / fast   0      +21.197 / +24.608 / +26.494 ns   +21.757 / +25.062 / +26.832 ns
+hold, shift, slow / typical / fast    0      +0.241 / +0.146 / +0.058 ns      +0.223 / +0.118 / +0.060 ns
 DRC (kit deck), LVS                   clean  clean, clean                     clean, clean
 ====================================  =====  ===============================  ===============================
 
@@ -57,22 +57,22 @@ divided by 0.55 and by the width, on the row grid (Ovar-DLR floorplan and
 clocking, Outline).
 
 =========================================  ======================  ======================
-r12 (final layouts)                        base                    narrow
+r16 (final layouts)                        base                    narrow
 =========================================  ======================  ======================
 core                                       2,919.84 x 1,946.70 um  2,919.84 x 1,776.60 um
 die                                        2,940.00 x 1,968.12 um  2,940.00 x 1,798.02 um
 north band given up                                                170.10 um
-placed cells (no fill)                     81,686                  81,958
-standard-cell area                         1,564,826 um2           1,567,778 um2
-utilization, cells and SRAMs               50.18%                  55.04%
+placed cells (no fill)                     82,174                  82,377
+standard-cell area                         1,573,977 um2           1,576,538 um2
+utilization, cells and SRAMs               50.34%                  55.20%
 =========================================  ======================  ======================
 
 The core's lower left corner is at (10.08, 11.34) um in both revisions, and
 the die ends 10.08 um beyond the core on the east and north sides. Closure
-ended within 0.1% of the cell area that the outline was sized for (1,482 um2
-less at base, 1,470 um2 more at narrow), so utilization ends at 50.18% and
-55.04%, inside the half-point band of our own check (``make utilization``,
-which passed at both revisions in r12).
+ended within 0.7% of the cell area that the outline was sized for (7,669 um2
+more at base, 10,230 um2 more at narrow), so utilization ends at 50.34% and
+55.20%, inside the half-point band of our own check (``make utilization``,
+which passed at both revisions in r16).
 
 Pins
 ----
@@ -94,7 +94,7 @@ south  ``core_clk``, ``core_rst_n``, scan          20     Metal4  clock and rese
 The halves of the west and east edges are those of the narrow core's height,
 so the west, east and south pins sit at exactly the same positions in both
 revisions. The 20 north pins keep their order and their x positions and move
-down with the north edge by the north band, 170.10 um. In r12 ``make
+down with the north edge by the north band, 170.10 um. In r16 ``make
 compare-pins`` found the 20 north pins of the final databases moved
 straight down by 170.10 um with their order, layer and spacing kept, and
 sign-off's ``frozen`` check of the narrow revision found its west, east and
@@ -104,53 +104,51 @@ The position of every pin is in generated tables,
 `Ovar-DLR pins, base outline <pins_base.rst>`_ and
 `Ovar-DLR pins, narrow outline <pins_narrow.rst>`_, which ``make
 pin-table-base`` and ``make pin-table-narrow`` write from the LEF of the
-views. Both tables come from the r12 LEFs.
+views. Both tables come from the r12 LEFs, which the r16 LEFs equal.
 
 Clock
 -----
 
 ``core_clk`` enters on the south edge at the southwest corner (Metal4, pin
-centre 30.24 um from the die's west edge in r12), next to the root of the
+centre 30.24 um from the die's west edge), next to the root of the
 block's tree. A buffered trunk runs east along the south band to a spine
 that runs north, and ribs feed taps in the channels and strips (Ovar-DLR
 floorplan and clocking, Clock). ``reg_clk`` enters at the centre of the north
 edge and has its own small tree.
 
 ==============================================  =======  ========================  ========================
-figure (r12, final layouts)                     limit    base                      narrow
+figure (r16, final layouts)                     limit    base                      narrow
 ==============================================  =======  ========================  ========================
-insertion delay, latest sink, slow              3.0 ns   2.433 ns                  2.374 ns
-skew, every register and SRAM, slow             0.6 ns   0.559 ns                  0.437 ns
-mean arrival at the registers, ``core_clk``,             2.096 / 1.350 / 0.937 ns  2.068 / 1.323 / 0.912 ns
+insertion delay, latest sink, slow              3.0 ns   2.556 ns                  2.413 ns
+skew, every register and SRAM, slow             0.6 ns   0.531 ns                  0.488 ns
+mean arrival at the registers, ``core_clk``,             2.177 / 1.398 / 0.967 ns  2.074 / 1.328 / 0.917 ns
 slow / typical / fast
-mean arrival at the registers, ``reg_clk``,              1.105 / 0.724 / 0.503 ns  1.128 / 0.734 / 0.506 ns
+mean arrival at the registers, ``reg_clk``,              1.169 / 0.763 / 0.531 ns  1.134 / 0.736 / 0.505 ns
 slow / typical / fast
-skew at the port registers, slow                0.5 ns   0.329 ns                  0.219 ns
-clock-pin slew, typical                         150 ps   74 ps                     109 ps
+skew at the port registers, slow                0.5 ns   0.270 ns                  0.227 ns
+clock-pin slew, typical                         150 ps   77 ps                     50 ps
 ==============================================  =======  ========================  ========================
 
 The first two rows are from our own script (``make clock-tree``) on
 sign-off's extraction with the 5% derates, and the others from sign-off. At
-base the skew is 41 ps inside its limit, set by the ungated registers, whose
-sinks lie between 1.874 and 2.433 ns. The port budgets below count from the
+base the skew is 69 ps inside its limit, set by the ungated registers, whose
+sinks lie between 2.025 and 2.556 ns. The port budgets below count from the
 mean arrival at the block's registers, so the top must clock its own
 registers that exchange data with the block that much later than the
 block's clock pin. In other words, the top's tree treats the ``core_clk`` pin
-as a sink that already has 2.10 ns (base) or 2.07 ns (narrow) of insertion
+as a sink that already has 2.18 ns (base) or 2.07 ns (narrow) of insertion
 delay at the slow corner and balances it against the top's port registers,
-and the same holds for ``reg_clk`` with 1.10 ns (base) or 1.13 ns (narrow).
+and the same holds for ``reg_clk`` with 1.17 ns (base) or 1.13 ns (narrow).
 The Liberty views carry the block's tree as minimum and maximum clock tree
 paths on both clock pins, so a tree builder that reads them can do this
 balancing. The requirements hold the block's insertion delay
 within 3.0 ns so that it matches the neighbouring blocks.
 
-At narrow the tree builder had left three leaf buffers of the input buffer's
-length registers 436 to 471 um from the registers they drive, and their leaf
-wire took the clock-pin slew to 175.6 ps at the typical corner. An ECO stage
-after the timing ECO (``make eco-clock-narrow``) placed each of them at the
-centre of its clock pins and routed their nets again, which brought the slew
-down to 109.1 ps (Run r12: one command from a clean checkout, Clock-pin slew
-at narrow). The same stage found nothing to move at base.
+An ECO stage after the timing ECO (``make eco-clock-base``,
+``eco-clock-narrow``) places each leaf buffer whose clock pins reach 130 ps
+at the typical corner at the centre of those pins and routes its nets again.
+In r16 it found none at either revision (76.9 ps at base, 50.2 ps at
+narrow).
 
 Port timing
 -----------
@@ -191,8 +189,8 @@ driving each clock port and 20 fF on every output.
 
 The two SDC files source sign-off's SDC helper (``sdc.tcl`` of the sign-off
 installation) for ``at_mean_arrival``, so a top that reads them needs that
-file. The hand-off netlist holds the antenna diodes (183 at base and 204 at
-narrow in r12), because sign-off's SPEF names their pins. A netlist without
+file. The hand-off netlist holds the antenna diodes (225 at base and 220 at
+narrow in r16), because sign-off's SPEF names their pins. A netlist without
 them loses the extracted wire beyond any diode that sits in series on a net,
 and in r12 that made a flat STA 69 ps optimistic on ``host_tx_valid`` at
 narrow (Run r12: top-level check of the narrow views, host_tx_valid). A top
@@ -257,80 +255,81 @@ one in the slow view. ``make views-top-fails`` runs the check on base views
 with the fast view replaced by the slow one and one output's arcs made
 0.2 ns later, on a GDS with one TopMetal2 line, and with the flow's netlist,
 which lacks the diodes, in place of the hand-off one, and it must fail on
-each. In r12 it failed on each (19 failed items on the damaged views, the
+each. In r16 it failed on each (19 failed items on the damaged views, the
 TopMetal2 shape, and the diode pins that the SPEF names and the netlist
 lacks).
 
-On the r12 views, with the hand-off netlists that keep the diodes, both
-revisions pass. The largest difference is 27 ps at base and 25 ps at narrow,
-on ``reg_out_valid`` and ``reg_out_data[7]`` at the slow corner. The diodes
-play no part in it, because these outputs had the same arrival from the
-flow's diode-free netlist as from the layout database. In r11 we put this
-difference down to the clock port's net, which has two loads, where the
-reference takes the driving cell's delay to the later one, and it was not
-traced again in r12. The slow rows give setup and the latest clock-to-output,
-the fast rows hold and the earliest clock-to-output. All figures are in ns.
+On the r16 views, with the hand-off netlists that keep the diodes, both
+revisions pass. The largest difference is 30 ps at base and 24 ps at narrow,
+on ``reg_out_valid`` and ``reg_out_data[7]`` at the slow corner. In r11 and
+r12, where these two outputs showed 25 to 27 ps, the diodes played no part
+in it, because the outputs had the same arrival from the flow's diode-free
+netlist as from the layout database. We put this difference down to the
+clock port's net, which has two loads, where the reference takes the driving
+cell's delay to the later one; it was not traced. The slow rows give setup
+and the latest clock-to-output, the fast rows hold and the earliest
+clock-to-output. All figures are in ns.
 
 =====================  ===============  ======  ======  ========  ========  ==========
 port                   figure           corner  view    sign-off  OCV term  difference
 =====================  ===============  ======  ======  ========  ========  ==========
-**base (r12)**
-``ring0_rx_valid``     setup            slow    0.378   0.597     0.218     -0.001
-``ring0_rx_valid``     hold             fast    0.387   0.458     0.072     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.708  -0.552    0.155     -0.001
-``ring1_rx_data[31]``  hold             fast    0.476   0.539     0.063     +0.001
-``host_rx_valid``      setup            slow    0.886   1.138     0.251     -0.001
-``host_rx_valid``      hold             fast    0.359   0.432     0.074     +0.001
-``host_tx_ready``      setup            slow    0.340   0.536     0.195     -0.001
-``host_tx_ready``      hold             fast    0.529   0.583     0.055     +0.001
-``reg_in_valid``       setup            slow    8.089   8.581     0.481     -0.011
-``reg_in_valid``       hold             fast    -0.853  -0.783    0.080     +0.010
-``reg_in_data[0]``     setup            slow    4.636   4.957     0.310     -0.011
-``reg_in_data[0]``     hold             fast    -0.924  -0.852    0.083     +0.010
-``ring0_rx_ready``     clock-to-output  slow    3.889   3.888               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.457   1.456               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.912   2.913               -0.000
-``ring1_tx_data[31]``  clock-to-output  fast    1.134   1.134               +0.000
-``host_tx_valid``      clock-to-output  slow    3.230   3.234               -0.003
-``host_tx_valid``      clock-to-output  fast    1.248   1.247               +0.001
-``host_rx_ready``      clock-to-output  slow    3.859   3.858               +0.001
-``host_rx_ready``      clock-to-output  fast    1.433   1.432               +0.001
-``reg_out_valid``      clock-to-output  slow    4.710   4.683               +0.027
-``reg_out_valid``      clock-to-output  fast    1.774   1.772               +0.002
-``reg_out_data[7]``    clock-to-output  slow    4.700   4.673               +0.027
-``reg_out_data[7]``    clock-to-output  fast    1.770   1.768               +0.002
-**narrow (r12)**
-``ring0_rx_valid``     setup            slow    0.432   0.651     0.218     -0.001
-``ring0_rx_valid``     hold             fast    0.330   0.401     0.072     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.138  0.052     0.190     -0.001
-``ring1_rx_data[31]``  hold             fast    0.372   0.441     0.070     +0.001
-``host_rx_valid``      setup            slow    0.614   0.838     0.231     +0.007
-``host_rx_valid``      hold             fast    0.326   0.401     0.070     -0.005
-``host_tx_ready``      setup            slow    0.700   0.911     0.210     -0.001
-``host_tx_ready``      hold             fast    0.502   0.556     0.055     +0.001
-``reg_in_valid``       setup            slow    8.327   8.837     0.502     -0.007
-``reg_in_valid``       hold             fast    -0.802  -0.728    0.083     +0.010
-``reg_in_data[0]``     setup            slow    3.983   4.277     0.285     -0.008
-``reg_in_data[0]``     hold             fast    -0.714  -0.646    0.079     +0.010
-``ring0_rx_ready``     clock-to-output  slow    3.533   3.531               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.326   1.325               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.730   2.730               -0.000
-``ring1_tx_data[31]``  clock-to-output  fast    1.062   1.062               +0.000
-``host_tx_valid``      clock-to-output  slow    2.827   2.826               +0.001
-``host_tx_valid``      clock-to-output  fast    1.065   1.064               +0.001
-``host_rx_ready``      clock-to-output  slow    3.692   3.692               +0.001
-``host_rx_ready``      clock-to-output  fast    1.373   1.373               +0.001
-``reg_out_valid``      clock-to-output  slow    4.989   4.964               +0.025
-``reg_out_valid``      clock-to-output  fast    1.860   1.858               +0.003
-``reg_out_data[7]``    clock-to-output  slow    4.828   4.803               +0.025
-``reg_out_data[7]``    clock-to-output  fast    1.815   1.812               +0.003
+**base (r16)**
+``ring0_rx_valid``     setup            slow    0.527   0.768     0.240     -0.001
+``ring0_rx_valid``     hold             fast    0.340   0.418     0.079     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.920  -0.756    0.164     -0.001
+``ring1_rx_data[31]``  hold             fast    0.556   0.624     0.068     +0.001
+``host_rx_valid``      setup            slow    0.779   1.026     0.246     -0.001
+``host_rx_valid``      hold             fast    0.245   0.325     0.082     +0.001
+``host_tx_ready``      setup            slow    0.295   0.491     0.195     -0.001
+``host_tx_ready``      hold             fast    0.551   0.610     0.059     +0.001
+``reg_in_valid``       setup            slow    6.952   7.399     0.436     -0.010
+``reg_in_valid``       hold             fast    -0.817  -0.746    0.083     +0.012
+``reg_in_data[0]``     setup            slow    4.000   4.297     0.286     -0.011
+``reg_in_data[0]``     hold             fast    -0.773  -0.705    0.080     +0.012
+``ring0_rx_ready``     clock-to-output  slow    3.951   3.950               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.464   1.463               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.852   2.852               -0.001
+``ring1_tx_data[31]``  clock-to-output  fast    1.122   1.122               -0.000
+``host_tx_valid``      clock-to-output  slow    2.946   2.945               +0.001
+``host_tx_valid``      clock-to-output  fast    1.118   1.117               +0.001
+``host_rx_ready``      clock-to-output  slow    3.746   3.745               +0.001
+``host_rx_ready``      clock-to-output  fast    1.404   1.403               +0.001
+``reg_out_valid``      clock-to-output  slow    5.207   5.177               +0.030
+``reg_out_valid``      clock-to-output  fast    1.929   1.927               +0.002
+``reg_out_data[7]``    clock-to-output  slow    4.843   4.813               +0.030
+``reg_out_data[7]``    clock-to-output  fast    1.830   1.828               +0.002
+**narrow (r16)**
+``ring0_rx_valid``     setup            slow    0.390   0.608     0.218     -0.001
+``ring0_rx_valid``     hold             fast    0.385   0.455     0.071     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.766  -0.607    0.159     -0.000
+``ring1_rx_data[31]``  hold             fast    0.506   0.572     0.066     +0.000
+``host_rx_valid``      setup            slow    0.653   0.885     0.230     -0.001
+``host_rx_valid``      hold             fast    0.378   0.449     0.071     +0.001
+``host_tx_ready``      setup            slow    0.442   0.633     0.190     -0.001
+``host_tx_ready``      hold             fast    0.509   0.562     0.054     +0.001
+``reg_in_valid``       setup            slow    6.438   6.851     0.405     -0.008
+``reg_in_valid``       hold             fast    -0.725  -0.660    0.076     +0.011
+``reg_in_data[0]``     setup            slow    3.279   3.536     0.248     -0.009
+``reg_in_data[0]``     hold             fast    -0.757  -0.690    0.078     +0.012
+``ring0_rx_ready``     clock-to-output  slow    3.528   3.527               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.335   1.335               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.813   2.813               +0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.091   1.090               +0.000
+``host_tx_valid``      clock-to-output  slow    2.919   2.918               +0.001
+``host_tx_valid``      clock-to-output  fast    1.098   1.097               +0.001
+``host_rx_ready``      clock-to-output  slow    3.730   3.729               +0.001
+``host_rx_ready``      clock-to-output  fast    1.392   1.391               +0.001
+``reg_out_valid``      clock-to-output  slow    4.887   4.863               +0.023
+``reg_out_valid``      clock-to-output  fast    1.835   1.832               +0.003
+``reg_out_data[7]``    clock-to-output  slow    5.090   5.066               +0.024
+``reg_out_data[7]``    clock-to-output  fast    1.893   1.890               +0.003
 =====================  ===============  ======  ======  ========  ========  ==========
 
 The chip top must add each input's OCV term to the view's setup and hold
 values, as extra margin on the paths that end at the block's inputs. On the
-ports compared here the term is 0.155 to 0.251 ns of setup and 0.055 to
-0.074 ns of hold on ``core_clk`` inputs, and 0.285 to 0.502 ns of setup and
-0.079 to 0.083 ns of hold on ``reg_clk`` inputs (r12). The term grows with
+ports compared here the term is 0.159 to 0.246 ns of setup and 0.054 to
+0.082 ns of hold on ``core_clk`` inputs, and 0.248 to 0.436 ns of setup and
+0.076 to 0.083 ns of hold on ``reg_clk`` inputs (r16). The term grows with
 the input's data path and the capture clock's latency, so the other inputs
 were not measured and can differ. The outputs need no such term.
 
@@ -378,7 +377,7 @@ Power
 The block has VDD and VSS only. Its supply pins are TopMetal1 straps, 2.2 um
 wide, that run north-south across the whole core at a 75.6 um pitch for each
 net, with VDD and VSS alternating 37.8 um apart (38 VDD and 39 VSS straps in
-r12). The block leaves TopMetal2 to the top, which reaches the straps from
+r16). The block leaves TopMetal2 to the top, which reaches the straps from
 its own TopMetal2 grid through TopVia2. The LEF blocks Metal1 to TopMetal1
 over the whole die, so nothing of the top may cross the block below
 TopMetal2.
@@ -389,27 +388,27 @@ with OpenROAD's power grid commands (stripes 10 um wide, 40 um apart, at a
 100 um pitch for each net) and join it to the block's TopMetal1 supply pins
 with a macro grid that has only the TopMetal1 to TopMetal2 connection. The
 check fails unless every strap of each supply pin gets a TopVia2 of its own
-net, and it measures the TM2.bR spacing of the grid itself. With the r12
-views and with the 1.1 views every strap was reached, 38 VDD and 39 VSS at
-both revisions, with at least 17 vias on each strap. The whole-die TopMetal1
+net, and it measures the TM2.bR spacing of the grid itself. With the r16
+views every strap was reached, 38 VDD and 39 VSS at both revisions, with at
+least 19 vias on each strap at base and 17 at narrow. The whole-die TopMetal1
 obstruction of the LEF did not stop the vias, but a chip-level router's view
 of the vias' TopMetal1 enclosure against that obstruction was not tried. The
 top of this check has no ring, pads or IR analysis, and its stripe plan is
 the check's own, not a chip-top plan.
 
 =====================================  ================  ================
-figure (r12, sign-off)                 base              narrow
+figure (r16, sign-off)                 base              narrow
 =====================================  ================  ================
-power, workload, typical corner, func  154.1 mW          154.3 mW
-static IR drop, VDD                    0.117% (1.40 mV)  0.165% (1.98 mV)
-static IR drop, VSS                    0.139% (1.67 mV)  0.125% (1.50 mV)
+power, workload, typical corner, func  153.9 mW          154.8 mW
+static IR drop, VDD                    0.143% (1.72 mV)  0.239% (2.87 mV)
+static IR drop, VSS                    0.118% (1.41 mV)  0.117% (1.41 mV)
 =====================================  ================  ================
 
 The requirements set a static IR drop of 3% per rail and share that limit
 between the levels of a hierarchy, because their drops add. The block takes
-at most 0.165% of the 1.2 V supply from its TopMetal1 pins to its cells (VDD
-at narrow), which is under 6% of the limit. The top's grid and supply pads
-may therefore drop up to 2.83% at the block's pins at the workload's power.
+at most 0.239% of the 1.2 V supply from its TopMetal1 pins to its cells (VDD
+at narrow), which is under 8% of the limit. The top's grid and supply pads
+may therefore drop up to 2.76% at the block's pins at the workload's power.
 
 Scan
 ----
@@ -421,22 +420,21 @@ location after placement, so their lengths follow the layout and differ
 between the revisions:
 
 ======  ============  ============================  ============================  ===========================================
-chain   clock         flops, base (r12)             flops, narrow (r12)           ports
+chain   clock         flops, base (r16)             flops, narrow (r16)           ports
 ======  ============  ============================  ============================  ===========================================
-0 to 6  ``core_clk``  1,823 (chain 0), 1,818        1,821 (chains 0 and 3),       ``scan_in[N]`` and ``scan_out[N]``, under
-                      (chain 1), 1,821 (chain 3),   1,820 (chains 1, 2, 4, 5      the chain's seventh of the south edge
-                      1,820 (chains 2, 4, 5 and 6)  and 6)
-7       ``reg_clk``   292                           292                           ``scan_in[7]`` and ``scan_out[7]``, at the
+0 to 6  ``core_clk``  1,825 (chains 0, 2 and 4),    1,825 (chains 0, 2 and 4),    ``scan_in[N]`` and ``scan_out[N]``, under
+                      1,824 (chains 1, 3, 5 and 6)  1,824 (chains 1, 3, 5 and 6)  the chain's seventh of the south edge
+7       ``reg_clk``   300                           300                           ``scan_in[7]`` and ``scan_out[7]``, at the
                                                                                   centre of the south edge
 ======  ============  ============================  ============================  ===========================================
 
-That is 13,034 scan flops in each revision, and one load takes 1,823 shift
-cycles (72.9 us) at base and 1,821 (72.8 us) at narrow. ``scan_en`` and
-``scan_mode`` sit at the centre of the south edge. The scan ports have a
-10 ns budget against the mean clock arrival in ``shift``. ``make
-scan-flush`` shifts a pattern through every chain of the final netlist, and
-it passed at both revisions in r12. Capture (``scan_mode`` = 1,
-``scan_en`` = 0) is not a timed mode of sign-off.
+That is 13,071 scan flops in each revision, and one load takes 1,825 shift
+cycles (73.0 us) at both revisions. ``scan_en`` and ``scan_mode`` sit at the
+centre of the south edge. The scan ports have a 10 ns budget against the
+mean clock arrival in ``shift``. ``make scan-flush`` shifts a pattern
+through every chain of the final netlist, and it passed at both revisions in
+r16. Capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a timed mode of
+sign-off.
 
 Clock-path slew and TopMetal2 spacing
 -------------------------------------
@@ -448,15 +446,15 @@ The requirements ask for two rules that depend on the design.
   at every corner and mode. Neither ``constraints/func.sdc`` nor
   ``constraints/shift.sdc`` sets any ``set_max_transition``, so the rule does
   not apply. ``make clock-tree`` says the same in its log ("the constraints
-  set no set_max_transition -clock_path, not checked", r12). Sign-off still
+  set no set_max_transition -clock_path, not checked", r16). Sign-off still
   checks the slew at every clock pin at the typical corner against 150 ps
-  (74 ps and 109 ps in r12).
+  (77 ps and 50 ps in r16).
 - TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
   by side for over 50 um (the kit's TM2.bR), power straps and rings
   included. The block draws no TopMetal2, so the rule does not apply to it.
   ``make views-top-base`` and ``make views-top-narrow`` count the shapes on
   TopVia2 (GDS layer 133) and TopMetal2 (GDS layer 134) in each revision's
-  ``6_final.gds`` and fail on any, and they found none in r12. Sign-off's
+  ``6_final.gds`` and fail on any, and they found none in r16. Sign-off's
   routing figures also give 0 um of TopMetal2 wire at both revisions. The
   rule does apply to the top's own TopMetal2 straps over the block.
 
@@ -464,12 +462,12 @@ Committed views
 ---------------
 
 We commit the LEF and the three Liberty views of each revision of release
-1.0 under ``views/VARIANT/`` with ``make views-commit``, which copies them
+1.3 under ``views/VARIANT/`` with ``make views-commit``, which copies them
 from ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
 Liberty view gets a first comment line that names it as generated. The
-committed views are those of r12, and sign-off's ``rebuilt`` check found
-them equal to the views built from the r12 layouts at both revisions.
+committed views are those of r16, and sign-off's ``rebuilt`` check found
+them equal to the views built from the r16 layouts at both revisions.
 
 Releases
 --------
@@ -480,7 +478,7 @@ release  commit    content
 1.0      b47d2a6   the first release, run r12
 1.1      9d398e8   register 0x07, SUPERVISOR_PRECEDENCE, as an ECO on the 1.0
                    layouts, run r13
-1.3      none yet  the function of 1.1 with two repairs, laid out anew (in progress)
+1.3      749e85c   the function of 1.1 with two repairs, laid out anew, run r16
 =======  ========  ==============================================================
 
 Release 1.1 adds register 0x07, SUPERVISOR_PRECEDENCE (read and write, reset
@@ -503,21 +501,26 @@ Release 1.3 mends two faults that 1.0 and 1.1 share:
   entry (Ovar-DLR specification, Resets, and Ovar-DLR interface, Mailbox).
 
 For the top, 1.3 keeps the ports, pin positions, layers and outline of 1.0
-and 1.1, and the constraints of both modes and the port budgets. Its first
-layout (run r15) gave a LEF equal to 1.0's at base. It is a new layout, so
-its timing views, netlist and SPEF are new, and a top that takes 1.3 times
-the block with them. No 1.3 layout is signed off yet, and the figures of
-this document remain those of release 1.0 (run r12).
+and 1.1, and the constraints of both modes and the port budgets. Its LEFs
+equal 1.0's at both revisions. It is a new layout, so its timing views,
+netlist and SPEF are new, and a top that takes 1.3 times the block with
+them. The clock's insertion delay at base is 0.12 ns longer than in 1.0
+(2.556 ns), and the mean arrivals that the top balances against are 0.08 ns
+later at base (see Clock).
 
 Open
 ----
 
-- The narrow revision passes hold at the fast corner by 26 ps (+0.026 ns,
-  ``func`` and ``shift``) in r12, on ``u_ibuf.front_len[36]`` to
-  ``u_ibuf.front_len[38]`` (scan data input). The clock ECO made that
-  capture register later, and it is the thinnest margin of the run.
-- The base revision passes setup at the slow corner by 20 ps (+0.020 ns,
-  ``func``) in r12, on the forwarding engine's lookup compare, which leaves
-  little margin for a change to its layout or its extraction.
-- The 25 to 27 ps difference on ``reg_out_valid`` and ``reg_out_data[7]`` in
-  the check of the timing views was not traced in r12.
+- The base revision passes setup at the slow corner by 22 ps (+0.0215 ns,
+  ``func``) in r16, on the forwarding engine's lookup compare,
+  ``u_fwd.capture_who[1]`` to ``u_fwd.match_hit0``, which leaves little
+  margin for a change to its layout or its extraction. The compare's key
+  mux reaches its gates over long wires, and the final ECO stage
+  (``flow/eco_fix.sh``) gave two of its bits a drive 8 inverter or buffer
+  next to their drivers (run record r16).
+- Hold at the fast corner is the thinnest margin of both revisions in r16:
+  +0.058 ns at base (``u_producer.conn_id[12]`` to ``u_producer.dst_ip[11]``)
+  and +0.060 ns at narrow (``u_ring1_queue.u_lane_a.read_addr[1]`` to its
+  SRAM).
+- The 23 to 30 ps difference on ``reg_out_valid`` and ``reg_out_data[7]`` in
+  the check of the timing views was not traced.

@@ -1,5 +1,7 @@
 # Two more buffers on the first core_clk net that already drives eight pins,
-# as a spare leaf hung on a full net would be.
+# as a spare leaf hung on a full net would be. Antenna diodes are not counted,
+# as the check does not count them: in r16 the first net with eight input
+# pins had a diode among them, and two more buffers left it at the limit.
 set queue [list [[$block findBTerm core_clk] getNet]]
 set full ""
 while {[llength $queue] && $full eq ""} {
@@ -7,8 +9,9 @@ while {[llength $queue] && $full eq ""} {
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    incr loads
     set inst [$iterm getInst]
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    incr loads
     if {[string match sg13g2_buf* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm X] getNet] }
   }
   if {$loads >= 8} { set full $net }

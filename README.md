@@ -10,7 +10,7 @@ data back at each connection's RPI. The block is one flat level, `ovar_dlr`,
 with 15 SRAMs, and is built at two outlines from one netlist: `base` (50%
 utilization) and `narrow` (a north band given up, 55%).
 
-![base outline, routed (r12, release 1.0)](runs/r12_base_routed.png)
+![base outline, routed (r16, release 1.3)](runs/r16_base_routed.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan and clocking in `doc/floorplan.rst`, the
@@ -21,17 +21,13 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-The current release is 1.1, commit 9d398e8, at which both 1.1
-configurations passed `signoff run --release` on the layouts of run r13. It
-adds register 0x07 (SUPERVISOR_PRECEDENCE), whose value every DLR beacon
-carries in word 6, as an ECO on the routed 1.0 layouts (release 1.0 is
-commit b47d2a6, run r12).
-
-Release 1.3, in progress, has the function of 1.1 and mends two faults of
-its RTL. It is a new layout of both outlines from one synthesis, run r16,
-whose layouts were built but not yet signed off. No 1.3 layout is signed
-off yet. The repairs are in `rtl/`, which now holds the 1.1 RTL with
-register 0x07 folded in:
+The current release is 1.3, commit 749e85c, at which both 1.3
+configurations passed `signoff run --release` on the layouts of run r16 and
+our own scripts passed on them. `signoff run --record` passed there for the
+narrow outline and at 16ac81f for the base, which has the same input to
+every stage. Later commits change no input of any stage. 1.3 has the
+function of release 1.1 and mends two faults of its RTL. It is a new layout
+of both outlines from one synthesis:
 
 - A learn takes the writes issued into its rows since its source lookup
   read them, so two ports that learn two addresses of one row no longer
@@ -41,36 +37,50 @@ register 0x07 folded in:
   no longer changes it while the register side takes it (specification,
   Resets, and interface, Mailbox; `rtl/reg_node_core.sv`).
 
-The 1.1 ECO (`eco/`) and the spare cells of release 1.2 (`spares/`), which
-were put into the 1.1 layouts but never signed off, work on copies of the
-1.0 and 1.1 final databases, which `make signoff` no longer builds. Their
-scripts, patches and configurations stay in the tree, outside the build and
-CI, and run at commit 3d305f3, where `make signoff` builds 1.0, 1.1 and 1.2.
+The held configuration and the held mailbox request were checked for the
+same pattern under a register reset and need no change at the specified
+clocks; the crossing reasons in `signoff/ovar_dlr.toml` say why.
 
-Release 1.3 (in progress)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1 (commit 9d398e8) added register 0x07 (SUPERVISOR_PRECEDENCE) as
+an ECO on the routed 1.0 layouts. Its ECO (`eco/`) and the spare cells of
+release 1.2 (`spares/`), which were put into the 1.1 layouts but never
+signed off, work on copies of the 1.0 and 1.1 final databases, which `make
+signoff` no longer builds. Their scripts, patches and configurations stay
+in the tree, outside the build and CI, and run at commit 3d305f3, where
+`make signoff` builds 1.0, 1.1 and 1.2.
 
-At the commit of this README:
+Release 1.3
+~~~~~~~~~~~
 
-| item | state | run or test |
-|---|---|---|
-| forwarding repair | in `rtl/`, directed case fails on the 1.1 RTL (34 of 36 two-address cases) and passes | `test=forward` |
-| mailbox repair | in `rtl/`, directed case fails on the 1.1 RTL (19 of 49 offsets) and passes | `test=mailbox` |
-| held configuration and mailbox request under a register reset | no change needed at the specified clocks; crossing reasons say why | `test=dlr` register-reset case, passes on the 1.1 RTL and on 1.3; fails on 1.1 only with a 25 ns `reg_clk` |
-| function checks (bench, coverage, mutants) | pass: lines 99.15%, branches 98.22%, mutants 28 of 30 and 20 of 20 in control logic, 26.3 s of simulation for the ten runs | `make ci` on a clean clone at a093cf5 |
-| layout of both outlines | r16 from a093cf5, stopped before its sign-off stages: narrow closed in ECO round 1 (setup +0.045 ns, hold +0.060 ns), base stopped at -0.036 ns after round 1 (round 2 read -0.078 ns and was undone), in `signoff/pending` | run record r16; r15 for the first attempt |
-| utilization (own script) | base 50.34%, narrow 55.20%, both inside their windows | r16 final layouts |
-| `signoff run --record` and `--release`, own scripts | not run on a 1.3 layout | |
-| `signoff/pending` | base setup at the slow corner (-0.036 ns, r16) | |
+Targets of the requirements and our own checks against run r16 (sign-off's
+report unless another source is named):
 
-Run r15 laid out an earlier form of the repair, which also staged the
-configuration and checked a sampled mailbox request against a register
-reset. That part mended nothing at the specified clocks and was taken out
-(run record r15). On r15's layouts the base outline passed every sign-off
-check except `rebuilt` (the committed views were 1.0's), with setup
-+0.045 ns, hold +0.067 ns and 156.4 mW, but our utilization script read
-50.53% against 50.5% at most. The narrow outline's ECO round made setup
-worse (-1.428 ns) and was undone, which left it at -0.639 ns.
+| target | limit | base | narrow | source |
+|---|---|---|---|---|
+| verdict, `--record` and `--release` | SIGNOFF PASS | PASS, PASS | PASS, PASS | `make signoff` |
+| bench, coverage and mutants | sign-off's bars | passed: lines 99.15%, branches 98.22%, mutants 28 of 30, in control logic 20 of 20 | (one RTL) | |
+| setup, func, slow / typical / fast | 0 | +0.022 / +1.828 / +2.597 ns | +0.045 / +1.785 / +2.557 ns | |
+| hold, func, slow / typical / fast | 0 | +0.241 / +0.146 / +0.058 ns | +0.223 / +0.118 / +0.060 ns | |
+| setup and hold, shift, worst corner | 0 | +21.197 and +0.058 ns | +21.757 and +0.060 ns | |
+| `core_clk` period | 7.5 ns (133 MHz) | met | met | |
+| stream rate on every ingress | 1 word a cycle | 1.0 | 1.0 | bench |
+| utilization, cells and SRAMs | 50% and 55%, within 0.5 | 50.34% | 55.20% | own script (`make utilization`) |
+| die area | 5.8 mm2 at most | 5.786 mm2 | 5.286 mm2 | |
+| insertion delay, latest sink, slow | 3.0 ns | 2.556 ns | 2.413 ns | own script (`make clock-tree`) |
+| skew, every register and SRAM, slow | 0.6 ns | 0.531 ns | 0.488 ns | own script (`make clock-tree`) |
+| skew at the port registers, slow | 0.5 ns | 0.270 ns | 0.227 ns | |
+| clock-pin slew, typical | 150 ps | 77 ps | 50 ps | |
+| static IR drop, worst rail | 3% | 0.143% | 0.239% | |
+| DRC (kit deck), LVS | clean | clean, clean | clean, clean | |
+| scan chains flush | every chain | 8 chains, 13,071 flops | 8 chains, 13,071 flops | own script (`make scan-flush`) |
+| four-state reset simulation of the RTL | every control output known | passed (38,952 samples known; the RTL is one for both) | | own script (`make reset-xcheck`) |
+| narrow pins | west, east and south kept, north moved down | | kept; 20 north pins down by 170.10 um | sign-off `frozen`, own script (`make compare-pins`) |
+| power, workload, typical | none | 153.9 mW | 154.8 mW | |
+| views check at a top | every figure within 50 ps, every supply strap reached | passed, 30 ps at most; 77 straps reached | passed, 24 ps at most; 77 straps reached | own script (`make views-checks`) |
+
+`signoff/pending` is empty. The base outline's setup margin, 22 ps, is on
+the forwarding engine's lookup compare, whose key wires the fix stage gave
+a drive 8 inverter and buffer (run record r16).
 
 Closed for 1.3:
 
@@ -80,6 +90,9 @@ Closed for 1.3:
   deliver, and the figures and outcomes that were wrong or missing (frame
   length, in-flight bound, mailbox fields, producer timing, beacon and
   learn rules, register ring start-up).
+- Layout and sign-off of both outlines, the views (`views/`, equal to the
+  rebuilt ones in sign-off's `rebuilt` check; the LEFs are unchanged from
+  1.0), the own scripts, the release runs and the views check at a top.
 - The flow survives OpenROAD's GRT-0183: the global-route stage routes
   every net again after a failed incremental route (`flow/global_route.tcl`),
   and an ECO round that stops with it runs again with the clock nets that
@@ -90,19 +103,6 @@ Closed for 1.3:
 
 Open for 1.3:
 
-- Layout and sign-off of both outlines (r16), the views, the own scripts,
-  the release runs and the views check at a top. The committed views are
-  still 1.0's and must be replaced by `make views-commit` before the
-  sign-off stage.
-- Base setup in r16: the one failing path after the ECO rounds is the
-  forwarding engine's lookup compare, `u_fwd.capture_who[1]` to
-  `u_fwd.match_hit0` (-0.036 ns), the path that was thinnest in 1.0
-  (+0.020 ns). The new comparison of the three ports' source addresses
-  loads the same `req_src` wires that the compare's key mux reads, which we
-  take to be the cause. This is not yet shown from the path's report.
-- The ECO retry with plain clock nets and halved adjustments served r16's
-  narrow round 1 (GRT-0183, then `clknet_0_u_regs.u_ring.bank_clk` plain).
-  It is one data point.
 - Two mutants of the fixed draw survive. One is the ageing write-back of 1.0
   (it needs simulated seconds). The other inverts `port_step == STEP_SRC`
   in the new forwarding logic, which by our reading changes nothing: the
@@ -115,8 +115,13 @@ Open for 1.3:
 - `test=resets` fails with `+seed` 2, 3 and 4 ("reset meant for word N comes
   at word M"), on the 1.1 bench as well. The bench's runs use their fixed
   seeds.
+- The ECO retry with plain clock nets and halved adjustments served once
+  (r16 narrow round 1), and the fix stage once (r16 base). Each is one data
+  point.
 - `flow/global_route.tcl` holds its own copy of the GRT-0183 fallback,
   because it is an input of the global-route stage.
+- Setup at base (+0.022 ns) and hold at both outlines (+0.058 and
+  +0.060 ns at the fast corner) are the thinnest margins.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
@@ -133,8 +138,8 @@ Earlier releases
 | power, typical, base | 154.1 mW | 154.2 mW |
 | scan flops | 13,034 | 13,050 |
 
-Both have the two faults that 1.3 mends. The run records r12 and r13 give
-their full figures, and e1 and e2 those of the 1.1 ECO. Release 1.2 put
+1.0 and 1.1 have the two faults that 1.3 mends. The run records r12 and r13
+give their full figures, and e1 and e2 those of the 1.1 ECO. Release 1.2 put
 spare cells into the 1.1 layouts of both outlines (`spares/`, run record s1
 to s4): every sign-off check that ended on the s4 base layout passed except
 the clock-pin slew (167 ps on two spare flops), and on the s5 base layout
@@ -169,9 +174,8 @@ lock,design,bench,coverage,mutants` and the four-state reset check beside
 the flow through placement of the base outline, then `signoff run --early`
 on the placed database and the floorplan check. Each own check also runs
 once on a planted fault and must fail there. On a clean clone with an
-empty HOME it passed in 12 minutes 8 seconds at commit a093cf5, beside the
-placement of run r16, and in 12 minutes 26 seconds at 1d80fe3, beside its
-ECO rounds.
+empty HOME it passed in 11 minutes 29 seconds at commit 749e85c, beside the
+base outline's sign-off run of r16.
 
 `make signoff` builds and signs off both outlines and ends with the release
 runs and the views check, as a chain of stages. Each stage keeps its
@@ -192,12 +196,12 @@ with `flow/eco_fix.tcl`, only on a layout that still misses setup: on the
 paths within 0.3 ns of failing, an inverter or buffer that a one-drive gate
 reaches as its only load over more than 50 fF of wire goes next to that gate
 at drive 8), GDS, the hand-off views,
-`signoff run --record` (the narrow revision through
+`signoff run --record` (one outline at a time, because two runs side by
+side ran the machine out of memory in r16; the narrow revision through
 `signoff/ovar_dlr_narrow.toml`, which keeps the base's west, east and south
 pins), the own scripts (utilization, insertion delay and skew, scan flush,
-reset check, narrow pins), `signoff run --release` for both outlines, two
-at a time because one sign-off run takes up to 10 GB, and the views check
-at a top (`make views-checks`). After a change of layout, `make
+reset check, narrow pins), `signoff run --release` for both outlines, and
+the views check at a top (`make views-checks`). After a change of layout, `make
 final-views` builds both layouts and their views, and what `make
 views-commit` then copies must be committed before the sign-off stage,
 because sign-off compares the committed views with the rebuilt ones. The
