@@ -18,8 +18,12 @@ finished being kept by its stamp:
   stages, the own scripts and the start of the release stages, stopped by
   hand at 22:53 once ``doc/spec.rst``, an input of the sign-off stages, had
   new cell figures; the views check at a top, already started, went on;
-- at 16ac81f, ``make signoff`` again: both sign-off stages, the own scripts,
-  the release stages and the views check.
+- at 16ac81f, ``make signoff`` again: the base sign-off stage, while the
+  narrow one was killed for memory (see Sign-off), then the own scripts
+  and the base release stage;
+- at 749e85c, ``make signoff``: the narrow sign-off stage, the own scripts
+  and the narrow release stage;
+- at 4dadb5a, ``make signoff``: every stage kept, the own scripts.
 
 No GRT-0183 came in the global-route stages, and both detailed routes ended
 with no violation. From ``build/signoff/VARIANT-eco.log``:
@@ -173,6 +177,10 @@ the limit of 8 and the check passed on it. The damage now counts loads as
 the script does; on the r16 base layout it then took ``clock_tap_18_out``
 to 10 and the script failed as it must (FAIL net clock_tap_18_out drives
 10 clock pins, over 8).
+
+At 4dadb5a, which has that change, ``make signoff`` in the same clone kept
+every stage by its stamp, ran the own scripts and their planted faults
+again, and ended without error (exit 0).
 
 Views check at a top
 --------------------

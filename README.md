@@ -21,13 +21,15 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-The current release is 1.3, commit 749e85c, at which both 1.3
-configurations passed `signoff run --release` on the layouts of run r16 and
-our own scripts passed on them. `signoff run --record` passed there for the
-narrow outline and at 16ac81f for the base, which has the same input to
-every stage. Later commits change no input of any stage. 1.3 has the
-function of release 1.1 and mends two faults of its RTL. It is a new layout
-of both outlines from one synthesis:
+The current release is 1.3, commit 4dadb5a, at which `make signoff` ends
+without error on the layouts of run r16: both 1.3 configurations pass
+`signoff run --record` and `--release`, our own scripts pass on the final
+layouts and fail on each planted fault, and the views check at a top
+passes. The sign-off stages ran at 16ac81f (base `--record`) and at 749e85c
+(narrow `--record`, both `--release`); the commits since change no input of
+any stage, so `make signoff` at 4dadb5a kept them by their stamps. 1.3 has
+the function of release 1.1 and mends two faults of its RTL. It is a new
+layout of both outlines from one synthesis:
 
 - A learn takes the writes issued into its rows since its source lookup
   read them, so two ports that learn two addresses of one row no longer
@@ -100,6 +102,11 @@ Closed for 1.3:
   adjustments (`flow/eco_rounds.sh`, `flow/eco.tcl`).
 - `make signoff` makes the SRAM timing views before the two layouts start,
   which a kept synthesis stage otherwise left to both at once.
+- `make signoff` runs its sign-off and release runs one at a time, since two
+  side by side ran out of memory in r16.
+- The fanout damage of `make clock-tree-fails` counts loads as the clock
+  tree script does, without antenna diodes; on r16 it had stood at the
+  limit and the check had passed on it.
 
 Open for 1.3:
 
