@@ -198,5 +198,5 @@ the slow corner. Every supply strap was reached by its own net: 38 VDD and
 CI
 --
 
-``.ci/run`` on a clean clone at 749e85c with an empty HOME passed in 689 s,
-beside the base outline's sign-off run.
+``.ci/run`` on a clean clone with an empty HOME passed in 689 s at 749e85c,
+beside the base outline's sign-off run, and in 652 s at 991c472.
