@@ -109,5 +109,6 @@ r16,narrow,after ECO round 1 (sign-off extraction),0.05,,0.06,0,0,,,
 r16,base,after ECO round 2 (sign-off extraction; worse; undone),-0.08,,0.10,0,0,,,
 r16,base,after ECO round 1 and the clock-leaf stage (utilization own script; setup missed),-0.04,,0.10,0,0,1573945,82172,50.34
 r16,base,after the fix stage (sign-off extraction),0.02,,0.06,0,0,,,
+r16,narrow,signoff run --record at 16ac81f (killed for memory during DRC beside the base run; no verdict),,,,,,,,
 r16,base,final (signoff run --record at 16ac81f and --release at 749e85c: SIGNOFF PASS; utilization own script),0.02,,0.06,0,0,1573977,82174,50.34
 r16,narrow,final (signoff run --record and --release at 749e85c: SIGNOFF PASS; utilization own script),0.05,,0.06,0,0,1576538,82377,55.20

@@ -1,7 +1,6 @@
 # Two more buffers on the first core_clk net that already drives eight pins,
-# as a spare leaf hung on a full net would be. Antenna diodes are not counted,
-# as the check does not count them: in r16 the first net with eight input
-# pins had a diode among them, and two more buffers left it at the limit.
+# as a spare leaf hung on a full net would be. Loads are counted as the check
+# counts them, without antenna diodes.
 set queue [list [[$block findBTerm core_clk] getNet]]
 set full ""
 while {[llength $queue] && $full eq ""} {
