@@ -7,11 +7,11 @@ ports. Everything but the register ring runs on ``core_clk``. This document
 gives what is seen at these ports and registers. How the block produces it is
 in the Ovar-DLR specification.
 
-Releases 1.0, 1.1 and 1.3 have the same ports. Release 1.0 lacks register
-0x07 and the byte of every beacon that it fills, and the text names the
-release wherever it differs. What the text says of 1.1 holds for 1.3, which
-has the function of 1.1 with the two repairs that the integration notes list
-under Release 1.3.
+This document describes release 1.3. Releases 1.0, 1.1 and 1.3 have the
+same ports. Release 1.0 lacks register 0x07 and the byte of every beacon that
+it fills, and the text names 1.0 wherever it differs in this. Release 1.0
+also has the two faults that 1.3 mends, which the integration notes give
+under Releases.
 
 Top ports
 ---------
@@ -162,7 +162,6 @@ byte  content
   unknown register can't be flagged in it. A write to an unknown or read-only
   register changes nothing, and a read of an unknown register returns zero.
   In 1.0 address 0x07 is unknown, so it reads as zero and ignores writes.
-  In 1.1 it is SUPERVISOR_PRECEDENCE.
 - A packet with an unknown command is not executed.
 - A write takes effect after byte 6 has been received. A packet that ends
   before byte 6 is not executed.
@@ -190,7 +189,7 @@ address  name                   type  reset        content
 0x05     BEACON_TIMEOUT         RW    1960         [15:0] beacon timeout in us
 0x06     AGE_LIMIT              RW    20           [7:0] forwarding age limit in
                                                    seconds, 255 disables ageing
-0x07     SUPERVISOR_PRECEDENCE  RW    0            1.1 only. [7:0] supervisor
+0x07     SUPERVISOR_PRECEDENCE  RW    0            Not in 1.0. [7:0] supervisor
                                                    precedence sent in every beacon
 0x10     MBX_CMD                RW    0            [0] write (1) or read (0),
                                                    [5:4] target. A write starts the
@@ -204,13 +203,13 @@ address  name                   type  reset        content
                                                    ready
 =======  =====================  ====  ===========  =====================================
 
-Static configuration (0x01 to 0x06 in 1.0, 0x01 to 0x07 in 1.1) reaches the
-core domain as held data. Every write to one of these addresses flips the
+Static configuration (0x01 to 0x07, in 1.0 0x01 to 0x06) reaches the core
+domain as held data. Every write to one of these addresses flips the
 configuration toggle (``cfg_toggle``), and the core then takes all of them
-together, so in 1.1 a write of 0x07 alone reaches the core. In 1.0 a write of
-0x07 flips nothing. A write is in use in the core at most one ``reg_clk``
-period plus five ``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge
-that samples byte 6 of its packet. Interval values outside 100 to 400 are not
+together, so a write of 0x07 alone reaches the core. In 1.0 a write of 0x07
+flips nothing. A write is in use in the core at most one ``reg_clk`` period
+plus five ``core_clk`` periods (87.5 ns) after the ``reg_clk`` edge that
+samples byte 6 of its packet. Interval values outside 100 to 400 are not
 supported and are used as written. The core takes the whole configuration
 again after either reset, as the specification gives under Resets, and
 otherwise its configuration equals the registers once that time has passed.
@@ -228,19 +227,19 @@ bits     content
 =======  ==========================================================
 [31:16]  sequence ID [15:0]
 [15:8]   ring state, 0x01 normal or 0x02 fault
-[7:0]    supervisor precedence. 1.0 sends 0x00. 1.1 sends
-         SUPERVISOR_PRECEDENCE [7:0] as the core holds it.
+[7:0]    supervisor precedence: SUPERVISOR_PRECEDENCE [7:0] as the
+         core holds it. 1.0 sends 0x00.
 =======  ==========================================================
 
-In 1.1 each ring port's beacon takes the precedence that is in use in the
-core when its word 6 is built, as words 7 and 8 take the interval and the
-timeout. Word 6 is built while the beacon is sent, not when it starts, and a
-port that is busy with a frame or held by ``tx_ready`` sends its beacon later
-than the other port. After a write of 0x07, the two ports' beacons of the
-sequence ID that started before the write came into use may therefore carry
-different values, the old one on one port and the new one on the other. Every
-later sequence ID carries the new value on both ports. Software that never
-writes 0x07 sees the same beacons as in 1.0.
+Each ring port's beacon takes the precedence that is in use in the core when
+its word 6 is built, as words 7 and 8 take the interval and the timeout. Word
+6 is built while the beacon is sent, not when it starts, and a port that is
+busy with a frame or held by ``tx_ready`` sends its beacon later than the
+other port. After a write of 0x07, the two ports' beacons of the sequence ID
+that started before the write came into use may therefore carry different
+values, the old one on one port and the new one on the other. Every later
+sequence ID carries the new value on both ports. Software that never writes
+0x07 sees the same beacons as in 1.0.
 
 Mailbox
 -------

@@ -17,22 +17,17 @@ cycle budgets, memory layouts, ordering rules and resets that the RTL and the
 testbench both work to. The floorplan and clock structure are in Ovar-DLR
 floorplan and clocking.
 
-The RTL is frozen at commit 4b74f42, with ``CONN_COUNT`` = 24. Both outlines
-are built from the netlist of that RTL. From here an RTL change needs a
-reason from a report, a review finding or a failing test, and that reason
-goes into its commit and the run records.
+This specification describes release 1.3. Its RTL is that of commit
+a093cf5, with ``CONN_COUNT`` = 24, and both outlines are built from the
+netlist of that RTL. From here an RTL change needs a reason from a report, a
+review finding or a failing test, and that reason goes into its commit and
+the run records.
 
-That RTL is release 1.0. Release 1.1 adds one register, SUPERVISOR_PRECEDENCE
-(0x07), whose value every beacon carries, because a ring with a backup
-supervisor needs that byte set by software. It was made as an ECO on the
-routed 1.0 layouts of both outlines, with the same pins and outline. Release
-1.3 has the function of 1.1 and mends two faults of its RTL: a learn that
-lost the address another port had just learned into the same row, and a
-core reset at the end of a mailbox read that corrupted the response while
-the register side was taking it. It is laid out anew at both outlines, with
-the same pins and outline. This specification describes 1.3. Where 1.0
-differs, it names the release, and what it says of 1.1 holds for 1.3 as
-well.
+Release 1.0, whose RTL is that of commit 4b74f42, has no
+SUPERVISOR_PRECEDENCE (0x07), and its beacons carry 0x00 in the byte that
+register fills. The text names 1.0 wherever it differs in this. Release 1.0
+also has the two faults that 1.3 mends, which the integration notes give
+under Releases.
 
 Clocks, level and parameters
 ----------------------------
@@ -371,8 +366,8 @@ word   bytes                    beacon content
                                 2 for ring port 1), source IP [31:16] = 0
 5      20-23                    source IP [15:0] = 0, sequence ID [31:16]
 6      24-27                    sequence ID [15:0], ring state (0x01 normal,
-                                0x02 fault), supervisor precedence (0x00 in
-                                1.0, ``cfg_precedence`` in 1.1)
+                                0x02 fault), supervisor precedence
+                                (``cfg_precedence``, 0x00 in 1.0)
 7      28-31                    beacon interval in us
 8      32-35                    beacon timeout in us
 9..14  36-59                    zero
@@ -381,7 +376,7 @@ word   bytes                    beacon content
 Each ring port has its own beacon builder (``u_beacon0``, ``u_beacon1``). Both
 take the same start, and each holds the sequence ID and ring state from it.
 The builder forms a word when the word before it leaves its output register,
-so words 6, 7 and 8 take ``cfg_precedence`` (1.1), ``cfg_interval_us`` and
+so words 6, 7 and 8 take ``cfg_precedence``, ``cfg_interval_us`` and
 ``cfg_timeout_us`` as the core holds them at that moment. A port that is busy
 with a frame or held by ``tx_ready`` builds its beacon later than the other
 port. After a configuration write, the two ports' beacons of the sequence ID
@@ -653,18 +648,17 @@ BEACON_INTERVAL (0x04)         ``held_interval``     ``cfg_interval_us``
 BEACON_TIMEOUT (0x05)          ``held_timeout``      ``cfg_timeout_us``
 AGE_LIMIT (0x06)               ``held_age``          ``cfg_age_limit``
 SUPERVISOR_PRECEDENCE (0x07),  ``held_precedence``   ``cfg_precedence``
-1.1 only
+not in 1.0
 =============================  ====================  ========================
 
 The register side (``u_regs.u_ring``) flips ``cfg_toggle`` on every write to
-an address of 0x01 to 0x06 in 1.0 and of 0x01 to 0x07 in 1.1, whatever the
-value written. The core side (``u_regs.u_core``) loads every ``cfg_*``
-register from the held registers when the synchronized toggle changes, so a
-write of any one address, 0x07 alone included in 1.1, sends the whole
-configuration. Two writes are at least one packet apart, so the held
-registers do not change while their toggle is in flight, and the crossing is
-a qualified one. ``held_precedence`` joins it in 1.1. In 1.0 address 0x07 has
-no register, reads as zero and does not flip ``cfg_toggle``.
+an address of 0x01 to 0x07 (0x01 to 0x06 in 1.0), whatever the value written.
+The core side (``u_regs.u_core``) loads every ``cfg_*`` register from the held
+registers when the synchronized toggle changes, so a write of any one address,
+0x07 alone included, sends the whole configuration. Two writes are at least
+one packet apart, so the held registers do not change while their toggle is in
+flight, and the crossing is a qualified one. In 1.0 address 0x07 has no
+register, reads as zero and does not flip ``cfg_toggle``.
 
 The mailbox uses a toggle handshake: the register side holds the request and
 flips its toggle, and the core side raises ``tbl_req_valid`` to the addressed
@@ -754,8 +748,8 @@ lookup ``prd_req_valid``, ``prd_req_dst``, ``prd_resp_valid``,
 (seconds); status ``flush_busy``.
 
 ``dlr_engine`` (``u_dlr``): ``cfg_mac``, ``cfg_supervisor_en``,
-``cfg_interval_us[8:0]``, ``cfg_timeout_us[15:0]``, in 1.1 also
-``cfg_precedence[7:0]``; ``beacon_rx[1:0]``;
+``cfg_interval_us[8:0]``, ``cfg_timeout_us[15:0]``,
+``cfg_precedence[7:0]`` (not in 1.0); ``beacon_rx[1:0]``;
 beacon streams ``bcn0_*``, ``bcn1_*``; outputs ``blocked[1:0]``,
 ``flush_start``, ``flush_count[31:0]``, ``tick_us``, ``ring_state``.
 
@@ -900,7 +894,7 @@ bad last word after the sequence check        the pending record is dropped, the
 new connection's first frame                  accepted with any sequence number, and its
                                               commit clears fresh
 timeout and restore in one cycle              the timeout wins, the ring goes to fault
-configuration write and a beacon under way    words 6 (1.1), 7 and 8 take the value that
+configuration write and a beacon under way    words 6, 7 and 8 take the value that
                                               the core holds when each is built (DLR
                                               engine)
 beacon, producer and queued frames at one     beacon, producer, transit, local
@@ -955,7 +949,7 @@ A core reset alone:
   microsecond times and the beacon sequence ID at 0, and starts a flush walk
   (not counted),
 - loads the reset configuration into the core (supervisor, filter and
-  producer disabled, and in 1.1 ``cfg_precedence`` 0) until the core takes
+  producer disabled, and ``cfg_precedence`` 0) until the core takes
   the held configuration again, which is at the latest when the register side
   sends it again, at most 12 ``core_clk`` plus 4 ``reg_clk`` periods
   (290 ns) after ``core_rst_n`` rises,
@@ -986,8 +980,7 @@ periods (37.5 ns) after the edge that flips their toggle, within one
 register side's reset state one synchronizer stage ahead of the toggle, so
 the core takes nothing.
 
-Register 0x07 of release 1.1 follows these rules like the rest of the
-configuration:
+Register 0x07 follows these rules like the rest of the configuration:
 
 ============================  ==========================  ==========================
 reset alone                   register side               core side
