@@ -478,7 +478,7 @@ release  commit    content
 1.0      b47d2a6   the first release, run r12
 1.1      9d398e8   register 0x07, SUPERVISOR_PRECEDENCE, as an ECO on the 1.0
                    layouts, run r13
-1.3      4dadb5a   the function of 1.1 with two repairs, laid out anew, run r16
+1.3      b7fc327   the function of 1.1 with two repairs, laid out anew, run r16
 =======  ========  ==============================================================
 
 Release 1.1 adds register 0x07, SUPERVISOR_PRECEDENCE (read and write, reset

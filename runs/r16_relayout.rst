@@ -24,6 +24,10 @@ finished being kept by its stamp:
 - at 749e85c, ``make signoff``: the narrow sign-off stage, the own scripts
   and the narrow release stage;
 - at 4dadb5a, ``make signoff``: every stage kept, the own scripts.
+- at b7fc327, whose specification names 1.3's RTL, ``make signoff``
+  (02:06 to 04:00): both sign-off stages, the own scripts and both release
+  stages, since ``doc/spec.rst`` is an input of the sign-off stages; every
+  other stage was kept.
 
 No GRT-0183 came in the global-route stages, and both detailed routes ended
 with no violation. From ``build/signoff/VARIANT-eco.log``:
@@ -181,6 +185,24 @@ to 10 and the script failed as it must (FAIL net clock_tap_18_out drives
 At 4dadb5a, which has that change, ``make signoff`` in the same clone kept
 every stage by its stamp, ran the own scripts and their planted faults
 again, and ended without error (exit 0).
+
+At b7fc327 ``make signoff`` ran both sign-off stages (41 and 39 minutes)
+and both release stages (13 and 14 minutes) again, one at a time, and
+ended without error (exit 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS ovar_dlr-base: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS ovar_dlr-narrow: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS ovar_dlr-base: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ovar_dlr-narrow: 32 passed; not applicable: levels, faults
+
+The figures of both reports equal those above (setup +0.021545 and
++0.045167 ns, hold at the fast corner +0.058381 and +0.059801 ns, 153.89
+and 154.79 mW), and the ``--record`` runs left ``runs/signoff.csv``
+unchanged. The own scripts passed on the
+final layouts and failed on each planted fault. The views check at a top
+was kept by its stamp.
 
 Views check at a top
 --------------------

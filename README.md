@@ -21,15 +21,14 @@ models in `doc/protocol_models.rst` and the review findings in
 Status
 ------
 
-The current release is 1.3, commit 4dadb5a, at which `make signoff` ends
+The current release is 1.3, commit b7fc327, at which `make signoff` ends
 without error on the layouts of run r16: both 1.3 configurations pass
 `signoff run --record` and `--release`, our own scripts pass on the final
-layouts and fail on each planted fault, and the views check at a top
-passes. The sign-off stages ran at 16ac81f (base `--record`) and at 749e85c
-(narrow `--record`, both `--release`); the commits since change no input of
-any stage, so `make signoff` at 4dadb5a kept them by their stamps. 1.3 has
-the function of release 1.1 and mends two faults of its RTL. It is a new
-layout of both outlines from one synthesis:
+layouts and fail on each planted fault, and the views check at a top passes.
+The sign-off and release stages ran at b7fc327, and every other stage was
+kept by its stamp (run record r16). 1.3 has the function of release 1.1 and
+mends two faults of its RTL. It is a new layout of both outlines from one
+synthesis:
 
 - A learn takes the writes issued into its rows since its source lookup
   read them, so two ports that learn two addresses of one row no longer
@@ -107,6 +106,9 @@ Closed for 1.3:
 - The fanout damage of `make clock-tree-fails` counts loads as the clock
   tree script does, without antenna diodes; on r16 it had stood at the
   limit and the check had passed on it.
+- The specification and the interface describe 1.3: the specification
+  names a093cf5 as the RTL of both 1.3 outlines and 4b74f42 as release
+  1.0's, and register 0x07 is marked as not in 1.0.
 
 Open for 1.3:
 
