@@ -221,4 +221,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty HOME passed in 689 s at 749e85c,
-beside the base outline's sign-off run, and in 652 s at 991c472.
+beside the base outline's sign-off run, in 652 s at 991c472 and in 768 s
+at 1c155a4.

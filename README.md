@@ -184,8 +184,8 @@ the flow through placement of the base outline, then `signoff run --early`
 on the placed database and the floorplan check. Each own check also runs
 once on a planted fault and must fail there. On a clean clone with an
 empty HOME it passed in 11 minutes 29 seconds at commit 749e85c, beside the
-base outline's sign-off run of r16, and in 10 minutes 52 seconds at 991c472
-on an idle machine.
+base outline's sign-off run of r16, in 10 minutes 52 seconds at 991c472
+on an idle machine, and in 12 minutes 48 seconds at 1c155a4.
 
 `make signoff` builds and signs off both outlines and ends with the release
 runs and the views check, as a chain of stages. Each stage keeps its
