@@ -112,3 +112,5 @@ r16,base,after the fix stage (sign-off extraction),0.02,,0.06,0,0,,,
 r16,narrow,signoff run --record at 16ac81f (killed for memory during DRC beside the base run; no verdict),,,,,,,,
 r16,base,final (signoff run --record at 16ac81f and --release at 749e85c: SIGNOFF PASS; utilization own script),0.02,,0.06,0,0,1573977,82174,50.34
 r16,narrow,final (signoff run --record and --release at 749e85c: SIGNOFF PASS; utilization own script),0.05,,0.06,0,0,1576538,82377,55.20
+r16,base,signoff run --record and --release again at b7fc327 (specification changed; SIGNOFF PASS; same figures),0.02,,0.06,0,0,1573977,82174,50.34
+r16,narrow,signoff run --record and --release again at b7fc327 (specification changed; SIGNOFF PASS; same figures),0.05,,0.06,0,0,1576538,82377,55.20

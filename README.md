@@ -53,8 +53,9 @@ in the tree, outside the build and CI, and run at commit 3d305f3, where
 Release 1.3
 ~~~~~~~~~~~
 
-Targets of the requirements and our own checks against run r16 (sign-off's
-report unless another source is named):
+Targets of the requirements and our own checks against run r16, from
+`make signoff` at commit b7fc327 (sign-off's report unless another source
+is named):
 
 | target | limit | base | narrow | source |
 |---|---|---|---|---|
