@@ -5,6 +5,7 @@ include scripts/scripts.mk
 include scripts/views.mk
 
 .PHONY: ci function early model model-faults signoff signoff-base signoff-narrow layout-base layout-narrow \
+	signoff-runs antenna-stages antenna-stage-base antenna-stage-narrow \
 	release release-base release-narrow views-checks final-views final-views-base final-views-narrow clean
 
 # CI: the function checks beside the flow through global placement
@@ -52,9 +53,19 @@ signoff:
 	flow/stage.sh synth "" "$(SYNTH_INPUTS)" $(MAKE) synth-fresh
 	$(MAKE) $(SRAM_LIBS)
 	$(MAKE) -k -j2 layout-base layout-narrow
-	$(MAKE) -k signoff-base signoff-narrow; status=$$?; \
+	$(MAKE) -k -j2 signoff-runs antenna-stages; status=$$?; \
 	$(MAKE) -k scripts-checks scripts-fails $(FINAL_STAGE) || status=1; \
 	$(MAKE) release || status=1; exit $$status
+
+# Sign-off runs go one at a time, the GDS antenna checks side by side with them.
+signoff-runs:
+	$(MAKE) -k signoff-base signoff-narrow
+
+antenna-stages:
+	$(MAKE) -k -j2 antenna-stage-base antenna-stage-narrow
+
+antenna-stage-base antenna-stage-narrow: antenna-stage-%:
+	flow/stage.sh antenna-$* gds-$* "scripts/antenna_gds.py scripts/scripts.mk" $(MAKE) antenna-gds-$*
 
 # One stage a line, so that a failed stage stops the outline, whatever -j and -k.
 layout-base layout-narrow: layout-%:

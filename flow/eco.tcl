@@ -73,6 +73,10 @@ if {[info exists ::env(ECO_EDIT_TCL)]} {
   source $::env(FLOW_DIR)/eco_repair.tcl
 }
 
+# SRAM INPUT DIODES
+source $::env(FLOW_DIR)/sram_diodes.tcl
+place_sram_diodes
+
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that legalization
 # moves only new and resized cells and the extraction stays true elsewhere.
@@ -88,6 +92,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+check_sram_diodes
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 utl::info FLW 982 "$added cells added by the repair, [llength $locked] cells locked during legalization"
 report_corner_slack "after repair, sign-off parasitics and estimates"

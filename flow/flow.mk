@@ -87,8 +87,8 @@ SYNTH_INPUTS = design.json $(shell python3 -c "import json; print(' '.join(json.
 PLACE_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/global_place.tcl \
 	flow/scan_stitch.tcl flow/place.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/setrc.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree_trunk.tcl flow/clock_tree_balance.tcl
-GRT_INPUTS = flow/global_route.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
+GRT_INPUTS = flow/global_route.tcl flow/global_route_post.tcl flow/sram_diodes.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_repair.tcl flow/sram_diodes.tcl flow/eco_rounds.sh signoff/ovar_dlr.toml signoff/ovar_dlr.limits.toml
 CLOCK_INPUTS = flow/eco_clock.sh flow/eco_clock.tcl flow/clock_leaves.tcl
 FIX_INPUTS = flow/eco_fix.sh flow/eco_fix.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_netlist.tcl

@@ -36,3 +36,12 @@ if {[info procs ::global_route_stock] eq ""} {
     uplevel 1 [list ::global_route_stock {*}$full {*}$::env(GLOBAL_ROUTE_ARGS)]
   }
 }
+
+# SRAM INPUT DIODES
+# Placed before the first route, then checked again once the stage's repairs
+# have changed the nets (flow/global_route_post.tcl).
+source $::env(FLOW_DIR)/sram_diodes.tcl
+place_sram_diodes
+detailed_placement
+check_sram_diodes
+set ::env(POST_GLOBAL_ROUTE_TCL) $::env(FLOW_DIR)/global_route_post.tcl

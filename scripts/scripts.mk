@@ -17,11 +17,12 @@ SRAM_MODELS := $(foreach macro,$(call design_list,macros),$(SRAM_VERILOG)/$(macr
 placed_odb = $(FLOW_BUILD)/$(FLOW_PREFIX)$(1)/$(FLOW_RESULTS)/$(1)/$(2).odb
 
 .PHONY: scripts-checks scripts-fails reset-xcheck reset-xcheck-fails compare-pins compare-pins-fails \
-	scan-flush scan-flush-fails scan-flush-spare-fails clock-tree clock-tree-fails utilization utilization-fails
+	scan-flush scan-flush-fails scan-flush-spare-fails clock-tree clock-tree-fails utilization utilization-fails \
+	antenna-gds antenna-gds-fails
 
 scripts-checks: reset-xcheck compare-pins scan-flush clock-tree utilization
 
-scripts-fails: reset-xcheck-fails compare-pins-fails scan-flush-fails clock-tree-fails utilization-fails
+scripts-fails: reset-xcheck-fails compare-pins-fails scan-flush-fails clock-tree-fails utilization-fails antenna-gds-fails
 
 # RESET X CHECK
 # Icarus prints a "sorry" for every specify path of the kit's cell file that it
@@ -161,3 +162,41 @@ utilization-fails:
 	grep -q "^FAIL base: " $(SCRIPTS_BUILD)/utilization_fails.log
 	grep -q "^FAIL narrow: " $(SCRIPTS_BUILD)/utilization_fails.log
 
+
+# GDS ANTENNAS
+# signoff's antenna check sees neither the metal nor the gates inside an SRAM,
+# and the kit's deck counts a driver or diode that only a higher metal joins.
+# A run-time copy of the kit's deck counts each layer of a net unless a
+# diffusion joins it at that layer or below, and the final GDS is read with
+# the SRAMs' own layout. A ratio up to 220 may stand against the limit of 200.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(SCRIPTS_BUILD)/antenna/strict.drc
+ANTENNA_THREADS ?= 4
+
+$(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.part
+	test $$(grep -c "put('has_diode', 0)" $@.part) -eq 1
+	test $$(grep -c '{ "d" => diode, var =>' $@.part) -eq 1
+	test $$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $@.part) -eq 1
+	test $$(grep -c "^script_dir = '$(ANTENNA_DECKS)'" $@.part) -eq 1
+	mv $@.part $@
+
+# $(1) is the run's name, $(2) the GDS and $(3) its top cell.
+antenna_gds = rm -f $(SCRIPTS_BUILD)/antenna/$(1).lyrdb && \
+	{ klayout -b -r $(ANTENNA_DECK) -rd input=$(2) -rd topcell=$(3) -rd report=$(SCRIPTS_BUILD)/antenna/$(1).lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(SCRIPTS_BUILD)/antenna/$(1).log 2>&1 || { tail -20 $(SCRIPTS_BUILD)/antenna/$(1).log; exit 1; }; } && \
+	python3 scripts/antenna_gds.py $(SCRIPTS_BUILD)/antenna/$(1).lyrdb $(1) > $(SCRIPTS_BUILD)/antenna/$(1).txt; \
+	status=$$?; cat $(SCRIPTS_BUILD)/antenna/$(1).txt
+
+antenna-gds: antenna-gds-base antenna-gds-narrow
+
+antenna-gds-base antenna-gds-narrow: antenna-gds-%: $(ANTENNA_DECK)
+	@$(call antenna_gds,$*,$(FLOW_BUILD)/$(FLOW_PREFIX)$*/$(FLOW_RESULTS)/$*/6_final.gds,ovar_dlr); test $$status -eq 0
+
+# One SRAM address pin with 600 um of Metal3 and no diode.
+antenna-gds-fails: $(ANTENNA_DECK)
+	$(PYTHON_EXE) tests/cases/antenna_damage.py $(SCRIPTS_BUILD)/antenna/damage.gds
+	@$(call antenna_gds,damage,$(SCRIPTS_BUILD)/antenna/damage.gds,antenna_damage); test $$status -ne 0
+	grep -q "^FAIL damage: gate at .* ratio 1[0-9][0-9][0-9].[0-9] from Metal3" $(SCRIPTS_BUILD)/antenna/damage.txt

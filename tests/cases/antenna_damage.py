@@ -1,0 +1,15 @@
+import os, sys
+import klayout.db as db
+sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds")
+layout = db.Layout()
+layout.read(sram)
+macro = layout.cell("RM_IHPSG13_1P_64x64_c2_bm_bist")
+top = layout.create_cell("antenna_damage")
+top.insert(db.DCellInstArray(macro.cell_index(), db.DTrans(0, 0)))
+metal2 = layout.layer(10, 0)
+via2 = layout.layer(29, 0)
+metal3 = layout.layer(30, 0)
+top.shapes(metal2).insert(db.DBox(388.44, -5.2, 388.7, 0.26))
+top.shapes(via2).insert(db.DBox(388.475, -5.1, 388.665, -4.91))
+top.shapes(metal3).insert(db.DBox(388.3, -5.2, 988.3, -4.8))
+layout.write(sys.argv[1])
