@@ -145,6 +145,17 @@ the 120 to 135 um that routes, because the fill must leave room for hold
 repair and buffering at the channel mouths. SRAM tie-offs share one tie cell
 per eight neighbouring pins.
 
+OpenROAD's antenna check reads neither the metal nor the gates inside an
+SRAM, so the global-route stage and every ECO round protect the SRAM inputs
+themselves (``flow/sram_diodes.tcl``). Each input that logic drives gets an
+antenna diode (``sg13g2_antennanp``) of its own, placed in the first row
+outside the pin-face halo below its pin, and each tie cell of the tied
+inputs stands at the same place below the middle pin of its group, so that
+its driver joins the net beside the pins. The stage fails if a diode or a
+tie cell ends more than 75 um from its place after legalization. A diode on
+every tied pin as well would add about 17,900 um2 of cells (3,296 diodes),
+which the base outline cannot hold inside its utilization band.
+
 Stacks
 ------
 
