@@ -113,6 +113,18 @@ Closed for 1.3:
 
 Open for 1.3:
 
+- The 1.3 layouts break the kit's antenna rule on one net into an SRAM
+  address pin at each outline, once the SRAMs' own metal and gates are
+  counted and a driver counts only from the metal that joins it:
+  `u_host_queue.u_lane_a.u_sram.u_macro/B_ADDR[7]` at base (ratio 222 on
+  Metal3) and `u_ring0_queue.u_lane_b.u_sram.u_macro/B_ADDR[4]` at narrow
+  (250 on Metal3), against 200. Sign-off's `antenna` check and the kit's
+  deck do not see them. The flow now places a diode beside each
+  logic-driven SRAM input and each SRAM tie cell below its pins
+  (`flow/sram_diodes.tcl`), and `make signoff` checks both final GDS files
+  with a stricter copy of the kit's deck (`make antenna-gds`). Both outlines
+  are being laid out again with these changes (run r17); until that run is
+  signed off the 1.3 layouts stand with these faults.
 - Two mutants of the fixed draw survive. One is the ageing write-back of 1.0
   (it needs simulated seconds). The other inverts `port_step == STEP_SRC`
   in the new forwarding logic, which by our reading changes nothing: the
