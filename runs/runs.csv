@@ -114,3 +114,8 @@ r16,base,final (signoff run --record at 16ac81f and --release at 749e85c: SIGNOF
 r16,narrow,final (signoff run --record and --release at 749e85c: SIGNOFF PASS; utilization own script),0.05,,0.06,0,0,1576538,82377,55.20
 r16,base,signoff run --record and --release again at b7fc327 (specification changed; SIGNOFF PASS; same figures),0.02,,0.06,0,0,1573977,82174,50.34
 r16,narrow,signoff run --record and --release again at b7fc327 (specification changed; SIGNOFF PASS; same figures),0.05,,0.06,0,0,1576538,82377,55.20
+r17,base,routed before the ECO (sign-off extraction; SRAM input diodes),-0.47,,-0.01,0,0,,,
+r17,narrow,routed before the ECO (sign-off extraction; SRAM input diodes),-0.56,,0.02,0,0,,,
+r17,base,routed before the ECO: make antenna-gds passed (worst ratio 213.3); utilization own script,,,,,,1575921,83063,50.37
+r17,narrow,routed before the ECO: make antenna-gds passed (worst ratio 200.5); utilization own script,,,,,,1577878,83211,55.23
+r17,base,after ECO round 1 (sign-off extraction),-0.05,,0.07,0,0,,,

@@ -122,9 +122,15 @@ Open for 1.3:
   deck do not see them. The flow now places a diode beside each
   logic-driven SRAM input and each SRAM tie cell below its pins
   (`flow/sram_diodes.tcl`), and `make signoff` checks both final GDS files
-  with a stricter copy of the kit's deck (`make antenna-gds`). Both outlines
-  are being laid out again with these changes (run r17); until that run is
-  signed off the 1.3 layouts stand with these faults.
+  with a stricter copy of the kit's deck (`make antenna-gds`, which fails
+  on its planted fault, `make antenna-gds-fails`). Both outlines are being
+  laid out again with these changes (run r17). On r17's routed layouts
+  before the first ECO round the check passed at both outlines (worst
+  ratios 213.3 and 200.5, where up to 220 may stand), but the ECO rounds,
+  the final layouts, their views and sign-off have not finished, so the 1.3
+  layouts stand with these faults (run record r17). The gates that an SRAM
+  output drives get no diode, for the base utilization band; the worst
+  narrow ratio, 200.5, is on such a gate.
 - Two mutants of the fixed draw survive. One is the ageing write-back of 1.0
   (it needs simulated seconds). The other inverts `port_step == STEP_SRC`
   in the new forwarding logic, which by our reading changes nothing: the
