@@ -24,8 +24,9 @@ built the final layouts of both revisions at the outline below, and each
 table names the run. What releases 1.1 and 1.3 change for the top is given
 under Releases. At base, r16 ended with a fix stage that moved an inverter
 and a buffer of the forwarding engine next to their drivers (see Open). The
-views of r16 are the ones committed under ``views/base/`` and
-``views/narrow/`` and checked with the make targets named here. Both
+views of r16 are those of commit b7fc327. The Liberty views now committed
+under ``views/base/`` and ``views/narrow/`` are those of run r17, the
+layouts with SRAM input diodes, which are not yet released (see Open). Both
 revisions pass sign-off in full, and both pass ``signoff run --release`` on
 the same layouts:
 
@@ -466,8 +467,10 @@ We commit the LEF and the three Liberty views of each revision of release
 from ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
 Liberty view gets a first comment line that names it as generated. The
-committed views are those of r16, and sign-off's ``rebuilt`` check found
-them equal to the views built from the r16 layouts at both revisions.
+views of release 1.3 (r16) are those of commit b7fc327, where sign-off's
+``rebuilt`` check found them equal to the views built from the r16
+layouts at both revisions. The views committed since are those of run r17,
+whose LEFs equal 1.3's.
 
 Releases
 --------

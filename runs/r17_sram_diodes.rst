@@ -118,8 +118,8 @@ Utilization of the same layouts, by our own script:
    ok   base: 50.37% (83063 cells 1575921 um2 ...), target 50% within 0.5
    ok   narrow: 55.23% (83211 cells 1577878 um2 ...), target 55% within 0.5
 
-ECO rounds
-----------
+ECO rounds and final layouts
+----------------------------
 
 From ``build/signoff/VARIANT-eco.log``:
 
@@ -127,16 +127,49 @@ From ``build/signoff/VARIANT-eco.log``:
 
    base round 0: setup hold electrical = -0.4659 -0.0111 6
    base round 1: setup hold electrical = -0.0520 0.0734 0
+   base round 2: setup hold electrical = 0.0935 0.0951 0
+   base: nothing left to repair after round 2
+   base: no clock leaf to move (worst clock-pin slew 91.3 ps)
+   base: setup met, nothing to fix
    narrow round 0: setup hold electrical = -0.5593 0.0240 6
+   narrow round 1: setup hold electrical = 0.1301 0.0556 2
+   narrow round 2: setup hold electrical = 0.1159 0.0640 0
+   narrow: nothing left to repair after round 2
+   narrow: no clock leaf to move (worst clock-pin slew 57.0 ps)
+   narrow: setup met, nothing to fix
 
 Before the first round the base outline missed hold by 11 ps at the fast
 corner, from ``u_producer.tpl_wdata[27]`` into the template SRAM's
-``A_DIN[27]``, and round 1 mended it. Each ECO route took about an hour.
+``A_DIN[27]``, and round 1 mended it. Each ECO route took about an hour,
+and the layouts reached GDS at 20:34 (base) and 21:04 (narrow). Both views
+stages ran (9 and 10 minutes), and their Liberty views are committed
+(e41434b, fba9405); the LEFs equal 1.3's.
 
-Not done
+Our utilization script on the final databases:
+
+.. code-block:: text
+
+   ok   base: 50.44% (83177 cells 1579666 um2 with 0 spares 0 um2, SRAMs 1287150 um2, core 5684053 um2), target 50% within 0.5
+   ok   narrow: 55.31% (83367 cells 1582179 um2 with 0 spares 0 um2, SRAMs 1287150 um2, core 5187388 um2), target 55% within 0.5
+
+``make antenna-gds`` as the stamped stages of ``make signoff`` on the final
+GDS files (37 and 30 minutes at 4 threads):
+
+.. code-block:: text
+
+   antenna_gds base: passed, 2 gates over 200, worst metal ratio 213.3
+   antenna_gds narrow: passed, 2 gates over 200, worst metal ratio 200.5
+
+The gates at 213.3 and 200.5 are those of the routed layouts above; the ECO
+rounds left both nets as they were.
+
+Sign-off
 --------
 
-The ECO rounds, the clock-leaf and fix stages, GDS and views, sign-off of
-both outlines, the release runs and our own scripts on the final layouts
-had not finished when this record was written, so r17 has no verdict yet
-and release 1.3 stands with the two faults above.
+At fba9405, with both outlines' views committed, ``make signoff-base`` ran
+``signoff run --record`` on the base layout from 20:50, beside the narrow
+outline's last stages and both GDS checks, and ``make signoff-narrow`` was
+queued behind it. Neither verdict was in when this record was written.
+The release runs, our other scripts on the final layouts and the views
+check at a top have not run on r17, so r17 has no verdict and release 1.3
+stands with the two faults above.

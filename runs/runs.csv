@@ -119,3 +119,9 @@ r17,narrow,routed before the ECO (sign-off extraction; SRAM input diodes),-0.56,
 r17,base,routed before the ECO: make antenna-gds passed (worst ratio 213.3); utilization own script,,,,,,1575921,83063,50.37
 r17,narrow,routed before the ECO: make antenna-gds passed (worst ratio 200.5); utilization own script,,,,,,1577878,83211,55.23
 r17,base,after ECO round 1 (sign-off extraction),-0.05,,0.07,0,0,,,
+r17,base,after ECO round 2 (sign-off extraction),0.09,,0.10,0,0,,,
+r17,narrow,after ECO round 1 (sign-off extraction),0.13,,0.06,0,0,,,
+r17,narrow,after ECO round 2 (sign-off extraction),0.12,,0.06,0,0,,,
+r17,base,final (utilization own script; make antenna-gds passed: worst ratio 213.3),0.09,,0.10,0,0,1579666,83177,50.44
+r17,narrow,final (utilization own script),0.12,,0.06,0,0,1582179,83367,55.31
+r17,narrow,final: make antenna-gds passed (worst ratio 200.5),,,,,,,,

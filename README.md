@@ -92,9 +92,10 @@ Closed for 1.3:
   deliver, and the figures and outcomes that were wrong or missing (frame
   length, in-flight bound, mailbox fields, producer timing, beacon and
   learn rules, register ring start-up).
-- Layout and sign-off of both outlines, the views (`views/`, equal to the
-  rebuilt ones in sign-off's `rebuilt` check; the LEFs are unchanged from
-  1.0), the own scripts, the release runs and the views check at a top.
+- Layout and sign-off of both outlines, the views (those of commit
+  b7fc327, equal to the rebuilt ones in sign-off's `rebuilt` check; the
+  LEFs are unchanged from 1.0), the own scripts, the release runs and the
+  views check at a top. The views in `views/` are now those of run r17.
 - The flow survives OpenROAD's GRT-0183: the global-route stage routes
   every net again after a failed incremental route (`flow/global_route.tcl`),
   and an ECO round that stops with it runs again with the clock nets that
@@ -124,10 +125,11 @@ Open for 1.3:
   (`flow/sram_diodes.tcl`), and `make signoff` checks both final GDS files
   with a stricter copy of the kit's deck (`make antenna-gds`, which fails
   on its planted fault, `make antenna-gds-fails`). Both outlines are being
-  laid out again with these changes (run r17). On r17's routed layouts
-  before the first ECO round the check passed at both outlines (worst
-  ratios 213.3 and 200.5, where up to 220 may stand), but the ECO rounds,
-  the final layouts, their views and sign-off have not finished, so the 1.3
+  laid out again with these changes (run r17). The r17 layouts are final
+  at both outlines and the check passed on both GDS files (worst ratios
+  213.3 and 200.5, where up to 220 may stand), at 50.44% and 55.31%
+  utilization. Their views are committed in `views/`, but sign-off, the
+  release runs and our other scripts have not finished on them, so the 1.3
   layouts stand with these faults (run record r17). The gates that an SRAM
   output drives get no diode, for the base utilization band; the worst
   narrow ratio, 200.5, is on such a gate.
