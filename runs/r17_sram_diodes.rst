@@ -145,6 +145,9 @@ and the layouts reached GDS at 20:34 (base) and 21:04 (narrow). Both views
 stages ran (9 and 10 minutes), and their Liberty views are committed
 (e41434b, fba9405); the LEFs equal 1.3's.
 
+The routed base layout is pictured in ``runs/r17_base_routed.png``
+(``make picture-base PICTURE_STAGE=6_final``).
+
 Our utilization script on the final databases:
 
 .. code-block:: text
