@@ -172,7 +172,17 @@ Sign-off
 At fba9405, with both outlines' views committed, ``make signoff-base`` ran
 ``signoff run --record`` on the base layout from 20:50, beside the narrow
 outline's last stages and both GDS checks, and ``make signoff-narrow`` was
-queued behind it. Neither verdict was in when this record was written.
+queued behind it. At 22:15 the base run had passed every check but DRC,
+whose last rule groups were still running, and it had no verdict yet:
+
+.. code-block:: text
+
+   N/A frozen; PASS lock, rebuilt, design, size, placement, structure, antenna,
+   bench, equiv, grid, crossings, coverage, macros, parasitics, electrical,
+   slack, corners, exceptions, clocks, constrained, sdc, gatesim, mutants,
+   power, ir, routing, rtl, lvs
+
+The narrow run had not started.
 The release runs, our other scripts on the final layouts and the views
 check at a top have not run on r17, so r17 has no verdict and release 1.3
 stands with the two faults above.

@@ -128,8 +128,10 @@ Open for 1.3:
   laid out again with these changes (run r17). The r17 layouts are final
   at both outlines and the check passed on both GDS files (worst ratios
   213.3 and 200.5, where up to 220 may stand), at 50.44% and 55.31%
-  utilization. Their views are committed in `views/`, but sign-off, the
-  release runs and our other scripts have not finished on them, so the 1.3
+  utilization. Their views are committed in `views/`. The base sign-off
+  run had passed every check but DRC, still running, when this was
+  written; the narrow sign-off run, the release runs and our other scripts
+  have not run on them, so the 1.3
   layouts stand with these faults (run record r17). The gates that an SRAM
   output drives get no diode, for the base utilization band; the worst
   narrow ratio, 200.5, is on such a gate.
