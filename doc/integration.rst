@@ -521,9 +521,9 @@ Open
   at narrow ``u_ring0_queue.u_lane_b.u_sram.u_macro/B_ADDR[4]`` (250 on
   Metal3), against 200. Sign-off's antenna check and the kit's deck pass
   both. The flow now protects the SRAM inputs (Ovar-DLR floorplan and
-  clocking, Channels), and new layouts of both revisions are being built
-  (run r17). Until they are released, the 1.3 views stand with these two
-  faults.
+  clocking, Channels). The new layouts of both revisions (run r17) pass a
+  GDS check that counts this way, but their sign-off has not finished.
+  Until they are released, the 1.3 views stand with these two faults.
 - The base revision passes setup at the slow corner by 22 ps (+0.0215 ns,
   ``func``) in r16, on the forwarding engine's lookup compare,
   ``u_fwd.capture_who[1]`` to ``u_fwd.match_hit0``, which leaves little

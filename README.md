@@ -131,10 +131,9 @@ Open for 1.3:
   utilization. Their views are committed in `views/`. The base sign-off
   run had passed every check but DRC, still running, when this was
   written; the narrow sign-off run, the release runs and our other scripts
-  have not run on them, so the 1.3
-  layouts stand with these faults (run record r17). The gates that an SRAM
-  output drives get no diode, for the base utilization band; the worst
-  narrow ratio, 200.5, is on such a gate.
+  have not run on them, so the 1.3 layouts stand with these faults (run
+  record r17). The gates that an SRAM output drives get no diode, for the
+  base utilization band; the worst narrow ratio, 200.5, is on such a gate.
 - Two mutants of the fixed draw survive. One is the ageing write-back of 1.0
   (it needs simulated seconds). The other inverts `port_step == STEP_SRC`
   in the new forwarding logic, which by our reading changes nothing: the
