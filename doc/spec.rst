@@ -79,7 +79,7 @@ output goes straight into a register clocked like the SRAM. Clock gates are
 ``reset_sync``.
 
 The block is about 80,000 placed cells, 2.5 times the planned 32,000. The
-routed base layout of release 1.3 (run r16) holds 82,174 cells (1.574 mm2
+routed base layout of run r17 holds 83,177 cells (1.580 mm2
 of cell area, fill excluded), among them 13,071 scan flops and the clock
 tree, repair and antenna cells. ``CONN_COUNT`` is 24, the lowest legal value, and the
 outline follows the measured cell area (Ovar-DLR floorplan and clocking).
@@ -1038,7 +1038,8 @@ shift    1                1                  both 40 ns (25 MHz)
 - Every flop is a scan flop. There are eight chains, stitched by location
   after global placement: seven ``core_clk`` chains of 1,824 and 1,825 flops
   and one ``reg_clk`` chain of 300 flops (13,071 flops in all, placement of
-  run r16, at both outlines). No chain ends on a synchronizer's first stage.
+  runs r16 and r17, at both outlines). No chain ends on a synchronizer's
+  first stage.
   Release 1.0 has 13,034 flops in chains of 1,818 to 1,823 and 292 (run
   r12).
 - ``scan_mode`` bypasses the reset synchronizers, so the reset pins reach the
