@@ -58,8 +58,10 @@ signoff:
 	$(MAKE) release || status=1; exit $$status
 
 # Sign-off runs go one at a time, the GDS antenna checks side by side with them.
+# The -j1 is needed: without it this make shares the caller's -j2 and starts
+# both runs at once.
 signoff-runs:
-	$(MAKE) -k signoff-base signoff-narrow
+	$(MAKE) -k -j1 signoff-base signoff-narrow
 
 antenna-stages:
 	$(MAKE) -k -j2 antenna-stage-base antenna-stage-narrow
