@@ -169,20 +169,107 @@ rounds left both nets as they were.
 Sign-off
 --------
 
-At fba9405, with both outlines' views committed, ``make signoff-base`` ran
-``signoff run --record`` on the base layout from 20:50, beside the narrow
-outline's last stages and both GDS checks, and ``make signoff-narrow`` was
-queued behind it. At 22:15 the base run had passed every check but DRC,
-whose last rule groups were still running, and it had no verdict yet:
+At fba9405 a first ``signoff run --record`` of the base layout passed every
+check but DRC, which was still running when the session ended, and the run
+died with it.
+
+In the next session the same clone, with the build folder kept, ran ``make
+signoff`` at 74c0314, which only brings the specification's cell figures to
+r17 (a sign-off input). Every layout, view and antenna stage was kept by its
+stamp. Both ``--record`` runs then started at once: the ``-j2`` that runs
+the antenna checks beside the sign-off runs had reached the make of the
+sign-off runs. The narrow run was stopped 28 minutes in, and f5d4308 gives
+that make ``-j1``. The base run went on to its verdict, and the narrow
+``--record`` run ran again from 03:02 at f5d4308 (``make signoff-narrow``),
+beside the base run's DRC and its own scripts and release run:
 
 .. code-block:: text
 
-   N/A frozen; PASS lock, rebuilt, design, size, placement, structure, antenna,
-   bench, equiv, grid, crossings, coverage, macros, parasitics, electrical,
-   slack, corners, exceptions, clocks, constrained, sdc, gatesim, mutants,
-   power, ir, routing, rtl, lvs
+   SIGNOFF PASS ovar_dlr-base: 30 passed; not applicable: frozen, levels, faults, record
+   stage signoff-base: finished in 129 min
+   SIGNOFF PASS ovar_dlr-narrow: 31 passed; not applicable: levels, faults, record
+   stage signoff-narrow: finished in 107 min
 
-The narrow run had not started.
-The release runs, our other scripts on the final layouts and the views
-check at a top have not run on r17, so r17 has no verdict and release 1.3
-stands with the two faults above.
+DRC ended 7,714 s into the base run and 6,422 s into the narrow one, against
+about 41 minutes for a whole run in r16. The two runs overlapped for most
+of that; the cause was not traced.
+
+Figures from the sign-off reports:
+
+.. code-block:: text
+
+   figure                                     base                        narrow
+   setup, func, slow / typical / fast (ns)    +0.0935 / +1.838 / +2.603   +0.1159 / +1.707 / +2.521
+   hold, func, slow / typical / fast (ns)     +0.243 / +0.169 / +0.0951   +0.184 / +0.106 / +0.0640
+   setup and hold, shift, worst (ns)          +21.007 / +0.0951           +21.119 / +0.0640
+   placed cells, cell area                    83,177, 1,579,666 um2       83,367, 1,582,179 um2
+   scan flops                                 13,071                      13,071
+   port skew, clock-pin slew (typical)        0.274 ns, 91.3 ps           0.235 ns, 50.5 ps
+   power, typical, workload                   154.0 mW                    154.9 mW
+   IR drop, VDD / VSS                         0.143% / 0.118%             0.239% / 0.118%
+   DRC, LVS, router violations                0, clean, 0                 0, clean, 0
+
+The worst paths: setup at base ``u_fwd.port[1]`` to ``u_fwd.way_wdata[31]``,
+at narrow ``u_fwd.capture_who[1]`` to ``u_fwd.match_hit1``; hold at base
+``u_producer.conn_id[12]`` to ``u_producer.dst_ip[11]``, at narrow
+``u_host_queue.u_lane_b.read_addr[4]`` to its SRAM. The ``--record`` runs
+rewrote ``runs/signoff.csv`` with these figures.
+
+Own scripts
+-----------
+
+After the base run, ``make signoff`` ran the own scripts on the final
+layouts and on their planted faults, where each failed as it must:
+
+.. code-block:: text
+
+   reset_xcheck: passed, 38952 samples of control outputs known
+   compare_pins: passed (north edge moves by -170.100 um, 20 north pins compared)
+   scan_flush: passed (both outlines: chains 0, 2 and 4 of 1825 flops, 1, 3, 5 and 6 of 1824, chain 7 of 300)
+   clock_tree, base: latest sink 2.566 ns, skew 0.541 ns (ungated 2.025 to 2.566 ns), passed
+   clock_tree, narrow: latest sink 2.413 ns, skew 0.472 ns (ungated 1.941 to 2.413 ns), passed
+   ok   base: 50.44% (83177 cells 1579666 um2 ...), target 50% within 0.5
+   ok   narrow: 55.31% (83367 cells 1582179 um2 ...), target 55% within 0.5
+   antenna_gds damage: 2 failed, worst metal ratio 1247.2
+
+Release runs
+------------
+
+At f5d4308, one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS ovar_dlr-base: 31 passed; not applicable: frozen, levels, faults
+   stage release-base: finished in 33 min
+   SIGNOFF PASS ovar_dlr-narrow: 32 passed; not applicable: levels, faults
+   stage release-narrow: finished in 39 min
+
+The ``record`` check compared each with ``runs/signoff.csv`` as the
+``--record`` runs had written it. The ``make signoff`` that ran them ended
+with an error, as it must, because its own narrow ``--record`` run had been
+stopped.
+
+Views check at a top
+--------------------
+
+The stamp of stage ``views-top`` had been written by a ``make -n signoff``
+at the start of the session: a recipe line that calls ``$(MAKE)`` runs even
+under ``-n``, so ``flow/stage.sh`` ran and stamped the stage while its inner
+make only printed. The stamp was removed and ``make views-checks`` ran at
+f5d4308 on the r17 views (6 minutes, exit 0). Both outlines passed, and each
+planted fault failed as it must (19 items on the damaged views, the
+TopMetal2 shape, the diode pins that the SPEF names and the flow's netlist
+lacks, and 3 items on the supply damage, as well as the 4 um TM2.bR
+spacing). The largest difference between a view and sign-off's STA less
+the OCV term is +0.030 ns at base and +0.031 ns at narrow, on
+``reg_out_valid`` and ``reg_out_data[7]`` at the slow corner. Every supply
+strap was reached by its own net: 38 VDD and 39 VSS at both outlines, with
+at least 19 TopVia2 vias a strap at base and 17 at narrow. Neither GDS has a
+shape on TopVia2 or TopMetal2.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME passed at f5d4308 in
+1,920 s, beside the narrow release run and the views check.
+

@@ -126,3 +126,5 @@ r17,base,final (utilization own script; make antenna-gds passed: worst ratio 213
 r17,narrow,final (utilization own script),0.12,,0.06,0,0,1582179,83367,55.31
 r17,narrow,final: make antenna-gds passed (worst ratio 200.5),,,,,,,,
 r17,base,signoff run --record at fba9405 (every check but DRC passed at 22:15; DRC still running; no verdict),0.09,,0.10,0,0,,,
+r17,base,signoff run --record at 74c0314: SIGNOFF PASS; --release at f5d4308: SIGNOFF PASS,0.09,,0.10,0,0,1579666,83177,50.44
+r17,narrow,signoff run --record and --release at f5d4308: SIGNOFF PASS,0.12,,0.06,0,0,1582179,83367,55.31

@@ -1,36 +1,36 @@
 name,figure,value
 ovar_dlr-base,bench_cycles,39317
 ovar_dlr-base,bench_stream_words_per_cycle,1
-ovar_dlr-base,cell_area_um2,1.57398e+06
+ovar_dlr-base,cell_area_um2,1.57967e+06
 ovar_dlr-base,core_area_um2,5.68405e+06
 ovar_dlr-base,die_area_um2,5.78627e+06
 ovar_dlr-base,excepted_endpoints,996
 ovar_dlr-base,exceptions,20
-ovar_dlr-base,hold_slack_ns,0.058368
+ovar_dlr-base,hold_slack_ns,0.095087
 ovar_dlr-base,max_delays_ns,97.5
 ovar_dlr-base,multicycles,3
 ovar_dlr-base,period_ns,7.5
-ovar_dlr-base,power_mw,153.891
-ovar_dlr-base,setup_slack_ns,0.021545
+ovar_dlr-base,power_mw,153.969
+ovar_dlr-base,setup_slack_ns,0.093528
 ovar_dlr-base,synth_cells,128775
 ovar_dlr-base,timed_endpoints,67176
-ovar_dlr-base,wire_length_um,5.60494e+06
+ovar_dlr-base,wire_length_um,5.61552e+06
 ovar_dlr-narrow,bench_cycles,39317
 ovar_dlr-narrow,bench_stream_words_per_cycle,1
-ovar_dlr-narrow,cell_area_um2,1.57654e+06
+ovar_dlr-narrow,cell_area_um2,1.58218e+06
 ovar_dlr-narrow,core_area_um2,5.18739e+06
 ovar_dlr-narrow,die_area_um2,5.28618e+06
 ovar_dlr-narrow,excepted_endpoints,996
 ovar_dlr-narrow,exceptions,20
-ovar_dlr-narrow,hold_slack_ns,0.059801
+ovar_dlr-narrow,hold_slack_ns,0.064009
 ovar_dlr-narrow,max_delays_ns,97.5
 ovar_dlr-narrow,multicycles,3
 ovar_dlr-narrow,period_ns,7.5
-ovar_dlr-narrow,power_mw,154.792
-ovar_dlr-narrow,setup_slack_ns,0.045167
+ovar_dlr-narrow,power_mw,154.891
+ovar_dlr-narrow,setup_slack_ns,0.115916
 ovar_dlr-narrow,synth_cells,128775
 ovar_dlr-narrow,timed_endpoints,67176
-ovar_dlr-narrow,wire_length_um,5.60044e+06
+ovar_dlr-narrow,wire_length_um,5.61358e+06
 ovar_dlr_eco-base,bench_cycles,39317
 ovar_dlr_eco-base,bench_stream_words_per_cycle,1
 ovar_dlr_eco-base,cell_area_um2,1.56842e+06
