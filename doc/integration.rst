@@ -19,26 +19,22 @@ views-narrow`` write the hand-off views to ``build/views/VARIANT/``:
   ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``),
 - ``func.sdc`` and ``shift.sdc``, the constraints of the two modes.
 
-Every measured figure below is of release 1.3 and comes from run r16, which
+Every measured figure below is of release 1.4 and comes from run r17, which
 built the final layouts of both revisions at the outline below, and each
-table names the run. What releases 1.1 and 1.3 change for the top is given
-under Releases. At base, r16 ended with a fix stage that moved an inverter
-and a buffer of the forwarding engine next to their drivers (see Open). The
-views of r16 are those of commit b7fc327. The Liberty views now committed
-under ``views/base/`` and ``views/narrow/`` are those of run r17, the
-layouts with SRAM input diodes, which are not yet released (see Open). Both
-revisions pass sign-off in full, and both pass ``signoff run --release`` on
-the same layouts:
+table names the run. What releases 1.1, 1.3 and 1.4 change for the top is
+given under Releases. The views committed under ``views/base/`` and
+``views/narrow/`` are those of r17. Both revisions pass sign-off in full,
+and both pass ``signoff run --release`` on the same layouts:
 
 ====================================  =====  ===============================  ===============================
-figure (r16, full sign-off)           limit  base                             narrow
+figure (r17, full sign-off)           limit  base                             narrow
 ====================================  =====  ===============================  ===============================
 verdict                                      PASS                             PASS
 release verdict                              PASS                             PASS
-setup, func, slow / typical / fast    0      +0.022 / +1.828 / +2.597 ns      +0.045 / +1.785 / +2.557 ns
-hold, func, slow / typical / fast     0      +0.241 / +0.146 / +0.058 ns      +0.223 / +0.118 / +0.060 ns
-setup, shift, slow / typical / fast   0      +21.197 / +24.608 / +26.494 ns   +21.757 / +25.062 / +26.832 ns
-hold, shift, slow / typical / fast    0      +0.241 / +0.146 / +0.058 ns      +0.223 / +0.118 / +0.060 ns
+setup, func, slow / typical / fast    0      +0.094 / +1.838 / +2.603 ns      +0.116 / +1.707 / +2.521 ns
+hold, func, slow / typical / fast     0      +0.243 / +0.169 / +0.095 ns      +0.184 / +0.106 / +0.064 ns
+setup, shift, slow / typical / fast   0      +21.007 / +24.510 / +26.432 ns   +21.119 / +24.641 / +26.572 ns
+hold, shift, slow / typical / fast    0      +0.243 / +0.169 / +0.095 ns      +0.183 / +0.106 / +0.064 ns
 DRC (kit deck), LVS                   clean  clean, clean                     clean, clean
 ====================================  =====  ===============================  ===============================
 
@@ -58,22 +54,24 @@ divided by 0.55 and by the width, on the row grid (Ovar-DLR floorplan and
 clocking, Outline).
 
 =========================================  ======================  ======================
-r16 (final layouts)                        base                    narrow
+r17 (final layouts)                        base                    narrow
 =========================================  ======================  ======================
 core                                       2,919.84 x 1,946.70 um  2,919.84 x 1,776.60 um
 die                                        2,940.00 x 1,968.12 um  2,940.00 x 1,798.02 um
 north band given up                                                170.10 um
-placed cells (no fill)                     82,174                  82,377
-standard-cell area                         1,573,977 um2           1,576,538 um2
-utilization, cells and SRAMs               50.34%                  55.20%
+placed cells (no fill)                     83,177                  83,367
+standard-cell area                         1,579,666 um2           1,582,179 um2
+utilization, cells and SRAMs               50.44%                  55.31%
 =========================================  ======================  ======================
 
 The core's lower left corner is at (10.08, 11.34) um in both revisions, and
 the die ends 10.08 um beyond the core on the east and north sides. Closure
-ended within 0.7% of the cell area that the outline was sized for (7,669 um2
-more at base, 10,230 um2 more at narrow), so utilization ends at 50.34% and
-55.20%, inside the half-point band of our own check (``make utilization``,
-which passed at both revisions in r16).
+ended within 1.1% of the cell area that the outline was sized for (13,358 um2
+more at base, 15,871 um2 more at narrow), so utilization ends at 50.44% and
+55.31%, inside the half-point band of our own check (``make utilization``,
+which passed at both revisions in r17). The 954 SRAM input diodes of each
+revision (Ovar-DLR floorplan and clocking, Channels) take about 5,200 um2
+of that.
 
 Pins
 ----
@@ -95,7 +93,7 @@ south  ``core_clk``, ``core_rst_n``, scan          20     Metal4  clock and rese
 The halves of the west and east edges are those of the narrow core's height,
 so the west, east and south pins sit at exactly the same positions in both
 revisions. The 20 north pins keep their order and their x positions and move
-down with the north edge by the north band, 170.10 um. In r16 ``make
+down with the north edge by the north band, 170.10 um. In r17 ``make
 compare-pins`` found the 20 north pins of the final databases moved
 straight down by 170.10 um with their order, layer and spacing kept, and
 sign-off's ``frozen`` check of the narrow revision found its west, east and
@@ -105,7 +103,7 @@ The position of every pin is in generated tables,
 `Ovar-DLR pins, base outline <pins_base.rst>`_ and
 `Ovar-DLR pins, narrow outline <pins_narrow.rst>`_, which ``make
 pin-table-base`` and ``make pin-table-narrow`` write from the LEF of the
-views. Both tables come from the r12 LEFs, which the r16 LEFs equal.
+views. Both tables come from the r12 LEFs, which the r16 and r17 LEFs equal.
 
 Clock
 -----
@@ -118,28 +116,28 @@ floorplan and clocking, Clock). ``reg_clk`` enters at the centre of the north
 edge and has its own small tree.
 
 ==============================================  =======  ========================  ========================
-figure (r16, final layouts)                     limit    base                      narrow
+figure (r17, final layouts)                     limit    base                      narrow
 ==============================================  =======  ========================  ========================
-insertion delay, latest sink, slow              3.0 ns   2.556 ns                  2.413 ns
-skew, every register and SRAM, slow             0.6 ns   0.531 ns                  0.488 ns
-mean arrival at the registers, ``core_clk``,             2.177 / 1.398 / 0.967 ns  2.074 / 1.328 / 0.917 ns
+insertion delay, latest sink, slow              3.0 ns   2.566 ns                  2.413 ns
+skew, every register and SRAM, slow             0.6 ns   0.541 ns                  0.472 ns
+mean arrival at the registers, ``core_clk``,             2.183 / 1.403 / 0.972 ns  2.080 / 1.333 / 0.922 ns
 slow / typical / fast
-mean arrival at the registers, ``reg_clk``,              1.169 / 0.763 / 0.531 ns  1.134 / 0.736 / 0.505 ns
+mean arrival at the registers, ``reg_clk``,              1.162 / 0.757 / 0.526 ns  1.153 / 0.758 / 0.529 ns
 slow / typical / fast
-skew at the port registers, slow                0.5 ns   0.270 ns                  0.227 ns
-clock-pin slew, typical                         150 ps   77 ps                     50 ps
+skew at the port registers, slow                0.5 ns   0.274 ns                  0.235 ns
+clock-pin slew, typical                         150 ps   91 ps                     51 ps
 ==============================================  =======  ========================  ========================
 
 The first two rows are from our own script (``make clock-tree``) on
 sign-off's extraction with the 5% derates, and the others from sign-off. At
-base the skew is 69 ps inside its limit, set by the ungated registers, whose
-sinks lie between 2.025 and 2.556 ns. The port budgets below count from the
+base the skew is 59 ps inside its limit, set by the ungated registers, whose
+sinks lie between 2.025 and 2.566 ns. The port budgets below count from the
 mean arrival at the block's registers, so the top must clock its own
 registers that exchange data with the block that much later than the
 block's clock pin. In other words, the top's tree treats the ``core_clk`` pin
-as a sink that already has 2.18 ns (base) or 2.07 ns (narrow) of insertion
+as a sink that already has 2.18 ns (base) or 2.08 ns (narrow) of insertion
 delay at the slow corner and balances it against the top's port registers,
-and the same holds for ``reg_clk`` with 1.17 ns (base) or 1.13 ns (narrow).
+and the same holds for ``reg_clk`` with 1.16 ns (base) or 1.15 ns (narrow).
 The Liberty views carry the block's tree as minimum and maximum clock tree
 paths on both clock pins, so a tree builder that reads them can do this
 balancing. The requirements hold the block's insertion delay
@@ -148,8 +146,8 @@ within 3.0 ns so that it matches the neighbouring blocks.
 An ECO stage after the timing ECO (``make eco-clock-base``,
 ``eco-clock-narrow``) places each leaf buffer whose clock pins reach 130 ps
 at the typical corner at the centre of those pins and routes its nets again.
-In r16 it found none at either revision (76.9 ps at base, 50.2 ps at
-narrow).
+In r17 it found none at either revision (worst 91.3 ps at base and
+57.0 ps at narrow on its own extraction).
 
 Port timing
 -----------
@@ -190,8 +188,9 @@ driving each clock port and 20 fF on every output.
 
 The two SDC files source sign-off's SDC helper (``sdc.tcl`` of the sign-off
 installation) for ``at_mean_arrival``, so a top that reads them needs that
-file. The hand-off netlist holds the antenna diodes (225 at base and 220 at
-narrow in r16), because sign-off's SPEF names their pins. A netlist without
+file. The hand-off netlist holds the antenna diodes (1,207 at base and 1,191
+at narrow in r17, 954 of them beside SRAM inputs), because sign-off's SPEF
+names their pins. A netlist without
 them loses the extracted wire beyond any diode that sits in series on a net,
 and in r12 that made a flat STA 69 ps optimistic on ``host_tx_valid`` at
 narrow (Run r12: top-level check of the narrow views, host_tx_valid). A top
@@ -256,12 +255,12 @@ one in the slow view. ``make views-top-fails`` runs the check on base views
 with the fast view replaced by the slow one and one output's arcs made
 0.2 ns later, on a GDS with one TopMetal2 line, and with the flow's netlist,
 which lacks the diodes, in place of the hand-off one, and it must fail on
-each. In r16 it failed on each (19 failed items on the damaged views, the
+each. In r17 it failed on each (19 failed items on the damaged views, the
 TopMetal2 shape, and the diode pins that the SPEF names and the netlist
 lacks).
 
-On the r16 views, with the hand-off netlists that keep the diodes, both
-revisions pass. The largest difference is 30 ps at base and 24 ps at narrow,
+On the r17 views, with the hand-off netlists that keep the diodes, both
+revisions pass. The largest difference is 30 ps at base and 31 ps at narrow,
 on ``reg_out_valid`` and ``reg_out_data[7]`` at the slow corner. In r11 and
 r12, where these two outputs showed 25 to 27 ps, the diodes played no part
 in it, because the outputs had the same arrival from the flow's diode-free
@@ -274,63 +273,63 @@ clock-to-output. All figures are in ns.
 =====================  ===============  ======  ======  ========  ========  ==========
 port                   figure           corner  view    sign-off  OCV term  difference
 =====================  ===============  ======  ======  ========  ========  ==========
-**base (r16)**
-``ring0_rx_valid``     setup            slow    0.527   0.768     0.240     -0.001
-``ring0_rx_valid``     hold             fast    0.340   0.418     0.079     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.920  -0.756    0.164     -0.001
-``ring1_rx_data[31]``  hold             fast    0.556   0.624     0.068     +0.001
-``host_rx_valid``      setup            slow    0.779   1.026     0.246     -0.001
-``host_rx_valid``      hold             fast    0.245   0.325     0.082     +0.001
-``host_tx_ready``      setup            slow    0.295   0.491     0.195     -0.001
-``host_tx_ready``      hold             fast    0.551   0.610     0.059     +0.001
-``reg_in_valid``       setup            slow    6.952   7.399     0.436     -0.010
-``reg_in_valid``       hold             fast    -0.817  -0.746    0.083     +0.012
-``reg_in_data[0]``     setup            slow    4.000   4.297     0.286     -0.011
-``reg_in_data[0]``     hold             fast    -0.773  -0.705    0.080     +0.012
-``ring0_rx_ready``     clock-to-output  slow    3.951   3.950               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.464   1.463               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.852   2.852               -0.001
-``ring1_tx_data[31]``  clock-to-output  fast    1.122   1.122               -0.000
-``host_tx_valid``      clock-to-output  slow    2.946   2.945               +0.001
-``host_tx_valid``      clock-to-output  fast    1.118   1.117               +0.001
-``host_rx_ready``      clock-to-output  slow    3.746   3.745               +0.001
-``host_rx_ready``      clock-to-output  fast    1.404   1.403               +0.001
-``reg_out_valid``      clock-to-output  slow    5.207   5.177               +0.030
-``reg_out_valid``      clock-to-output  fast    1.929   1.927               +0.002
-``reg_out_data[7]``    clock-to-output  slow    4.843   4.813               +0.030
-``reg_out_data[7]``    clock-to-output  fast    1.830   1.828               +0.002
-**narrow (r16)**
-``ring0_rx_valid``     setup            slow    0.390   0.608     0.218     -0.001
-``ring0_rx_valid``     hold             fast    0.385   0.455     0.071     +0.001
-``ring1_rx_data[31]``  setup            slow    -0.766  -0.607    0.159     -0.000
-``ring1_rx_data[31]``  hold             fast    0.506   0.572     0.066     +0.000
-``host_rx_valid``      setup            slow    0.653   0.885     0.230     -0.001
-``host_rx_valid``      hold             fast    0.378   0.449     0.071     +0.001
-``host_tx_ready``      setup            slow    0.442   0.633     0.190     -0.001
-``host_tx_ready``      hold             fast    0.509   0.562     0.054     +0.001
-``reg_in_valid``       setup            slow    6.438   6.851     0.405     -0.008
-``reg_in_valid``       hold             fast    -0.725  -0.660    0.076     +0.011
-``reg_in_data[0]``     setup            slow    3.279   3.536     0.248     -0.009
-``reg_in_data[0]``     hold             fast    -0.757  -0.690    0.078     +0.012
-``ring0_rx_ready``     clock-to-output  slow    3.528   3.527               +0.001
-``ring0_rx_ready``     clock-to-output  fast    1.335   1.335               +0.001
-``ring1_tx_data[31]``  clock-to-output  slow    2.813   2.813               +0.000
-``ring1_tx_data[31]``  clock-to-output  fast    1.091   1.090               +0.000
-``host_tx_valid``      clock-to-output  slow    2.919   2.918               +0.001
-``host_tx_valid``      clock-to-output  fast    1.098   1.097               +0.001
-``host_rx_ready``      clock-to-output  slow    3.730   3.729               +0.001
-``host_rx_ready``      clock-to-output  fast    1.392   1.391               +0.001
-``reg_out_valid``      clock-to-output  slow    4.887   4.863               +0.023
-``reg_out_valid``      clock-to-output  fast    1.835   1.832               +0.003
-``reg_out_data[7]``    clock-to-output  slow    5.090   5.066               +0.024
-``reg_out_data[7]``    clock-to-output  fast    1.893   1.890               +0.003
+**base (r17)**
+``ring0_rx_valid``     setup            slow    0.535   0.774     0.238     -0.001
+``ring0_rx_valid``     hold             fast    0.347   0.425     0.079     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.889  -0.723    0.166     -0.001
+``ring1_rx_data[31]``  hold             fast    0.539   0.607     0.069     +0.001
+``host_rx_valid``      setup            slow    0.766   1.013     0.245     -0.001
+``host_rx_valid``      hold             fast    0.273   0.355     0.082     +0.001
+``host_tx_ready``      setup            slow    0.296   0.492     0.195     -0.001
+``host_tx_ready``      hold             fast    0.552   0.611     0.060     +0.001
+``reg_in_valid``       setup            slow    7.144   7.600     0.446     -0.010
+``reg_in_valid``       hold             fast    -0.823  -0.752    0.083     +0.012
+``reg_in_data[0]``     setup            slow    4.032   4.330     0.287     -0.011
+``reg_in_data[0]``     hold             fast    -0.782  -0.714    0.080     +0.012
+``ring0_rx_ready``     clock-to-output  slow    4.061   4.060               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.492   1.491               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.862   2.862               -0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.130   1.131               -0.000
+``host_tx_valid``      clock-to-output  slow    2.950   2.949               +0.001
+``host_tx_valid``      clock-to-output  fast    1.123   1.122               +0.001
+``host_rx_ready``      clock-to-output  slow    3.807   3.805               +0.001
+``host_rx_ready``      clock-to-output  fast    1.438   1.437               +0.001
+``reg_out_valid``      clock-to-output  slow    5.196   5.167               +0.030
+``reg_out_valid``      clock-to-output  fast    1.921   1.919               +0.002
+``reg_out_data[7]``    clock-to-output  slow    4.833   4.803               +0.030
+``reg_out_data[7]``    clock-to-output  fast    1.823   1.821               +0.002
+**narrow (r17)**
+``ring0_rx_valid``     setup            slow    0.441   0.661     0.220     -0.001
+``ring0_rx_valid``     hold             fast    0.372   0.443     0.072     +0.001
+``ring1_rx_data[31]``  setup            slow    -0.756  -0.596    0.161     +0.000
+``ring1_rx_data[31]``  hold             fast    0.521   0.588     0.066     +0.000
+``host_rx_valid``      setup            slow    0.580   0.809     0.229     -0.001
+``host_rx_valid``      hold             fast    0.392   0.462     0.070     +0.001
+``host_tx_ready``      setup            slow    0.444   0.634     0.190     -0.001
+``host_tx_ready``      hold             fast    0.506   0.559     0.054     +0.001
+``reg_in_valid``       setup            slow    7.005   7.449     0.436     -0.008
+``reg_in_valid``       hold             fast    -0.738  -0.673    0.076     +0.011
+``reg_in_data[0]``     setup            slow    3.244   3.499     0.246     -0.009
+``reg_in_data[0]``     hold             fast    -0.770  -0.704    0.078     +0.011
+``ring0_rx_ready``     clock-to-output  slow    3.545   3.544               +0.001
+``ring0_rx_ready``     clock-to-output  fast    1.337   1.336               +0.001
+``ring1_tx_data[31]``  clock-to-output  slow    2.803   2.803               -0.000
+``ring1_tx_data[31]``  clock-to-output  fast    1.091   1.091               +0.000
+``host_tx_valid``      clock-to-output  slow    2.914   2.913               +0.001
+``host_tx_valid``      clock-to-output  fast    1.096   1.095               +0.001
+``host_rx_ready``      clock-to-output  slow    3.780   3.780               +0.001
+``host_rx_ready``      clock-to-output  fast    1.412   1.411               +0.001
+``reg_out_valid``      clock-to-output  slow    4.884   4.854               +0.030
+``reg_out_valid``      clock-to-output  fast    1.829   1.829               +0.001
+``reg_out_data[7]``    clock-to-output  slow    5.088   5.057               +0.031
+``reg_out_data[7]``    clock-to-output  fast    1.888   1.887               +0.001
 =====================  ===============  ======  ======  ========  ========  ==========
 
 The chip top must add each input's OCV term to the view's setup and hold
 values, as extra margin on the paths that end at the block's inputs. On the
-ports compared here the term is 0.159 to 0.246 ns of setup and 0.054 to
-0.082 ns of hold on ``core_clk`` inputs, and 0.248 to 0.436 ns of setup and
-0.076 to 0.083 ns of hold on ``reg_clk`` inputs (r16). The term grows with
+ports compared here the term is 0.161 to 0.245 ns of setup and 0.054 to
+0.082 ns of hold on ``core_clk`` inputs, and 0.246 to 0.446 ns of setup and
+0.076 to 0.083 ns of hold on ``reg_clk`` inputs (r17). The term grows with
 the input's data path and the capture clock's latency, so the other inputs
 were not measured and can differ. The outputs need no such term.
 
@@ -378,7 +377,7 @@ Power
 The block has VDD and VSS only. Its supply pins are TopMetal1 straps, 2.2 um
 wide, that run north-south across the whole core at a 75.6 um pitch for each
 net, with VDD and VSS alternating 37.8 um apart (38 VDD and 39 VSS straps in
-r16). The block leaves TopMetal2 to the top, which reaches the straps from
+r17). The block leaves TopMetal2 to the top, which reaches the straps from
 its own TopMetal2 grid through TopVia2. The LEF blocks Metal1 to TopMetal1
 over the whole die, so nothing of the top may cross the block below
 TopMetal2.
@@ -389,7 +388,7 @@ with OpenROAD's power grid commands (stripes 10 um wide, 40 um apart, at a
 100 um pitch for each net) and join it to the block's TopMetal1 supply pins
 with a macro grid that has only the TopMetal1 to TopMetal2 connection. The
 check fails unless every strap of each supply pin gets a TopVia2 of its own
-net, and it measures the TM2.bR spacing of the grid itself. With the r16
+net, and it measures the TM2.bR spacing of the grid itself. With the r17
 views every strap was reached, 38 VDD and 39 VSS at both revisions, with at
 least 19 vias on each strap at base and 17 at narrow. The whole-die TopMetal1
 obstruction of the LEF did not stop the vias, but a chip-level router's view
@@ -398,11 +397,11 @@ top of this check has no ring, pads or IR analysis, and its stripe plan is
 the check's own, not a chip-top plan.
 
 =====================================  ================  ================
-figure (r16, sign-off)                 base              narrow
+figure (r17, sign-off)                 base              narrow
 =====================================  ================  ================
-power, workload, typical corner, func  153.9 mW          154.8 mW
+power, workload, typical corner, func  154.0 mW          154.9 mW
 static IR drop, VDD                    0.143% (1.72 mV)  0.239% (2.87 mV)
-static IR drop, VSS                    0.118% (1.41 mV)  0.117% (1.41 mV)
+static IR drop, VSS                    0.118% (1.41 mV)  0.118% (1.41 mV)
 =====================================  ================  ================
 
 The requirements set a static IR drop of 3% per rail and share that limit
@@ -421,7 +420,7 @@ location after placement, so their lengths follow the layout and differ
 between the revisions:
 
 ======  ============  ============================  ============================  ===========================================
-chain   clock         flops, base (r16)             flops, narrow (r16)           ports
+chain   clock         flops, base (r17)             flops, narrow (r17)           ports
 ======  ============  ============================  ============================  ===========================================
 0 to 6  ``core_clk``  1,825 (chains 0, 2 and 4),    1,825 (chains 0, 2 and 4),    ``scan_in[N]`` and ``scan_out[N]``, under
                       1,824 (chains 1, 3, 5 and 6)  1,824 (chains 1, 3, 5 and 6)  the chain's seventh of the south edge
@@ -434,7 +433,7 @@ cycles (73.0 us) at both revisions. ``scan_en`` and ``scan_mode`` sit at the
 centre of the south edge. The scan ports have a 10 ns budget against the
 mean clock arrival in ``shift``. ``make scan-flush`` shifts a pattern
 through every chain of the final netlist, and it passed at both revisions in
-r16. Capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a timed mode of
+r17. Capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a timed mode of
 sign-off.
 
 Clock-path slew and TopMetal2 spacing
@@ -447,15 +446,15 @@ The requirements ask for two rules that depend on the design.
   at every corner and mode. Neither ``constraints/func.sdc`` nor
   ``constraints/shift.sdc`` sets any ``set_max_transition``, so the rule does
   not apply. ``make clock-tree`` says the same in its log ("the constraints
-  set no set_max_transition -clock_path, not checked", r16). Sign-off still
+  set no set_max_transition -clock_path, not checked", r17). Sign-off still
   checks the slew at every clock pin at the typical corner against 150 ps
-  (77 ps and 50 ps in r16).
+  (91 ps and 51 ps in r17).
 - TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
   by side for over 50 um (the kit's TM2.bR), power straps and rings
   included. The block draws no TopMetal2, so the rule does not apply to it.
   ``make views-top-base`` and ``make views-top-narrow`` count the shapes on
   TopVia2 (GDS layer 133) and TopMetal2 (GDS layer 134) in each revision's
-  ``6_final.gds`` and fail on any, and they found none in r16. Sign-off's
+  ``6_final.gds`` and fail on any, and they found none in r17. Sign-off's
   routing figures also give 0 um of TopMetal2 wire at both revisions. The
   rule does apply to the top's own TopMetal2 straps over the block.
 
@@ -463,14 +462,14 @@ Committed views
 ---------------
 
 We commit the LEF and the three Liberty views of each revision of release
-1.3 under ``views/VARIANT/`` with ``make views-commit``, which copies them
+1.4 under ``views/VARIANT/`` with ``make views-commit``, which copies them
 from ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
 Liberty view gets a first comment line that names it as generated. The
-views of release 1.3 (r16) are those of commit b7fc327, where sign-off's
-``rebuilt`` check found them equal to the views built from the r16
-layouts at both revisions. The views committed since are those of run r17,
-whose LEFs equal 1.3's.
+views of release 1.4 (r17) are those of commit fba9405 (the LEFs unchanged
+since 1.0), and sign-off's ``rebuilt`` check found them equal to the views
+built from the r17 layouts at both revisions. The views of release 1.3 (r16)
+are those of commit b7fc327.
 
 Releases
 --------
@@ -482,6 +481,7 @@ release  commit    content
 1.1      9d398e8   register 0x07, SUPERVISOR_PRECEDENCE, as an ECO on the 1.0
                    layouts, run r13
 1.3      b7fc327   the function of 1.1 with two repairs, laid out anew, run r16
+1.4      180c2bf   the RTL of 1.3 laid out anew with SRAM input diodes, run r17
 =======  ========  ==============================================================
 
 Release 1.1 adds register 0x07, SUPERVISOR_PRECEDENCE (read and write, reset
@@ -509,31 +509,42 @@ equal 1.0's at both revisions. It is a new layout, so its timing views,
 netlist and SPEF are new, and a top that takes 1.3 times the block with
 them. The clock's insertion delay at base is 0.12 ns longer than in 1.0
 (2.556 ns), and the mean arrivals that the top balances against are 0.08 ns
-later at base (see Clock).
+later at base.
+
+Release 1.4 mends the 1.3 GDS, which breaks the kit's antenna rule on one
+net into an SRAM address pin at each revision once the SRAMs' own metal and
+gates are counted and a driver counts only from the metal that joins it: at
+base ``u_host_queue.u_lane_a.u_sram.u_macro/B_ADDR[7]`` (ratio 222 on
+Metal3), at narrow ``u_ring0_queue.u_lane_b.u_sram.u_macro/B_ADDR[4]`` (250
+on Metal3), against 200. Sign-off's antenna check and the kit's deck pass
+both. 1.4 places a diode beside each SRAM input that logic drives and each
+SRAM tie cell below its pins (Ovar-DLR floorplan and clocking, Channels),
+and its GDS passes a check that counts this way (worst ratios 213.3 at base
+and 200.5 at narrow, where up to 220 may stand). For the top, 1.4 keeps the
+RTL, ports, pin positions, layers, outline, constraints and port budgets of
+1.3, and its LEFs equal 1.3's. Its timing views, netlist and SPEF are new.
+The insertion delay at base is 2.566 ns (0.01 ns longer than 1.3). Of the
+mean arrivals that the top balances against, those on ``core_clk`` are
+0.005 to 0.006 ns later than 1.3's at both revisions, and those on
+``reg_clk`` 0.005 to 0.007 ns earlier at base and 0.019 to 0.024 ns later at
+narrow (see Clock).
 
 Open
 ----
 
-- The 1.3 GDS of each revision breaks the kit's antenna rule on one net into
-  an SRAM address pin, once the SRAMs' own metal and gates are counted and
-  a driver counts only from the metal that joins it: at base
-  ``u_host_queue.u_lane_a.u_sram.u_macro/B_ADDR[7]`` (ratio 222 on Metal3),
-  at narrow ``u_ring0_queue.u_lane_b.u_sram.u_macro/B_ADDR[4]`` (250 on
-  Metal3), against 200. Sign-off's antenna check and the kit's deck pass
-  both. The flow now protects the SRAM inputs (Ovar-DLR floorplan and
-  clocking, Channels). The new layouts of both revisions (run r17) pass a
-  GDS check that counts this way, but their sign-off has not finished.
-  Until they are released, the 1.3 views stand with these two faults.
-- The base revision passes setup at the slow corner by 22 ps (+0.0215 ns,
-  ``func``) in r16, on the forwarding engine's lookup compare,
-  ``u_fwd.capture_who[1]`` to ``u_fwd.match_hit0``, which leaves little
-  margin for a change to its layout or its extraction. The compare's key
-  mux reaches its gates over long wires, and the final ECO stage
-  (``flow/eco_fix.sh``) gave two of its bits a drive 8 inverter or buffer
-  next to their drivers (run record r16).
-- Hold at the fast corner is the thinnest margin of both revisions in r16:
-  +0.058 ns at base (``u_producer.conn_id[12]`` to ``u_producer.dst_ip[11]``)
-  and +0.060 ns at narrow (``u_ring1_queue.u_lane_a.read_addr[1]`` to its
-  SRAM).
-- The 23 to 30 ps difference on ``reg_out_valid`` and ``reg_out_data[7]`` in
+- The tied SRAM inputs have no diode of their own: each tie cell, shared by
+  up to eight pins, sits below them instead. The gates that an SRAM output
+  drives have no diode either. Both were left out for the base
+  utilization band. The worst narrow ratio in the GDS check, 200.5, is on
+  such a gate (``u_ibuf.capture[122]``/D), and the worst base ratio, 213.3,
+  on one net inside ``u_host_queue.u_lane_a.u_sram.u_macro`` near
+  ``A_DIN[23]`` and the tied ``A_BIST_DIN[23]``, which was not traced to
+  its pin. Both are under 220, but a new route can move them.
+- Hold at the fast corner is the thinnest margin of both revisions in r17:
+  +0.095 ns at base (``u_producer.conn_id[12]`` to ``u_producer.dst_ip[11]``)
+  and +0.064 ns at narrow (``u_host_queue.u_lane_b.read_addr[4]`` to its
+  SRAM). Setup at the slow corner follows, +0.094 ns at base
+  (``u_fwd.port[1]`` to ``u_fwd.way_wdata[31]``) and +0.116 ns at narrow
+  (``u_fwd.capture_who[1]`` to ``u_fwd.match_hit1``).
+- The 30 to 31 ps difference on ``reg_out_valid`` and ``reg_out_data[7]`` in
   the check of the timing views was not traced.

@@ -7,11 +7,11 @@ ports. Everything but the register ring runs on ``core_clk``. This document
 gives what is seen at these ports and registers. How the block produces it is
 in the Ovar-DLR specification.
 
-This document describes release 1.3. Releases 1.0, 1.1 and 1.3 have the
-same ports. Release 1.0 lacks register 0x07 and the byte of every beacon that
-it fills, and the text names 1.0 wherever it differs in this. Release 1.0
-also has the two faults that 1.3 mends, which the integration notes give
-under Releases.
+This document describes releases 1.3 and 1.4, which have the same RTL.
+Releases 1.0, 1.1, 1.3 and 1.4 have the same ports. Release 1.0 lacks
+register 0x07 and the byte of every beacon that it fills, and the text names
+1.0 wherever it differs in this. Release 1.0 also has the two faults that
+1.3 mends, which the integration notes give under Releases.
 
 Top ports
 ---------

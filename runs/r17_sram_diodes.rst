@@ -273,3 +273,12 @@ CI
 ``.ci/run`` on a clean clone with an empty HOME passed at f5d4308 in
 1,920 s, beside the narrow release run and the views check.
 
+
+Final make signoff
+------------------
+
+At 180c2bf, which adds the record above and ``runs/signoff.csv``, ``make
+signoff`` in the same clone kept every layout, view, antenna, sign-off,
+release and views-check stage by its stamp, ran the own scripts and their
+planted faults again (each passed on the final layouts and failed on its
+fault) and ended without error (exit 0).
