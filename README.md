@@ -209,7 +209,7 @@ empty HOME it passed in 11 minutes 29 seconds at commit 749e85c, beside the
 base outline's sign-off run of r16, in 10 minutes 52 seconds at 991c472
 on an idle machine, in 12 minutes 48 seconds at 1c155a4, and in 32
 minutes at f5d4308, beside the narrow outline's release run and the views
-check of r17.
+check of r17, and in 24 minutes 17 seconds at 3025f24 on an idle machine.
 
 `make signoff` builds and signs off both outlines and ends with the release
 runs and the views check, as a chain of stages. Each stage keeps its
