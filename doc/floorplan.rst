@@ -266,8 +266,8 @@ Spare cells (release 1.2)
 
 This plan was carried out as an ECO on the 1.1 layouts (release 1.2, not
 signed off, scripts in ``spares/``). The 1.3 and 1.4 layouts hold no spare
-cells, and the plan applies to a later ECO on them. Release 1.2 places spare cells in
-islands, so that a later fix can be made in metal only. A general island serves the changes this block sees (a
+cells, and the plan applies to a later ECO on them. Release 1.2 places spare
+cells in islands, so that a later fix can be made in metal only. A general island serves the changes this block sees (a
 register bit with its decode and masking, a compare, a select, a long wire
 and its hold) and is clocked by ``core_clk``. A register-node island serves
 a ``reg_clk`` register bit, whose three hold endpoints (D, its read-back bit

@@ -466,8 +466,8 @@ We commit the LEF and the three Liberty views of each revision of release
 from ``build/views``. The LEF stays exactly as built, because sign-off's
 ``rebuilt`` check compares it word for word with the next build's, and each
 Liberty view gets a first comment line that names it as generated. The
-views of release 1.4 (r17) are those of commit fba9405 (the LEFs unchanged
-since 1.0), and sign-off's ``rebuilt`` check found them equal to the views
+views of release 1.4 (r17) are those of commits e41434b (base) and fba9405
+(narrow), with the LEFs unchanged since 1.0, and sign-off's ``rebuilt`` check found them equal to the views
 built from the r17 layouts at both revisions. The views of release 1.3 (r16)
 are those of commit b7fc327.
 

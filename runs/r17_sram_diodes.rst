@@ -246,7 +246,7 @@ At f5d4308, one at a time:
 
 The ``record`` check compared each with ``runs/signoff.csv`` as the
 ``--record`` runs had written it. The ``make signoff`` that ran them ended
-with an error, as it must, because its own narrow ``--record`` run had been
+with an error (exit 2), because its own narrow ``--record`` run had been
 stopped.
 
 Views check at a top
@@ -271,7 +271,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty HOME passed at f5d4308 in
-1,920 s, beside the narrow release run and the views check.
+1,920 s, beside the narrow release run and the views check, and at 3025f24
+in 1,457 s on an idle machine.
 
 
 Final make signoff

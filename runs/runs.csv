@@ -128,3 +128,6 @@ r17,narrow,final: make antenna-gds passed (worst ratio 200.5),,,,,,,,
 r17,base,signoff run --record at fba9405 (every check but DRC passed at 22:15; DRC still running; no verdict),0.09,,0.10,0,0,,,
 r17,base,signoff run --record at 74c0314: SIGNOFF PASS; --release at f5d4308: SIGNOFF PASS,0.09,,0.10,0,0,1579666,83177,50.44
 r17,narrow,signoff run --record and --release at f5d4308: SIGNOFF PASS,0.12,,0.06,0,0,1582179,83367,55.31
+r17,narrow,signoff run --record at 74c0314 started beside the base run (-j2 reached the sign-off make); stopped by hand after 28 min; no verdict,,,,,,,,
+r17,both,make views-checks at f5d4308 after a stamp written by make -n was removed: passed (30 and 31 ps at most; 77 straps each),,,,,,,,
+r17,both,make signoff at 180c2bf: every stage kept by its stamp; own scripts passed and failed on their faults; exit 0,,,,,,,,
